@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by working
+concrete cases through it and recomputing its budgets. Every finding below was shown by
+a failing case, and the specification was corrected for each. DR-1 to DR-11 come from the
+review of the first plan, and DR-12 to DR-17 from a second review of the corrected plan.
+The last column names the test or run that covers the finding. Results of those tests
+are kept in the runs table, not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 13 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A request accepted in cycle 0 responds in cycle 5, or 6 after a lost arbitration,
+       but the plan counted 4 and offered the sixth cycle for an extra register stage.
+     - breaks a requirement if a stage is added
+     - Latency is counted from the acceptance cycle to the response cycle (5, at most 6),
+       and no stage may be added.
+     - bench latency assertion on every hit, goal on the longest hit latency
+   * - DR-2
+     - The install of page X is written at edge t. A load to X granted at t-1 misses at
+       S4 at t+2 and joins the entry, whose wake-ups have already gone, so it is never
+       woken.
+     - lost request (hang)
+     - A finished entry takes no new waiters, and a miss that matches it gets RETRY.
+     - bench case that lines a miss up with the install of its page
+   * - DR-3
+     - Both ports hit bank 0 every cycle. The guard dropped ready for one cycle, but the
+       loser still in S0 took the bank in the next cycle, so no sweep or install ran and
+       ``pg_ack`` never rose.
+     - hang of purge and walker
+     - The guard holds both ready signals low until the waiting unit is granted, at most
+       two cycles.
+     - bench case with both ports colliding on one bank during an ASID purge and a walk,
+       with a watchdog
+   * - DR-4
+     - A page purge clears the valid bit at edge 4. A lookup accepted at edge 1 selected
+       the valid bits at edge 2 and returns the old translation at edge 5, after
+       ``pg_ack`` at edge 4.
+     - stale translation after the acknowledge
+     - ``pg_ack`` waits until every lookup that selected its valid bits at or before the
+       last clear has left S4.
+     - pipeline model, and a bench case with lookups to the purged page in every cycle
+       around the purge
+   * - DR-5
+     - Software writes a new anchor base and then a new inverted-table base. A walk
+       between the two loads follows a new head through the old table and reports a
+       page fault for a mapped page.
+     - false page faults
+     - The word crosses only on a ``control`` write, loads only while the walker is idle,
+       and a base or size change empties the chain-head cache.
+     - bench case that switches tables while misses are walked
+   * - DR-6
+     - With toggle and acknowledge both 1, the ring sends a word and the core domain is
+       reset before it sees the edge. Its acknowledge resets to 0, matches the toggle,
+       and the word is never loaded.
+     - wrong table bases
+     - Each domain's reset state crosses to the other, both hold the handshake in reset,
+       the ring side then sends its whole word once, and the walker stays disabled until
+       it loads.
+     - bench cases resetting each domain alone in mid-transfer, with an access in the
+       first cycle after each reset
+   * - DR-7
+     - The walker issues a read and the core domain is reset. The first anchor read after
+       the reset receives the beat owed to the old read and follows a wrong chain.
+     - false page faults
+     - ``l2_rsp_ready`` is low in reset, and ``l2_cancel`` is high while the core domain
+       is in reset, during which the L2 drops every beat owed. ``pg_cancel`` does the same
+       for an owed ``pg_ack``.
+     - bench case resetting the core domain with an L2 read outstanding, whose L2 model
+       checks the rule
+   * - DR-8
+     - A ring reset after byte 2 of a frame for another node drops bytes 3 and 4, and the
+       rest is decoded downstream as part of another frame. The asynchronous fall of
+       ``ring_out_valid`` could also break setup at the next node.
+     - writes into another core's registers
+     - Frames carry a start signal and a check byte, a node acts only on complete checked
+       frames and after its reset forwards nothing until the next start, and resets are
+       synchronized in assertion too.
+     - bench case resetting the ring domain in mid-frame
+   * - DR-9
+     - Hung on a leaf after the tree is built, the SRAM clock pins (50 fF a pair, about
+       60 um from the nearest register) arrive 90 to 140 ps late, and the SRAM hold need
+       grows to 155 to 205 ps.
+     - misses skew, insertion and hold
+     - The SRAM clock pins are sinks of the tree, on a balanced branch along the south
+       edge.
+     - the clock tree is the next milestone, and its insertion and skew script, which
+       includes the SRAM clock pins, covers it at every corner then
+   * - DR-10
+     - With the chain-head SRAMs on the east edge above the row, only about 20 um of the
+       edge opens onto the walker, room for about 200 pins against 305 L2 pins.
+     - degrades margin
+     - The chain-head SRAMs move to the north edge west of the walker, pins facing east,
+       and the row ends flush with the east edge.
+     - floorplan check in CI (pin sides, macro placement), global routing without
+       overflow
+   * - DR-11
+     - Ten way SRAMs need about 240 um of row in a 245 um wide outline at 52% and 1.5:1,
+       and twelve need 273 um in 259 um.
+     - cannot be placed
+     - ``WAYS`` is 3 or 4 with this floorplan. Five or six ways need a new floorplan and
+       a new review before RTL freeze.
+     - first synthesis cell count and the outline computed from it, in the runs table
+   * - DR-12
+     - A walk that started before a purge reads the old anchor from memory and fills the
+       chain-head cache after the purge has emptied it. A later walk follows that head
+       and installs the purged translation.
+     - stale translation after the acknowledge
+     - Acceptance marks every walk stale and empties the cache in the same cycle, stale
+       walks never fill the cache, and no walk can start between the two.
+     - bench case with a walk in flight across a purge, and the pipeline model
+   * - DR-13
+     - A core reset of 4 ``clk`` cycles falls between two ``ring_clk`` edges. The ring
+       side never sees it, never resends the word, and the walker stays disabled.
+     - every later miss hangs
+     - The core's reset state reaches the ring side through a flag cleared only after a
+       four-phase acknowledge, and the ring side then resends the whole word.
+     - bench case with a short core reset between two ``ring_clk`` edges
+   * - DR-14
+     - Purges of unrelated pages arrive faster than a walk lasts. Each marks the walk in
+       progress stale, so no walk ever installs.
+     - every miss hangs
+     - After a stale walk the walker repeats the miss at once, and no purge is accepted
+       until the repeat has ended.
+     - bench case with back-to-back page purges during misses, with a watchdog on the
+       wake-ups, and the pipeline model
+   * - DR-15
+     - A store to a page whose protection forbids stores, with the change bit clear,
+       makes the walker set the change bit in memory.
+     - wrong change bit in memory
+     - The walker sets C only when stores are allowed. At S4 a protection failure has
+       priority over a clear change bit, so the replay gets PROT.
+     - bench case storing to a store-protected page and checking memory and the status
+   * - DR-16
+     - A ``control`` write with purge all is pending when a second ``control`` write
+       arrives. The first word is replaced or dropped and the purge all is lost.
+     - lost purge or counter clear
+     - Purge all and counter clear stay set until the core loads the word that carried
+       them, the newest word is sent again after the pending handshake, and ``status``
+       shows busy.
+     - bench case with two ``control`` writes in quick succession
+   * - DR-17
+     - With ``P_req_ready`` registered a cycle ahead, a port whose request is granted
+       can't accept the next one in that cycle. A cycle simulation of the arbitration
+       gave 1.33 lookups a cycle on random hitting addresses, against 1.5.
+     - breaks a requirement (1.4 lookups a cycle)
+     - ``P_req_ready = !S0_valid | S0_granted``, a function of flip-flops only in the
+       same cycle.
+     - workload run, ``FIGURE lookups_per_cycle``
+
+One assumption was noted without a fault. The IR-drop result rests on a 40 um supply
+feed array, which the requirements do not give, so *Integration notes* state it as a
+condition on the chip's supply plan.
