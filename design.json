@@ -1,0 +1,44 @@
+{
+  "top": "jambolan_tlb",
+  "files": [
+    "rtl/tlb_sync.sv",
+    "rtl/tlb_reset_sync.sv",
+    "rtl/tlb_clock_gate.sv",
+    "rtl/tlb_way_sram.sv",
+    "rtl/tlb_chain_sram.sv",
+    "rtl/tlb_hash.sv",
+    "rtl/tlb_lookup_port.sv",
+    "rtl/tlb_bank_arbiter.sv",
+    "rtl/tlb_bank.sv",
+    "rtl/tlb_miss_queue.sv",
+    "rtl/tlb_chain_cache.sv",
+    "rtl/tlb_walker.sv",
+    "rtl/tlb_purge.sv",
+    "rtl/tlb_error_counters.sv",
+    "rtl/tlb_ring_node.sv",
+    "rtl/tlb_config_sync.sv",
+    "rtl/jambolan_tlb.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "jambolan_tlb_tb",
+    "files": ["tb/jambolan_tlb_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/tlb_ref_model.sv",
+  "macros": ["fakeram_256x128", "fakeram7_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_lookups_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

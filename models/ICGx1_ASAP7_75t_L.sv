@@ -1,0 +1,18 @@
+// simulation model of the kit's clock gate, for the project's own runs;
+// the sign-off command brings its own model of kit cells
+module ICGx1_ASAP7_75t_L (
+    output logic GCLK,
+    input  logic ENA,
+    input  logic SE,
+    input  logic CLK
+);
+
+    logic enable_latched;
+
+    always_latch begin
+        if (!CLK) enable_latched = ENA | SE;
+    end
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule
