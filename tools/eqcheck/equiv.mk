@@ -1,0 +1,1 @@
+EQUIV_CMD = $(PROJECT_DIR)/tools/eqcheck/run.sh

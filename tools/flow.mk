@@ -1,0 +1,24 @@
+# tools
+export OPENROAD_EXE = /usr/local/bin/laypnr
+SYNTH_EXE = /usr/local/bin/gatesyn
+PICTURE_EXE = openroad
+
+# Report stamps carry the run's time otherwise, and the content
+# stamps of later stages would see a change on every run.
+export EDA_NO_STAMP = 1
+
+# synthesis
+SYNTH_CMD = $(SYNTH_EXE) $(PROJECT_DIR)/tools/synth.tcl
+
+# stock flow stages
+ORFS_CMD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk PROJECT_DIR=$(PROJECT_DIR) \
+    WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(RUN) SDC_FILE=$(SDC_FILE) \
+    OPENROAD_EXE=$(OPENROAD_EXE)
+
+# pictures
+PICTURE_CMD = QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_init -no_splash
+
+# A constraint that names no object is only a warning of the timer, so the
+# stage logs are searched for these messages and the stage fails on any.
+SDC_UNMATCHED = ^\[WARNING STA-[0-9]+\] .*( not found\.| does nothing)
