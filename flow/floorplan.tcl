@@ -1,0 +1,2 @@
+# scan flop swap
+source $::env(SCAN_SWAP_TCL)

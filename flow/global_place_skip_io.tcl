@@ -1,0 +1,2 @@
+# scan chain stitch
+source $::env(SCAN_STITCH_TCL)
