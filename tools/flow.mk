@@ -22,3 +22,9 @@ PICTURE_CMD = QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_init -no_splash
 # A constraint that names no object is only a warning of the timer, so the
 # stage logs are searched for these messages and the stage fails on any.
 SDC_UNMATCHED = ^\[WARNING STA-[0-9]+\] .*( not found\.| does nothing)
+
+# DEF of a stage's database, for the sign-off command and the pictures
+DEF_CMD = $(OPENROAD_EXE) -exit -no_init $(PROJECT_DIR)/flow/write_def.tcl
+
+# equivalence job
+include $(PROJECT_DIR)/tools/eqcheck/equiv.mk
