@@ -1,0 +1,371 @@
+set passed 0
+set failed 0
+
+proc judge {name ok text} {
+    global passed failed
+    if {$ok} {
+        incr passed
+        puts "PASS $name: $text"
+    } else {
+        incr failed
+        puts "FAIL $name: $text"
+    }
+}
+
+proc microns {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+
+proc setting {text name} {
+    if {![regexp -line "^\\s*(?:export\\s+)?$name\\s*\\??=\\s*(\\S+)" $text -> value]} {
+        return ""
+    }
+    return $value
+}
+
+# clock root of a net, through buffers, inverters and clock gates
+proc clock_root {net} {
+    global clock_roots
+    set name [$net getName]
+    if {[info exists clock_roots($name)]} {
+        return $clock_roots($name)
+    }
+    set root ""
+    foreach port [$net getBTerms] {
+        set root [$port getName]
+    }
+    foreach iterm [$net getITerms] {
+        if {$root ne "" || [$iterm getIoType] ne "OUTPUT"} {
+            continue
+        }
+        set driver [$iterm getInst]
+        set through [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : ""}]
+        foreach input [$driver getITerms] {
+            if {[$input getIoType] eq "INPUT" && [$input getNet] ne "NULL" && [[$input getMTerm] getSigType] in {SIGNAL CLOCK}
+                    && ($through eq "" || [[$input getMTerm] getName] eq $through)} {
+                set root [clock_root [$input getNet]]
+                break
+            }
+        }
+    }
+    set clock_roots($name) $root
+    return $root
+}
+
+# scan flip-flops and scan_out ports that a net reaches through buffers
+proc scan_loads {net} {
+    set found {}
+    foreach port [$net getBTerms] {
+        if {[string match scan_out* [$port getName]]} {
+            lappend found [$port getName]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDF* $master] && $pin eq "SI"} {
+            lappend found $inst
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+            set out [[$inst findITerm Y] getNet]
+            if {$out ne "NULL"} {
+                lappend found {*}[scan_loads $out]
+            }
+        }
+    }
+    return $found
+}
+
+# design
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach lef [lsort [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef]] {
+    read_lef $lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeram7_128x64.lef
+read_def $::env(DEF)
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDefUnits]
+set config [read [open $::env(FLOW_CONFIG)]]
+set core [$block getCoreArea]
+set core_width [microns [$core dx]]
+set core_height [microns [$core dy]]
+
+# routing layers
+set upper {}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > 7} {
+        lappend upper [$layer getName]
+    }
+}
+judge stack/technology [expr {![llength $upper] && [$tech findLayer M7] ne "NULL"}] \
+    "routing layers above M7 in the technology: [expr {[llength $upper] ? $upper : "none"}]"
+judge stack/flow_setting [expr {[setting $config MAX_ROUTING_LAYER] eq "M7"}] \
+    "MAX_ROUTING_LAYER is '[setting $config MAX_ROUTING_LAYER]' (M7)"
+set high_shapes 0
+foreach net [$block getNets] {
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} {
+                incr high_shapes
+            }
+        }
+    }
+}
+foreach port [$block getBTerms] {
+    foreach pin [$port getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > 7} {
+                incr high_shapes
+            }
+        }
+    }
+}
+judge stack/shapes [expr {$high_shapes == 0}] "$high_shapes supply or pin shapes above M7"
+
+# outline
+set ratio [expr {$core_width / $core_height}]
+judge outline/aspect [expr {abs($ratio - 1.5) <= 0.015}] \
+    [format "core %.2f x %.2f um, %.3f:1 east-west (1.5:1 within 1%%)" $core_width $core_height $ratio]
+judge outline/flow_settings [expr {[setting $config CORE_UTILIZATION] == 52 && abs([setting $config CORE_ASPECT_RATIO] - 1 / 1.5) < 0.001}] \
+    "CORE_UTILIZATION [setting $config CORE_UTILIZATION] (52), CORE_ASPECT_RATIO [setting $config CORE_ASPECT_RATIO] (0.667)"
+
+# starting utilization
+# synthesized cells and macros over the core: the scan swap's growth of each
+# flip-flop and the cells that placement and repair add are taken off, and
+# one point either side of 52% covers the rounding of the core to rows and sites
+set cell_area 0.0
+set macro_area 0.0
+set scan_growth 0.0
+set added_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set name [$master getName]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+        continue
+    }
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^SDF([HL])x(\d)_ASAP7_75t_(\w+)$} $name -> edge size flavour]} {
+        set plain [[ord::get_db] findMaster DFF${edge}QNx[expr {min($size, 3)}]_ASAP7_75t_$flavour]
+        if {$plain ne "NULL"} {
+            set scan_growth [expr {$scan_growth + $area - [microns [$plain getWidth]] * [microns [$plain getHeight]]}]
+        }
+    } elseif {[regexp {^(input|output|wire|max_|split|rebuffer|hold|place|clkbuf|clkload|cts|fanout|scan_out_buffer)|_scan_inv$} [$inst getName]]} {
+        set added_area [expr {$added_area + $area}]
+    }
+}
+set core_area [expr {$core_width * $core_height}]
+set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
+set starting [expr {100 * ($cell_area - $scan_growth - $added_area + $macro_area) / $core_area}]
+judge utilization [expr {abs($starting - 52) <= 1.0}] [format \
+    "starting %.1f%% (52 within 1 point), placed %.1f%%: cells %.0f um2 (scan growth %.0f, added by the flow %.0f), macros %.0f um2, core %.0f um2" \
+    $starting $utilization $cell_area $scan_growth $added_area $macro_area $core_area]
+
+# macro keep-outs
+set blocked 0
+foreach macro $macros {
+    set box [$macro getBBox]
+    set halo [$macro getHalo]
+    if {$halo eq "NULL"} {
+        judge keepout/[$macro getName] 0 "no keep-out halo"
+        continue
+    }
+    set left [expr {[$box xMin] - [$halo xMin]}]
+    set bottom [expr {[$box yMin] - [$halo yMin]}]
+    set right [expr {[$box xMax] + [$halo xMax]}]
+    set top [expr {[$box yMax] + [$halo yMax]}]
+    set least [tcl::mathfunc::min [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]
+    if {[microns $least] < 1.0} {
+        judge keepout/[$macro getName] 0 "halo of [microns $least] um (at least 1)"
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+            continue
+        }
+        set cell [$inst getBBox]
+        if {[$cell xMax] > $left && [$cell xMin] < $right && [$cell yMax] > $bottom && [$cell yMin] < $top} {
+            incr blocked
+        }
+    }
+}
+judge keepout/cells [expr {$blocked == 0}] "$blocked standard cells inside a macro or its keep-out"
+
+# way SRAM row
+proc pin_centre {inst pin axis} {
+    set box [[$inst findITerm $pin] getBBox]
+    return [expr {$axis eq "x" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+}
+set ways [lsort -command {apply {{a b} { expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]} }}} \
+    [lmap inst $macros { if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue; set inst }]]
+set count [llength $ways]
+judge ways/count [expr {$count > 0 && $count % 2 == 0}] "$count way SRAMs"
+if {$count > 0} {
+    set south [tcl::mathfunc::max {*}[lmap inst $ways { microns [expr {[[$inst getBBox] yMin] - [$core yMin]}] }]]
+    judge ways/south_edge [expr {$south <= 2.0}] [format "highest way SRAM starts %.2f um above the core's south edge (at most 2)" $south]
+    set east [microns [expr {[$core xMax] - [[[lindex $ways end] getBBox] xMax]}]]
+    judge ways/flush_east [expr {abs($east) <= 0.06}] [format "row ends %.3f um from the core's east edge" $east]
+    set banks [lmap inst $ways { expr {[string match *u_bank0* [$inst getName]] ? 0 : [string match *u_bank1* [$inst getName]] ? 1 : "?"} }]
+    judge ways/banks [expr {$banks eq [lsort $banks] && [lsearch -exact $banks ?] < 0}] "banks from west to east: $banks"
+    foreach {west east} $ways {
+        set name "[$west getName] | [$east getName]"
+        set west_box [$west getBBox]
+        set east_box [$east getBBox]
+        set channel [microns [expr {[$east_box xMin] - [$west_box xMax]}]]
+        set facing [expr {[pin_centre $west clk x] > ([$west_box xMin] + [$west_box xMax]) / 2
+                          && [pin_centre $east clk x] < ([$east_box xMin] + [$east_box xMax]) / 2}]
+        set upright 1
+        foreach inst [list $west $east] {
+            if {[pin_centre $inst clk y] >= [pin_centre $inst {rd_out[0]} y]} {
+                set upright 0
+            }
+        }
+        judge ways/pair/$name [expr {$facing && $upright && $channel >= 11.5 && $channel <= 13.0}] \
+            [format "pins face each other (%s), clock south of read data (%s), channel %.2f um (about 12)" \
+            [expr {$facing ? "yes" : "no"}] [expr {$upright ? "yes" : "no"}] $channel]
+    }
+}
+
+# chain-head SRAMs
+set heads [lmap inst $macros { if {[[$inst getMaster] getName] ne "fakeram7_128x64"} continue; set inst }]
+judge heads/count [expr {[llength $heads] == 2}] "[llength $heads] chain-head SRAMs (2)"
+foreach inst $heads {
+    set box [$inst getBBox]
+    set north [microns [expr {[$core yMax] - [$box yMax]}]]
+    set east_pins [expr {[pin_centre $inst clk x] > ([$box xMin] + [$box xMax]) / 2}]
+    set east_half [expr {[$box xMin] > ([$core xMin] + [$core xMax]) / 2}]
+    judge heads/[$inst getName] [expr {$north <= 2.0 && $north >= 0 && $east_pins && $east_half}] \
+        [format "%.2f um below the north edge (at most 2), pins facing east (%s), in the east half (%s)" \
+        $north [expr {$east_pins ? "yes" : "no"}] [expr {$east_half ? "yes" : "no"}]]
+}
+
+# pin sides
+set die [$block getDieArea]
+set corner_reach [expr {25.0 * $dbu}]
+set row_start [expr {$count ? [[[lindex $ways 0] getBBox] xMin] : [$die xMax]}]
+set misplaced {}
+set unplaced {}
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {[$port getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set box [$port getBBox]
+    if {![llength [$port getBPins]] || [$box xMax] < [$box xMin]} {
+        lappend unplaced $name
+        continue
+    }
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set edge [lindex [lsort -integer -index 1 [list \
+        [list west [expr {$x - [$die xMin]}]] [list east [expr {[$die xMax] - $x}]] \
+        [list south [expr {$y - [$die yMin]}]] [list north [expr {[$die yMax] - $y}]]]] 0 0]
+    if {[regexp {^(if|op)_} $name]} {
+        set ok [expr {$edge eq "west"}]
+    } elseif {[regexp {^l2_} $name]} {
+        set ok [expr {$edge eq "east"}]
+    } elseif {[regexp {^(pg|ring)_} $name]} {
+        set ok [expr {$edge eq "north"}]
+    } elseif {[regexp {^scan_} $name]} {
+        set ok [expr {$edge eq "south" && $x < $row_start}]
+    } elseif {$name in {clk rst_n}} {
+        set ok [expr {$edge in {south west} && $x - [$die xMin] <= $corner_reach && $y - [$die yMin] <= $corner_reach}]
+    } else {
+        set ok 0
+    }
+    if {!$ok} {
+        lappend misplaced "$name ($edge)"
+    }
+}
+judge pins/placed [expr {![llength $unplaced]}] "[llength $unplaced] ports without a pin shape [lrange $unplaced 0 4]"
+judge pins/sides [expr {![llength $misplaced]}] "[llength $misplaced] ports off their side [lrange $misplaced 0 7]"
+
+# scan flip-flops
+set plain {}
+set flop_domain [dict create]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match DFF* $master]} {
+        lappend plain [$inst getName]
+    } elseif {[string match SDF* $master]} {
+        set root [clock_root [[$inst findITerm CLK] getNet]]
+        dict set flop_domain $inst $root
+    }
+}
+judge scan/all_flops [expr {![llength $plain]}] "[llength $plain] flip-flops without scan [lrange $plain 0 3]"
+
+# scan chains, traced from each scan_in
+set lengths {}
+set seen [dict create]
+set chain_faults {}
+for {set index 0} {$index < 8} {incr index} {
+    set port [$block findBTerm "scan_in\[$index\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        lappend chain_faults "scan_in\[$index\] drives nothing"
+        lappend lengths 0
+        continue
+    }
+    set net [$port getNet]
+    set length 0
+    set domains {}
+    set last ""
+    while 1 {
+        set loads [scan_loads $net]
+        if {[llength $loads] != 1} {
+            lappend chain_faults "chain $index: [llength $loads] scan loads after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+            break
+        }
+        set load [lindex $loads 0]
+        if {$load eq "scan_out\[$index\]"} {
+            break
+        }
+        if {[string match scan_out* $load] || [dict exists $seen $load]} {
+            lappend chain_faults "chain $index: reaches $load"
+            break
+        }
+        dict set seen $load $index
+        incr length
+        set last $load
+        lappend domains [dict get $flop_domain $load]
+        set net [[$load findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            lappend chain_faults "chain $index: [$load getName] has no QN net"
+            break
+        }
+    }
+    lappend lengths $length
+    set wanted [expr {$index == 7 ? "ring_clk" : "clk"}]
+    if {[llength [lsort -unique $domains]] > 1 || ($length && [lindex $domains 0] ne $wanted)} {
+        lappend chain_faults "chain $index: domains [lsort -unique $domains] ($wanted)"
+    }
+    if {$last ne "" && [regexp {(^|[./])stage1(\$|_reg|$)} [$last getName]]} {
+        lappend chain_faults "chain $index ends on the synchronizer stage [$last getName]"
+    }
+}
+set orphans [expr {[dict size $flop_domain] - [dict size $seen]}]
+judge scan/chains [expr {![llength $chain_faults] && $orphans == 0}] \
+    "8 chains of $lengths flip-flops, $orphans scan flip-flops on no chain; [expr {[llength $chain_faults] ? [lrange $chain_faults 0 3] : "no faults"}]"
+set core_lengths [lrange $lengths 0 6]
+set longest [tcl::mathfunc::max {*}$core_lengths]
+set shortest [tcl::mathfunc::min {*}$core_lengths]
+judge scan/balance [expr {$shortest > 0 && $longest <= 1.05 * $shortest}] \
+    "clk chains of $shortest to $longest flip-flops (within 5%)"
+
+puts "floorplan_scan: $passed passed, $failed failed"
+if {$failed} {
+    exit 1
+}

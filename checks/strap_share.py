@@ -1,0 +1,204 @@
+#!/usr/bin/env python3
+"""usage: strap_share.py DEF [--lef TECH_LEF]"""
+
+import argparse
+import math
+import os
+import re
+import sys
+
+LAYERS = ("M6", "M7")
+LIMIT_PERCENT = 30.0
+DEFAULT_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                           "platforms/asap7/lef/asap7_tech_1x_201209.lef")
+
+
+def fail(text):
+    print(f"strap_share: {text}")
+    print("strap_share FAIL (not measured)")
+    sys.exit(1)
+
+
+def read_lef(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(str(error))
+    rules = {}
+    for layer in LAYERS:
+        block = re.search(rf"^LAYER\s+{layer}\s*$(.*?)^END\s+{layer}\s*$", text, re.S | re.M)
+        if not block:
+            fail(f"{path} has no layer {layer}")
+        body = re.sub(r'PROPERTY\s+\w+\s+"[^"]*"\s*;', "", block.group(1))
+        direction = re.search(r"^\s*DIRECTION\s+(\w+)", body, re.M)
+        pitch = re.search(r"^\s*PITCH\s+([\d.]+)", body, re.M)
+        spacing = re.search(r"^\s*SPACING\s+([\d.]+)\s*;", body, re.M)
+        if not (direction and pitch and spacing):
+            fail(f"{path}: direction, pitch or spacing of {layer} not found")
+        # wide straps need the spacing of their width from the table
+        table = []
+        if "SPACINGTABLE" in body:
+            rows = re.findall(r"WIDTH\s+([\d.]+)\s+([\d.]+)", body.split("SPACINGTABLE")[1])
+            table = [(float(width), float(space)) for width, space in rows]
+        rules[layer] = {"horizontal": direction.group(1) == "HORIZONTAL", "pitch": float(pitch.group(1)),
+                        "spacing": float(spacing.group(1)), "table": table}
+    return rules
+
+
+def spacing_for(rule, width):
+    space = rule["spacing"]
+    for row_width, row_space in rule["table"]:
+        if width >= row_width:
+            space = max(space, row_space)
+    return space
+
+
+def tokens_of(text):
+    return re.findall(r"[()]|[^\s()]+", text)
+
+
+def read_def(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(str(error))
+    units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text, re.M)
+    if not units:
+        fail(f"{path} has no UNITS line")
+    dbu = float(units.group(1))
+
+    rows = re.findall(r"^\s*ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+                      text, re.M)
+    if len(rows) < 2:
+        fail(f"{path} has fewer than two rows, so the core is not known")
+    xs = [int(r[0]) for r in rows]
+    ys = sorted({int(r[1]) for r in rows})
+    height = min(b - a for a, b in zip(ys, ys[1:]))
+    core = (min(xs) / dbu, ys[0] / dbu,
+            max(int(r[0]) + int(r[2]) * int(r[4]) for r in rows) / dbu, (ys[-1] + height) / dbu)
+
+    section = re.search(r"^\s*SPECIALNETS\s+\d+\s*;(.*?)^\s*END\s+SPECIALNETS", text, re.S | re.M)
+    if not section:
+        fail(f"{path} has no SPECIALNETS section")
+    shapes = {layer: [] for layer in LAYERS}
+    for net in section.group(1).split(";"):
+        words = tokens_of(net)
+        index = 0
+        while index < len(words):
+            word = words[index]
+            if word in ("ROUTED", "FIXED", "COVER", "NEW") or (word == "SHIELD" and index + 1 < len(words)):
+                index += 2 if word == "SHIELD" else 1
+                layer, width = words[index], float(words[index + 1]) / dbu
+                index += 2
+                points = []
+                while index < len(words):
+                    if words[index] == "+" and words[index + 1] in ("SHAPE", "STYLE", "MASK"):
+                        index += 3
+                    elif words[index] == "(":
+                        close = words.index(")", index)
+                        x, y = words[index + 1], words[index + 2]
+                        x = points[-1][0] if x == "*" else float(x) / dbu
+                        y = points[-1][1] if y == "*" else float(y) / dbu
+                        points.append((x, y))
+                        index = close + 1
+                    elif words[index] in ("NEW", "+") or words[index].startswith("-"):
+                        break
+                    elif words[index] == "DO":
+                        index += 7
+                    else:
+                        index += 1
+                if layer in shapes:
+                    for (x1, y1), (x2, y2) in zip(points, points[1:]):
+                        if x1 == x2 and y1 == y2:
+                            continue
+                        if y1 == y2:
+                            shapes[layer].append((min(x1, x2), y1 - width / 2, max(x1, x2), y1 + width / 2))
+                        elif x1 == x2:
+                            shapes[layer].append((x1 - width / 2, min(y1, y2), x1 + width / 2, max(y1, y2)))
+                        else:
+                            fail(f"diagonal special wire on {layer}")
+            elif word == "+" and index + 1 < len(words) and words[index + 1] in ("RECT", "POLYGON"):
+                index += 2
+                if words[index] == "+" and words[index + 1] == "MASK":
+                    index += 3
+                layer = words[index]
+                index += 1
+                numbers = []
+                while index < len(words) and words[index] not in ("NEW", "+"):
+                    if words[index] not in ("(", ")"):
+                        numbers.append(float(words[index]) / dbu)
+                    index += 1
+                if layer in shapes:
+                    # a polygon is taken as its bounding box
+                    xs, ys = numbers[0::2], numbers[1::2]
+                    shapes[layer].append((min(xs), min(ys), max(xs), max(ys)))
+            else:
+                index += 1
+    return core, shapes
+
+
+def worst_cut(shapes, core, rule):
+    # tracks of a horizontal layer are counted along a vertical cut, and the
+    # worst cut across the core is taken
+    horizontal = rule["horizontal"]
+    low, high = (core[1], core[3]) if horizontal else (core[0], core[2])
+    start, end = (core[0], core[2]) if horizontal else (core[1], core[3])
+    spans = []
+    for x1, y1, x2, y2 in shapes:
+        along = (x1, x2) if horizontal else (y1, y2)
+        across = (max(y1, low), min(y2, high)) if horizontal else (max(x1, low), min(x2, high))
+        if across[1] > across[0] and along[1] > start and along[0] < end:
+            spans.append((max(along[0], start), min(along[1], end), across))
+    edges = sorted({start, end} | {span[0] for span in spans} | {span[1] for span in spans})
+    capacity = math.floor((high - low) / rule["pitch"] + 1e-9)
+    worst = (0, 0, start)
+    for left, right in zip(edges, edges[1:]):
+        cut = (left + right) / 2
+        intervals = sorted(span[2] for span in spans if span[0] <= cut < span[1])
+        merged = []
+        for a, b in intervals:
+            if merged and a <= merged[-1][1]:
+                merged[-1][1] = max(merged[-1][1], b)
+            else:
+                merged.append([a, b])
+        tracks = sum(math.ceil((b - a + spacing_for(rule, b - a)) / rule["pitch"] - 1e-9) for a, b in merged)
+        if tracks > worst[0]:
+            worst = (tracks, len(merged), cut)
+    return worst, capacity
+
+
+def main():
+    parser = argparse.ArgumentParser(usage=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("--lef", default=DEFAULT_LEF)
+    args = parser.parse_args()
+
+    rules = read_lef(args.lef)
+    try:
+        core, shapes = read_def(args.def_file)
+    except (ValueError, IndexError) as error:
+        fail(f"special wiring of {args.def_file} not understood ({error})")
+    print(f"core ({core[0]:.3f} {core[1]:.3f}) ({core[2]:.3f} {core[3]:.3f}) um")
+    print(f"{'layer':6} {'pitch um':>9} {'straps':>7} {'tracks':>7} {'capacity':>9} {'share':>7}")
+
+    shares = {}
+    for layer in LAYERS:
+        rule = rules[layer]
+        (tracks, straps, cut), capacity = worst_cut(shapes[layer], core, rule)
+        if straps == 0:
+            print(f"strap_share: no {layer} straps in the core")
+            print(f"strap_share FAIL (no {layer} straps, limit {LIMIT_PERCENT:g}%)")
+            sys.exit(1)
+        shares[layer] = 100.0 * tracks / capacity
+        print(f"{layer:6} {rule['pitch']:9.3f} {straps:7d} {tracks:7d} {capacity:9d} {shares[layer]:6.1f}%"
+              f"  (cut at {'x' if rule['horizontal'] else 'y'} = {cut:.3f} um)")
+
+    worst = max(shares, key=shares.get)
+    verdict = "PASS" if shares[worst] <= LIMIT_PERCENT else "FAIL"
+    figures = ", ".join(f"{layer} {shares[layer]:.1f}%" for layer in LAYERS)
+    print(f"strap_share {shares[worst]:.1f}% ({figures}, limit {LIMIT_PERCENT:g}%) {verdict}")
+    sys.exit(verdict != "PASS")
+
+
+if __name__ == "__main__":
+    main()

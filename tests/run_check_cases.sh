@@ -1,0 +1,69 @@
+#!/bin/bash
+# usage: tests/run_check_cases.sh
+set -o pipefail
+
+project=$(cd "$(dirname "$0")/.." && pwd)
+cases=$project/tests/cases
+work=$project/build/checks/cases
+python=${PYTHON_EXE:-python3}
+mkdir -p "$work"
+cd "$project" || exit 1
+
+failures=0
+
+# run a check that must fail, and whose last line must match the pattern
+expect_fail() {
+    local name=$1 pattern=$2
+    shift 2
+    local log=$work/$name.log
+    "$@" > "$log" 2>&1
+    local status=$?
+    local last
+    last=$(tail -n 1 "$log")
+    if [ $status -ne 0 ] && [[ $last =~ $pattern ]]; then
+        echo "ok    $name: $last"
+    else
+        echo "MISS  $name: exit $status, last line: $last (log $log)"
+        failures=$((failures + 1))
+    fi
+}
+
+expect_pass() {
+    local name=$1
+    shift
+    local log=$work/$name.log
+    if "$@" > "$log" 2>&1; then
+        echo "ok    $name: $(tail -n 1 "$log")"
+    else
+        echo "MISS  $name: exit $?, last line: $(tail -n 1 "$log") (log $log)"
+        failures=$((failures + 1))
+    fi
+}
+
+expect_fail slvt_share '^slvt_share 40\.0% \(limit 35%\) FAIL$' \
+    python3 checks/slvt_share.py "$cases/slvt_share_40pct.v"
+
+expect_fail strap_share '^strap_share 35\.3% \(M6 35\.3%, M7 19\.2%, limit 30%\) FAIL$' \
+    python3 checks/strap_share.py "$cases/strap_share_35pct.def"
+
+"$python" "$cases/gds_stack_m8.py" "$work/gds_stack_m8.gds" || failures=$((failures + 1))
+expect_fail gds_stack '^gds_stack 1 shapes above M7 in gds_stack_case FAIL$' \
+    "$python" checks/gds_stack.py "$work/gds_stack_m8.gds"
+
+expect_fail clock_tree '^clock_tree latency .* skew [0-9.]+ ps \(slow clk, limit 80\) FAIL$' \
+    env WORK="$work/clock_tree" checks/clock_tree.sh "$cases/clock_tree_skew.def" "$cases/clock_tree_skew.sdc"
+
+expect_fail xprop '^xprop netlist seed 1: .* [1-9][0-9]* unknown, .* FAIL$' \
+    env WORK="$work/xprop" NETLIST_FILES="$cases/xprop_unreset_flop.v" checks/xprop.sh 1
+
+# the same chains with SE restored must shift, so that the failure is the tied SE
+sed 's/\.SE(1'"'"'b0)/.SE(scan_en)/' "$cases/scan_shift_se_tied.v" > "$work/scan_shift_se_restored.v"
+expect_pass scan_shift_control env WORK="$work/scan_shift_control" python3 checks/scan_shift.py "$work/scan_shift_se_restored.v"
+expect_fail scan_shift '^scan_shift 8 chains, 23 flip-flops, .* FAIL$' \
+    env WORK="$work/scan_shift" python3 checks/scan_shift.py "$cases/scan_shift_se_tied.v"
+
+if [ $failures -ne 0 ]; then
+    echo "check cases FAIL ($failures not as expected)"
+    exit 1
+fi
+echo "check cases PASS"
