@@ -4,9 +4,11 @@ Design review
 The plan was reviewed against the requirements before design work began, by working
 concrete cases through it and recomputing its budgets. Every finding below was shown by
 a failing case, and the specification was corrected for each. DR-1 to DR-11 come from the
-review of the first plan, and DR-12 to DR-17 from a second review of the corrected plan.
-The last column names the test or run that covers the finding. Results of those tests
-are kept in the runs table, not here.
+review of the first plan, DR-12 to DR-17 from a second review of the corrected plan, and DR-18 from reading the
+RTL against the settled rules.
+The last column names the test or run that covers the finding. Results of runs are kept
+in the runs table and of the protocol models in *Protocol models*. A bench case marked
+planned is not yet among the testbench's runs, and no testbench result is recorded yet.
 
 .. list-table::
    :header-rows: 1
@@ -23,14 +25,16 @@ are kept in the runs table, not here.
      - breaks a requirement if a stage is added
      - Latency is counted from the acceptance cycle to the response cycle (5, at most 6),
        and no stage may be added.
-     - bench latency assertion on every hit, goal on the longest hit latency
+     - latency check of the testbench on every response, bench case test=workload
+       (``FIGURE hit_latency_cycles``)
    * - DR-2
      - The install of page X is written at edge t. A load to X granted at t-1 misses at
        S4 at t+2 and joins the entry, whose wake-ups have already gone, so it is never
        woken.
      - lost request (hang)
      - A finished entry takes no new waiters, and a miss that matches it gets RETRY.
-     - bench case that lines a miss up with the install of its page
+     - protocol models (``make model``, and ``make model-faults`` with FIX_DR2), bench
+       case (planned) that lines a miss up with the install of its page
    * - DR-3
      - Both ports hit bank 0 every cycle. The guard dropped ready for one cycle, but the
        loser still in S0 took the bank in the next cycle, so no sweep or install ran and
@@ -38,8 +42,9 @@ are kept in the runs table, not here.
      - hang of purge and walker
      - The guard holds both ready signals low until the waiting unit is granted, at most
        two cycles.
-     - bench case with both ports colliding on one bank during an ASID purge and a walk,
-       with a watchdog
+     - pipeline model (``make model``, and ``make model-faults`` with FIX_DR3), bench
+       case (planned) with both ports colliding on one bank during an ASID purge and a
+       walk, with a watchdog
    * - DR-4
      - A page purge clears the valid bit at edge 4. A lookup accepted at edge 1 selected
        the valid bits at edge 2 and returns the old translation at edge 5, after
@@ -47,8 +52,8 @@ are kept in the runs table, not here.
      - stale translation after the acknowledge
      - ``pg_ack`` waits until every lookup that selected its valid bits at or before the
        last clear has left S4.
-     - pipeline model, and a bench case with lookups to the purged page in every cycle
-       around the purge
+     - protocol models (``make model``, and ``make model-faults`` with FIX_DR4), bench
+       case (planned) with lookups to the purged page in every cycle around the purge
    * - DR-5
      - Software writes a new anchor base and then a new inverted-table base. A walk
        between the two loads follows a new head through the old table and reports a
@@ -56,7 +61,7 @@ are kept in the runs table, not here.
      - false page faults
      - The word crosses only on a ``control`` write, loads only while the walker is idle,
        and a base or size change empties the chain-head cache.
-     - bench case that switches tables while misses are walked
+     - bench case (planned) that switches tables while misses are walked
    * - DR-6
      - With toggle and acknowledge both 1, the ring sends a word and the core domain is
        reset before it sees the edge. Its acknowledge resets to 0, matches the toggle,
@@ -65,8 +70,8 @@ are kept in the runs table, not here.
      - Each domain's reset state crosses to the other, both hold the handshake in reset,
        the ring side then sends its whole word once, and the walker stays disabled until
        it loads.
-     - bench cases resetting each domain alone in mid-transfer, with an access in the
-       first cycle after each reset
+     - bench cases (planned) resetting each domain alone in mid-transfer, with an access
+       in the first cycle after each reset
    * - DR-7
      - The walker issues a read and the core domain is reset. The first anchor read after
        the reset receives the beat owed to the old read and follows a wrong chain.
@@ -74,8 +79,8 @@ are kept in the runs table, not here.
      - ``l2_rsp_ready`` is low in reset, and ``l2_cancel`` is high while the core domain
        is in reset, during which the L2 drops every beat owed. ``pg_cancel`` does the same
        for an owed ``pg_ack``.
-     - bench case resetting the core domain with an L2 read outstanding, whose L2 model
-       checks the rule
+     - bench case (planned) resetting the core domain with an L2 read outstanding, whose
+       L2 model checks the rule
    * - DR-8
      - A ring reset after byte 2 of a frame for another node drops bytes 3 and 4, and the
        rest is decoded downstream as part of another frame. The asynchronous fall of
@@ -84,31 +89,32 @@ are kept in the runs table, not here.
      - Frames carry a start signal and a check byte, a node acts only on complete checked
        frames and after its reset forwards nothing until the next start, and resets are
        synchronized in assertion too.
-     - bench case resetting the ring domain in mid-frame
+     - bench case (planned) resetting the ring domain in mid-frame
    * - DR-9
      - Hung on a leaf after the tree is built, the SRAM clock pins (50 fF a pair, about
        60 um from the nearest register) arrive 90 to 140 ps late, and the SRAM hold need
        grows to 155 to 205 ps.
      - misses skew, insertion and hold
-     - The SRAM clock pins are sinks of the tree, on a balanced branch along the south
-       edge.
-     - the clock tree is the next milestone, and its insertion and skew script, which
-       includes the SRAM clock pins, covers it at every corner then
+     - The SRAM clock pins are sinks of the tree, on a branch along the south edge that
+       is built before the tree and balanced by it as one sink.
+     - run 007, with the clock tree check (``checks/clock_tree.sh``) on the routed
+       design at both corners, SRAM clock pins included
    * - DR-10
      - With the chain-head SRAMs on the east edge above the row, only about 20 um of the
        edge opens onto the walker, room for about 200 pins against 305 L2 pins.
      - degrades margin
      - The chain-head SRAMs move to the north edge west of the walker, pins facing east,
        and the row ends flush with the east edge.
-     - floorplan check in CI (pin sides, macro placement), global routing without
-       overflow
+     - floorplan check in CI (``checks/floorplan_scan.tcl``, pin sides and macro
+       placement), and the global route of run 007 without overflow
    * - DR-11
      - Ten way SRAMs need about 240 um of row in a 245 um wide outline at 52% and 1.5:1,
        and twelve need 273 um in 259 um.
      - cannot be placed
      - ``WAYS`` is 3 or 4 with this floorplan. Five or six ways need a new floorplan and
        a new review before RTL freeze.
-     - first synthesis cell count and the outline computed from it, in the runs table
+     - run 001 (``WAYS`` = 4 kept at 45,046 cells), and the outline built from it in
+       run 002
    * - DR-12
      - A walk that started before a purge reads the old anchor from memory and fills the
        chain-head cache after the purge has emptied it. A later walk follows that head
@@ -116,29 +122,32 @@ are kept in the runs table, not here.
      - stale translation after the acknowledge
      - Acceptance marks every walk stale and empties the cache in the same cycle, stale
        walks never fill the cache, and no walk can start between the two.
-     - bench case with a walk in flight across a purge, and the pipeline model
+     - protocol models (``make model``, and ``make model-faults`` with FIX_51), bench
+       case (planned) with a walk in flight across a purge
    * - DR-13
      - A core reset of 4 ``clk`` cycles falls between two ``ring_clk`` edges. The ring
        side never sees it, never resends the word, and the walker stays disabled.
      - every later miss hangs
      - The core's reset state reaches the ring side through a flag cleared only after a
        four-phase acknowledge, and the ring side then resends the whole word.
-     - bench case with a short core reset between two ``ring_clk`` edges
+     - bench case (planned) with a short core reset between two ``ring_clk`` edges
    * - DR-14
      - Purges of unrelated pages arrive faster than a walk lasts. Each marks the walk in
        progress stale, so no walk ever installs.
      - every miss hangs
      - After a stale walk the walker repeats the miss at once, and no purge is accepted
        until the repeat has ended.
-     - bench case with back-to-back page purges during misses, with a watchdog on the
-       wake-ups, and the pipeline model
+     - pipeline model (``make model``, and ``make model-faults`` with FIX_53), bench
+       case (planned) with back-to-back page purges during misses, with a watchdog on
+       the wake-ups
    * - DR-15
      - A store to a page whose protection forbids stores, with the change bit clear,
        makes the walker set the change bit in memory.
      - wrong change bit in memory
      - The walker sets C only when stores are allowed. At S4 a protection failure has
        priority over a clear change bit, so the replay gets PROT.
-     - bench case storing to a store-protected page and checking memory and the status
+     - bench case (planned) storing to a store-protected page and checking memory and
+       the status
    * - DR-16
      - A ``control`` write with purge all is pending when a second ``control`` write
        arrives. The first word is replaced or dropped and the purge all is lost.
@@ -146,7 +155,7 @@ are kept in the runs table, not here.
      - Purge all and counter clear stay set until the core loads the word that carried
        them, the newest word is sent again after the pending handshake, and ``status``
        shows busy.
-     - bench case with two ``control`` writes in quick succession
+     - bench case (planned) with two ``control`` writes in quick succession
    * - DR-17
      - With ``P_req_ready`` registered a cycle ahead, a port whose request is granted
        can't accept the next one in that cycle. A cycle simulation of the arbitration
@@ -154,7 +163,15 @@ are kept in the runs table, not here.
      - breaks a requirement (1.4 lookups a cycle)
      - ``P_req_ready = !S0_valid | S0_granted``, a function of flip-flops only in the
        same cycle.
-     - workload run, ``FIGURE lookups_per_cycle``
+     - bench case test=workload (``FIGURE lookups_per_cycle``)
+   * - DR-18
+     - An ASID purge wants every free cycle of the bank it sweeps, and the purge unit
+       came before the walker. A repeated walk waiting for its set read or install in
+       that bank reached the 16-cycle guard, which then held both ports' ready low until
+       the sweep of that bank ended, up to about 240 cycles with no port traffic.
+     - throughput loss during ASID purges
+     - The purge unit and the walker take turns at a free cycle that both want.
+     - bench case (planned) with an ASID purge and a walk in one bank
 
 One assumption was noted without a fault. The IR-drop result rests on a 40 um supply
 feed array, which the requirements do not give, so *Integration notes* state it as a

@@ -3,9 +3,9 @@ Integration notes
 
 ``jambolan_tlb`` is placed once per core, between the core's load pipeline on its west
 side, the L2 on its east side and the purge network and register ring on its north side.
-It is one flat hard block on a seven-metal ASAP7 stack. The ports, encodings and
-protocols are specified in *Jambolan-TLB interface*, and the floorplan and clocking in
-*Jambolan-TLB specification*.
+It is one flat hard block on a seven-metal ASAP7 stack, with a die of 233.48 x 157.06 um
+(run 002). The ports, encodings and protocols are specified in *Jambolan-TLB interface*,
+and the floorplan and clocking in *Jambolan-TLB specification*.
 
 
 Views
@@ -31,8 +31,9 @@ Port budgets
 ------------
 
 The block uses the share of the clock period below inside itself and leaves the rest
-to the chip. Input and output delays are given against the ideal clock at the block's
-pins, with a minimum of 0.
+to the chip. Input and output delays count from the mean clock arrival at the block's
+registers at each corner, not from the clock pin, and have a minimum of 0. Macros and
+clock gates are left out of that mean.
 
 ==========================  ==========  ============  =============  =============
 interface                   edge        clock         input delay    output delay
@@ -54,7 +55,8 @@ Clocks
 
 ``clk`` enters at the southwest corner from the core's clock spine and ``ring_clk`` on
 the north edge. The block's own tree has an insertion delay of at most 350 ps at every
-corner and a skew of at most 80 ps, SRAM clock pins included. The chip balances its spine
+corner and a skew of at most 80 ps, SRAM clock pins included. The measured figures are
+given in *Jambolan-TLB specification*, section Clock tree. The chip balances its spine
 against the insertion delay in the Liberty model. ``ring_clk`` is asynchronous to
 ``clk``, and all crossings between them are inside the block.
 
@@ -101,17 +103,23 @@ that needs protection against a corrupted hop count must provide it outside the 
 Power
 -----
 
-The grid straps on M5, M6 and M7 take at most 30% of the M6 and M7 tracks, aiming at 20%.
+The grid's straps take 27.5% of the M6 and M7 tracks (run 003), under the limit of 30%.
 The block's IR-drop result rests on this condition on the chip's supply plan:
 
    The supply is fed onto the block's M7 straps at a 40 um array for each rail, with
    VDD and VSS offset by 20 um.
 
-A coarser feed, or a feed on another layer, invalidates the block's IR-drop figure. The
-block takes the whole limit of 3% static drop per rail (21 mV at 0.7 V) between the feed
-points and its cells. The drops of the levels add, so the drop of the chip's grid above
-the feed points must be budgeted separately by the chip. Macro power is counted as 35 mW
-(eight 4 mW way SRAMs and two 1.5 mW chain-head SRAMs, estimates).
+The array is taken to start at the die's lower-left corner, with the first VDD site at
+(20, 20) um and the first VSS site at (40, 40) um, and each site is moved onto the
+nearest M7 strap of its rail. ``signoff/power_sources.py`` writes these feed points for
+the IR-drop analysis. They must be generated again whenever the outline or the M7 grid
+changes. A bump array that starts elsewhere, a coarser feed or a feed on another layer
+invalidates the block's IR-drop figure.
+
+The block takes the whole limit of 3% static drop per rail (21 mV at 0.7 V) between the
+feed points and its cells. The drops of the levels add, so the drop of the chip's grid
+above the feed points must be budgeted separately by the chip. Macro power is counted as
+35 mW (eight 4 mW way SRAMs and two 1.5 mW chain-head SRAMs, estimates).
 
 
 Metal stack

@@ -162,9 +162,10 @@ The status is decided at S4 in this order of priority:
 
 A MISS from any of these cases becomes RETRY when the miss queue is full and holds no
 entry for the tag, or when the matching entry has already finished (see Where requests
-meet). The queue makes this decision in the cycle before the response, cycle 4 for a
-request accepted in cycle 0 that did not lose arbitration. If more than one way matches, the lowest-numbered way is taken. The data fields
-are valid for HIT and PROT and are zero for MISS and RETRY.
+meet). The queue makes this decision in the cycle before the response (cycle 4 for a
+request accepted in cycle 0 that did not lose arbitration) from its state in that cycle,
+before the edge that ends it. If more than one way matches, the lowest-numbered way is
+taken. The data fields are valid for HIT and PROT and are zero for MISS and RETRY.
 
 Wake-up status
 ~~~~~~~~~~~~~~
@@ -193,9 +194,15 @@ is not granted this cycle. Otherwise it is high, so a port that is granted every
 accepts a request every cycle.
 
 A request that received MISS gets exactly one wake-up, with its ID, when the walk for its
-page ends, unless a core reset comes first. The wake-up has no fixed latency. One wake-up per port per cycle is sent. A
-requester must not reuse an ID while a wake-up for it is owed, and the outcome of doing
-so is not specified. HIT, PROT and RETRY get no wake-up.
+page ends, unless a core reset comes first. The wake-up has no fixed latency, but it is
+never sent before or in the cycle of the MISS response, so it comes in the cycle after
+that response at the earliest. One wake-up per port per cycle is sent. HIT, PROT and
+RETRY get no wake-up.
+
+A port may reuse a requester ID only after the HIT, PROT or RETRY response of the request
+that carried it, or after the wake-up of its MISS. An ID is therefore never in the
+pipeline twice on one port, and two MISS responses never share one waiter. The outcome
+of an earlier reuse is not specified.
 
 Lookups that hit and access random pages sustain 1.5 lookups a cycle over both ports
 (derived in *Jambolan-TLB specification*, section Arbitration and throughput), and at
@@ -205,16 +212,15 @@ least 1.4 is required.
 L2 port protocol
 ----------------
 
-The walker has at most one L2 request outstanding. A request is accepted in a cycle in
-which ``l2_req_valid`` and ``l2_req_ready`` are both high, and ``l2_req_valid`` and the
-request fields stay unchanged until then. The only exception is a core reset, at which
-``l2_req_valid`` falls without acceptance. A request that was not accepted was never
-issued.
+A request is accepted in a cycle in which ``l2_req_valid`` and ``l2_req_ready`` are both
+high, and ``l2_req_valid`` and the request fields stay unchanged until then. The only
+exception is a core reset, at which ``l2_req_valid`` falls without acceptance. A request
+that was not accepted was never issued. At most one request is outstanding.
 
-Every accepted request is answered by exactly one beat, in the cycle after acceptance at
-the earliest. The beat is taken in a cycle in which ``l2_rsp_valid`` and
-``l2_rsp_ready`` are both high, and ``l2_rsp_ready`` is high whenever the core domain is
-out of reset. ``l2_req_valid`` stays low from the acceptance of a request through the
+Every accepted request is answered by exactly one beat. The beat comes in the cycle after
+acceptance at the earliest, never in the cycle of acceptance. It is taken in a cycle in
+which ``l2_rsp_valid`` and ``l2_rsp_ready`` are both high, and ``l2_rsp_ready`` is high
+whenever the core domain is out of reset. ``l2_req_valid`` stays low from the acceptance of a request through the
 cycle in which its beat is taken. The L2 must not send a beat when none is owed.
 
 ============  ======================================================================
@@ -242,8 +248,8 @@ Purge interface protocol
 A purge is accepted in a cycle in which ``pg_req_valid`` and ``pg_req_ready`` are both
 high. The block takes one purge at a time. ``pg_req_ready`` is high only when the core
 domain is out of reset, no purge (port or ring) is in progress or loaded and waiting, and
-the walker is not repeating a stale walk. It is low in the cycle of ``pg_ack`` and can
-rise in the next cycle at the earliest.
+the walker is not repeating a stale walk. It can be high in the cycle of ``pg_ack``, so
+the next purge can be accepted in that cycle.
 
 =========  ===================================================================
 kind       effect
@@ -261,7 +267,11 @@ repeated (see Where requests meet).
 
 ``pg_ack`` is a one-cycle pulse, exactly one per accepted purge. It is raised only when
 the sweep has finished, every lookup that selected its valid bits at or before the last
-valid-bit clear of the purge has given its response, and every stale walk has ended.
+valid-bit clear of the purge has given its response, and every stale walk has ended. The
+last clear of a page purge is two cycles after its set read is granted the bank, and a
+lookup granted in the cycle of that clear counts as having selected its valid bits before
+it. ``pg_ack`` is high no earlier than the cycle after the last of those lookups has given
+its response, never in the same cycle.
 From the cycle of ``pg_ack`` on, no response returns HIT or PROT from a translation that
 the purge removed, unless a walk that started after the acceptance installed it again.
 
@@ -508,9 +518,11 @@ is all 0 with a chain limit of 8, so the walker is disabled.
    remembered, and the newest word is sent as soon as the pending transfer completes.
    Purge all and counter clear stay set until the word that carried them is loaded, so
    no request is lost.
-3. The core domain loads a word only in a cycle in which the walker is idle, and the
-   walker starts no walk while a word is waiting to load. A word therefore loads at the
-   latest when the walk in progress ends.
+3. The core domain loads a word only in a cycle in which the walker is idle and no
+   loaded purge all is still running. The walker takes no new miss while a word is
+   waiting to load, so the word loads at the latest when the walk in progress (and its
+   repeat, if it went stale) ends, and a steady stream of misses can't keep a table
+   switch or a purge all from loading.
 4. A loaded word whose base or size differs from the previous one empties the chain-head
    cache. A loaded purge all starts a full purge (without ``pg_ack``), and a loaded
    counter clear zeroes the counters.
@@ -605,9 +617,11 @@ Where requests meet
        alternates, and after a core reset ``if`` wins the first tie. The loser's ready
        is low and it is granted in the next cycle, so its response comes in cycle 6.
    * - a port and the walker or purge unit on one bank
-     - The port wins. The purge unit and then the walker use bank cycles that no S0
-       request wants. Once either has waited 16 cycles, both ports' ready is held low
-       until it is granted, which takes at most two cycles.
+     - The port wins. The purge unit and the walker use bank cycles that no S0
+       request wants, and take turns at a free cycle that both want (the purge unit
+       first after a core reset). Once either has been refused for 16 cycles, the starvation guard
+       holds both ports' ready low until that unit is granted. It is granted within two
+       further cycles, so the guard keeps both ready signals low for at most 3 cycles.
    * - a lookup and an install on one set
      - A lookup that read the set before the install write misses. If its miss is
        matched in or before the cycle in which the write is granted, it joins the entry
@@ -617,12 +631,17 @@ Where requests meet
      - A miss matched in or before the cycle in which the entry finishes joins it and
        is woken with the entry's status. A miss matched after that gets RETRY.
    * - a purge and a walk
-     - Every walk in progress at acceptance is stale. It fills no chain-head entry,
-       installs nothing and reports nothing, and is repeated at once from the start
-       (sampling the store flag again). No purge is accepted until the repeat ends. The
-       walker takes no entry and requests no bank in the acceptance cycle, so an install
-       write is either before the acceptance (and the sweep sees it) or belongs to a
-       walk that read memory after it.
+     - Every walk in progress at acceptance is stale, and so is a walk that takes its
+       queue entry in the acceptance cycle. A stale walk starts no new L2 request and
+       fills no chain-head entry, also not from an anchor beat taken in the acceptance
+       cycle. It ends when its outstanding request returns, dropping the beat, or at once
+       when it is in its install steps. It installs nothing and reports nothing, and in
+       the cycle in which it ends the walker repeats the miss from a new chain-head cache
+       lookup (sampling the store flag again). No purge is accepted until the repeat
+       ends.
+   * - a purge and an install write in one cycle
+     - The write is made. The purge reads the set later and clears the new way if its
+       tag matches.
    * - a purge and a lookup on one page
      - A lookup that selected its valid bits at or before the clear may still hit, and
        responds before ``pg_ack``. A later lookup misses.
@@ -643,7 +662,7 @@ Where requests meet
    * - two wake-ups owed on one port
      - One per cycle, in a free order.
    * - two purges
-     - One at a time. The next is accepted after ``pg_ack`` at the earliest.
+     - One at a time. The next is accepted in the cycle of ``pg_ack`` at the earliest.
    * - a ring purge all and a port purge
      - One at a time. A port purge in progress finishes with its ``pg_ack`` first. A
        loaded purge all keeps ``pg_req_ready`` low until it is done, and gives no
@@ -651,5 +670,6 @@ Where requests meet
    * - a counter event and a counter clear
      - The counter reads 0 after that cycle.
 
-The purge, lookup, walk and install ordering was settled by model checking, and the rules
-and counterexamples are given in *Protocol models*.
+The purge, lookup, walk and install ordering, the wake-up order and the ID rule were
+settled by model checking. The models and their counterexamples are described in
+*Protocol models*.

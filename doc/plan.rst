@@ -99,10 +99,12 @@ Arbitration and throughput
 
 Each bank takes one access a cycle. When both ports' S0 requests want one bank, the one
 that lost in the previous cycle wins, and a tie alternates by one flip-flop per bank. The
-loser's ready stays low and it wins in the next cycle. The purge unit and then the walker
-use bank cycles that no S0 request wants. Once either has waited 16 cycles, both ready
-signals are held low until it has been granted, which takes at most two cycles because
-S0 drains. An accepted request is never delayed by them.
+loser's ready stays low and it wins in the next cycle. The purge unit and the walker use
+bank cycles that no S0 request wants, and take turns at a free cycle that both want, so
+that an ASID sweep, which wants every free cycle of its bank, cannot hold off the walker
+until the guard stops both ports. Once either has been refused for 16 cycles,
+both ready signals are held low until it has been granted, which happens within two
+further cycles because S0 drains. An accepted request is never delayed by them.
 
 The throughput follows from the ready rule
 
@@ -153,16 +155,18 @@ with the same tag is rewritten in place, else the victim is the lowest invalid w
 the lowest way whose NRU bit is clear. The whole way word is written with both parities,
 and the way's valid and NRU bits are set at the same edge.
 
-A purge accepted while a walk is in progress makes the walk stale. In the same cycle every chain-head cache
-valid bit is cleared. A stale walk never fills the cache, never installs and reports no
-result. When it ends, the walker repeats the same miss at once, and no purge is accepted
-until the repeat has ended, so a stream of unrelated purges can't keep every walk from
-installing. The walker takes no entry and requests no bank in the cycle in which a purge is
-accepted.
+A purge accepted while a walk is in progress makes the walk stale, and in the same cycle
+every chain-head cache valid bit is cleared. A stale walk never fills the cache, never
+installs and reports no result. When it ends, the walker repeats the same miss at once,
+and no purge is accepted until the repeat has ended, so a stream of unrelated purges can't
+keep every walk from installing. A walk that starts, takes an anchor beat or writes its
+install in the acceptance cycle is handled as given in *Jambolan-TLB interface*, section
+Where requests meet.
 
-The walker has one L2 request outstanding at most. It starts no walk while a
-configuration word waits to load, so a new word loads at the latest when the current walk
-ends.
+The walker has one L2 request outstanding at most. It takes no new miss while a
+configuration word waits to load, so the word loads at the latest when the current walk
+ends, and a steady stream of misses can't keep a table switch or a ring purge all from
+loading.
 
 
 Purge unit
@@ -178,9 +182,10 @@ bits at or before the last valid-bit clear has left S4, and every stale walk has
 A lookup that selected its valid bits before the clear can still return the old
 translation, and the second condition keeps that response ahead of the acknowledge.
 
-The ordering of purge, lookup, walk and install is model-checked before ``tlb_purge``
-and ``tlb_walker`` are written. The rules settled that way, and what the models leave
-out, are given in *Protocol models*.
+The ordering of purge, lookup, walk and install was model-checked before ``tlb_purge``
+and ``tlb_walker`` were written. The rules that the models settled are part of
+*Jambolan-TLB interface* (sections Lookup port timing, Purge interface protocol and Where
+requests meet). The models and what they leave out are described in *Protocol models*.
 
 
 Register ring and crossings
@@ -259,6 +264,8 @@ Floorplan
 
 The core area is the cell area plus the macro area, divided by the starting utilization
 of 0.52, on a 1.5:1 rectangle with the long side east to west. It is fixed at RTL freeze.
+It was first sized from an estimate. The flow computes it from the synthesized netlist
+with the same formula and rounds it to the site and row grid.
 
 =============================  ===================================================
 quantity                       value
@@ -267,37 +274,50 @@ way SRAM area                  8 x 16.72 x 84 = 11,235.8 um2
 chain-head SRAM area           2 x 16.72 x 21.6 = 722.3 um2
 macro area                     11,958.1 um2
 cell area, estimate            5,600 um2 (planned, about 48,000 cells)
-cell area, synthesized         to be filled from the first synthesis run
 core area from the estimate    (5,600 + 11,958) / 0.52 = 33,766 um2
 outline from the estimate      225 x 150 um (W = sqrt(1.5 x A), H = W / 1.5)
+cell area, synthesized         6,045 um2, 45,046 cells (run 001)
+core, as built                 229.39 x 152.82 um, 1.5:1 east to west (run 002)
+die, as built                  233.48 x 157.06 um (run 002)
+starting utilization           52% (run 002)
 =============================  ===================================================
 
-The outline is recomputed from the synthesized cell area with the same formula and
-rounded to the site and row grid.
+The synthesized cell area is above the estimate, so the core is 4.4 um wider and 2.8 um
+taller than planned.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
-An 84 um macro fits only once in a 150 um height, so the eight way SRAMs form one row on
-the south edge. Their pins are on M4 along one vertical edge, with read data at one end
-and clock and address at the other. Neighbouring macros face each other across a shared
-pin channel of about 12 um and are mirrored about the x axis, so that clock and address
-pins are at the south end and read-data pins at the north end, next to the logic. The
-western macro of each pair is placed R180 and the eastern one MX. Bank 0 is the western
-four and bank 1 the eastern four. The row ends flush with the east edge of the core and
-starts about 40 um from the west edge, which leaves the southwest corner to the clock
-root, the reset synchronizers and the scan ports.
+An 84 um macro fits only once in the core height, so the eight way SRAMs form one row on
+the south edge. The row stands 1.08 um above the core edge, the first row boundary at
+which the SRAM pins fall on M4 tracks (run 002). The pins are on M4 along one vertical
+edge, with read data at one end and clock and address at the other. Neighbouring macros
+face each other across a shared pin channel and are mirrored about the x axis, so that
+clock and address pins are at the south end and read-data pins at the north end, next to
+the logic. The western macro of each pair is placed R180 and the eastern one MX. Bank 0
+is the western four and bank 1 the eastern four. The row runs from x = 45.90 um to
+231.42 um on the die (run 004). It ends flush with the east edge of the core, 0.02 um
+inside it because the macros snap to the placement sites, and it starts 43.8 um from the
+west edge, which leaves the southwest corner to the clock root, the reset synchronizers
+and the scan ports.
+
+Pairs stand back to back with a 0.02 um gap, which is closer than the M4 spacing of the
+two macros' obstructions. The router leaves one M4 spacing violation in each of the three
+gaps (run 007). They go away only if the macros of each pair abut or stand at least one
+site apart, which is a change of the floorplan fixed at RTL freeze.
 
 The two chain-head SRAMs are stacked against the north edge just west of the walker,
 mirrored about the y axis (MY) so that their pins face east to it. The east edge above
 the row is kept for the L2 pins and registers.
 
-Above the row, the lookup ports sit at the west end, each bank's compare and select logic
-above its own macros, the arbiter and miss queue between the banks, the purge unit in the
-middle of the north side, and the walker, L2 registers, ring node and register crossing
-in the northeast. Read registers and the hold buffers of the SRAM inputs sit in the pin
-channels. The macro placement, pin placement and region guides are scripts that find the
-macros and ports by query.
+Above the row, the lookup ports are planned at the west end, each bank's compare and
+select logic above its own macros, the arbiter and miss queue between the banks, the
+purge unit in the middle of the north side, and the walker, L2 registers, ring node and
+register crossing in the northeast. Read registers and the hold buffers of the SRAM
+inputs sit in the pin channels. No region guides are used. Without them the placer put
+the lookup-port registers near the middle of the die and the valid and NRU bits of bank 1
+west of bank 0 (run 002), and timing is met without them (run 007). The macro and pin
+placement are scripts that find the macros and ports by query.
 
 Pin placement
 ~~~~~~~~~~~~~
@@ -324,15 +344,20 @@ Sizes and margins
 ====================================  ===============================================================
 quantity                              derivation
 ====================================  ===============================================================
-macro row length                      8 x 16.72 + 4 channels x 12 + 3 gaps of about 1 = about 185 um
-row start from the west edge          225 - 185 = about 40 um
-height above the row                  150 - 84 = 66 um
-pin channel                           about 400 nets run north through each channel (256 read bits of
+pin channel                           About 400 nets run north through each channel (256 read bits of
                                       the pair, 128 shared write bits, address and control). 12 um
-                                      gives 333 M3 and 250 M5 tracks, so they take about 70%.
+                                      gives 333 M3 and 250 M5 tracks, so they take about 70%, and
+                                      12 um is the least width.
+pin channel, as built                 12.93 um (run 004). In the wider core, 12 um channels gave a
+                                      181.9 um row starting 47.5 um from the west edge, so the
+                                      channels were widened to bring the row to the planned length.
+                                      The floorplan check holds them to 11.5 to 13.0 um.
+macro row length                      8 x 16.72 + 4 channels x 12.93 + 3 gaps x 0.02 = 185.5 um
+row start from the west edge          229.39 um of core less the row, 43.8 um (run 004)
+height above the row                  152.82 - 1.08 - 84 = 67.7 um
 west pin pitch                        300 pins on about 150 um, 0.5 um
 east pin pitch                        305 pins on every fourth M4 track (0.192 um) need 58.6 um of the
-                                      66 um above the row
+                                      67.7 um above the row
 ways that fit                         ``WAYS`` = 5 needs about 240 um of row in a 245 um outline, so
                                       only 3 or 4 fit this floorplan
 ====================================  ===============================================================
@@ -340,31 +365,48 @@ ways that fit                         ``WAYS`` = 5 needs about 240 um of row in 
 ``WAYS`` sizing
 ~~~~~~~~~~~~~~~
 
-``WAYS`` is 4 as planned (ten macros), and the architects accept 3 to 6. At the first
-synthesis ``WAYS`` is set to 3 or 4, whichever gives the cell count nearest 48,000. If 4
-still falls short, the planned size is corrected rather than padded. Five or six ways
-need a new floorplan and a new design review before RTL freeze.
+``WAYS`` is 4 as planned (ten macros), and the architects accept 3 to 6. The first
+synthesis was to set ``WAYS`` to 3 or 4, whichever gave the cell count nearer 48,000, and
+to correct the planned size rather than pad the design if 4 still fell short. Five or six
+ways need a new floorplan and a new design review before RTL freeze.
 
-==============================  ====================================================
-item                            value
-==============================  ====================================================
-``WAYS`` chosen                 4 (planned)
-cell count at ``WAYS`` = 4      to be filled from the first synthesis run
-cell count at ``WAYS`` = 3      to be filled, if that synthesis is run
-run                             to be filled (runs table)
-==============================  ====================================================
+==========================  ======  =========  ==========  =========================================
+build (run 001)             cells   registers  area (um2)  note
+==========================  ======  =========  ==========  =========================================
+``WAYS`` = 4, first RTL     44,071  8,551      17,909.4    11,958 um2 of it SRAM
+``WAYS`` = 4, later RTL     45,046  8,554      18,002.8    11,958 um2 of it SRAM, placed in runs 002
+                                                           to 004
+``WAYS`` = 3, later RTL     42,306  7,256      14,549.2    9,146 um2 of it SRAM
+==========================  ======  =========  ==========  =========================================
+
+``WAYS`` stays at 4, the count nearer 48,000. The later build falls 6.2% short of the
+48,000-cell estimate, so the planned size is corrected to the measured 45,046 cells, and
+no logic is added to reach the estimate.
 
 
 Clock tree
 ----------
 
 The clock enters at the southwest corner, the farthest point from the walker and bank 1.
-A trunk of large buffers on M6 and M7, at double width and spacing, runs from the pin to
-the centre of the sinks, and the tree is built below it. The SRAM clock pins are sinks of
-the tree, on a branch along the south edge with one buffer at the foot of each pin
-channel, balanced with the registers. A pair of SRAM clock pins is 50 fF about 60 um from
-the nearest register, so a pin hung on a leaf after the tree is built would arrive 90 to
-140 ps late.
+A trunk of large buffers on M6 and M7 runs from the pin to the centre of the sinks, and
+the tree is built below it. A pair of SRAM clock pins is 50 fF about 60 um from the
+nearest register, so a pin hung on a leaf after the tree is built would arrive 90 to
+140 ps late. The SRAM clock pins are therefore sinks of the tree, on a branch along the
+south edge that is balanced with the registers.
+
+The tree builder, given every SRAM clock pin as a sink of its own, put them on leaves with
+long wires and left 109.5 ps of skew at the slow corner (run 006). The flow therefore
+builds the SRAM branch before the tree. One BUFx12f foot buffer at the south end of each
+pin channel drives the two SRAM clock pins that face each other there, and a BUFx24 head
+buffer at the west end of the row drives the four feet along the south edge. The tree
+builder takes the head as one sink and balances it, counting the delay behind it. The
+chain-head SRAMs are sinks of the tree itself.
+
+The trunk and the south branch are routed on M6 and M7 at double spacing. This is a
+deviation from the planned trunk, which also had double width. The width tables of M6 and M7 allow
+0.032 um and then 0.16 um, so a double-width wire of 0.064 um can't be drawn there, and
+the router wrote it as a taper without the extra spacing (run 006). The rule therefore
+keeps the minimum width.
 
 ===================================  ========================================================
 budget                               value
@@ -372,13 +414,27 @@ budget                               value
 insertion delay, every corner        100 ps trunk + 200 ps below it + 50 ps reserve = 350 ps
 skew, all sinks with SRAM pins       80 ps
 SRAM input hold                      50 ps + 10% for the typical-only view + 8 ps uncertainty
-                                     + measured skew = 63 ps + skew (skew to be filled from
-                                     the first clock tree run)
+                                     + skew = 63 ps + skew
 ===================================  ========================================================
 
-The SRAM hold is provided by delay cells placed before each shared net fans out to the
-macros. The project's own script measures insertion and skew including the SRAM clock
-pins, because the sign-off figures leave the macros out.
+The project's own clock tree check measures insertion and skew including the SRAM clock
+pins, because the sign-off figures leave the macros out. On the routed design, with the
+flow's extraction, it reads (run 007):
+
+==============  ======  ======================  =========
+clock           corner  arrival at the sinks    skew
+==============  ======  ======================  =========
+``clk``         slow    225.1 to 285.7 ps       60.6 ps
+``clk``         fast    142.6 to 178.2 ps       35.6 ps
+``ring_clk``    slow    105.9 to 134.6 ps       28.7 ps
+``ring_clk``    fast    62.0 to 79.9 ps         17.8 ps
+==============  ======  ======================  =========
+
+Insertion stays under 350 ps and skew under 80 ps at both corners. The check counts the
+early and late derates into the skew, about 29 ps of the 60.6 ps. The SRAM hold is met by
+the flow's hold repair, and the worst hold into an SRAM is +10.0 ps at the fast corner
+(run 007). Figures that involve the SRAM pins rest on the SRAMs' typical-only views and
+are estimates. The clock checks of sign-off have not been run.
 
 
 Power grid
@@ -386,15 +442,32 @@ Power grid
 
 VDD and VSS use M1 and M2 rails, M5 straps running north to south over the rows and the
 macros (where they meet the macros' M4 supply pins), M6 straps east to west and M7 straps
-north to south. Straps take at most 30% of the M6 and M7 tracks, and the grid aims at 20%
-to leave room for the read-data return path.
+north to south. Straps take at most 30% of the M6 and M7 tracks. The grid was first drawn
+at 20% of them, to leave room for the read-data return path.
 
 The supply is taken to be fed at a 40 um array for each rail, with VDD and VSS offset by
 20 um, on the M7 straps. The requirements give no feed pitch, so the IR-drop result
 rests on this assumption, and *Integration notes* state it as a condition on the chip's
-supply plan. The M7 straps therefore alternate VDD and VSS at a 20 um pitch so that every
-feed site lands on a strap of its own rail. One 20 um pitch holds 312 M7 tracks, so a
-strap and its spacing may block about 62 of them at the 20% aim and 93 at the 30% limit.
+supply plan.
+
+At 20% (0.544 um M6 and M7 straps at a 7.04 um pitch, M5 at 5.4 um) the placement
+tool's estimate of static drop gave 24.4 mV on VSS, over the 21 mV limit (run 002). Most
+of that drop is in the M6 and M7 mesh that spreads the current of each feed point, and
+halving the M5 pitch alone gained only 2 to 3 mV (run 003). The grid was therefore made
+denser on all three layers:
+
+=========  ==========  ========  =================================================
+layer      width       pitch     straps in one pitch
+=========  ==========  ========  =================================================
+M5         0.12 um     2.7 um    one VDD and one VSS
+M6, M7     0.544 um    5.12 um   one VDD and one VSS
+=========  ==========  ========  =================================================
+
+A 0.544 um strap and its spacing block 11 of the 0.064 um tracks of M6 or M7, so one
+pitch loses 22 of its 80 tracks, 27.5% (run 003). That is above the first 20% and under
+the 30% limit. The project's strap-share check, which counts one spacing for each strap,
+reads 25.1% on M6 and 24.8% on M7 (run 007). With a strap of each rail every 5.12 um,
+every feed site lies within 2.56 um of a strap of its own rail and is moved onto it.
 
 =================================  =================================================
 item                               value
@@ -404,8 +477,12 @@ chain-head SRAM power              2 x 1.5 mW = 3 mW (estimate)
 macro power                        35 mW
 cell power                         to be filled from the workload run's activity
 static IR drop limit, each rail    3% of 0.7 V = 21 mV, all at this level
-static IR drop                     to be filled from the first sign-off run
+static IR drop, estimate           VDD 13.1 mV, VSS 16.6 mV (run 003)
+static IR drop, sign-off           not yet run
 =================================  =================================================
+
+The estimate of run 003 is the placement tool's, at the slow corner with the flow's
+default activity (71 mW with the SRAMs), and is not a sign-off figure.
 
 
 Technology
@@ -433,8 +510,10 @@ clock skew                  at most 80 ps
 SLVT share                  at most 35% of cells, LVT unrestricted
 ==========================  ==========================================================
 
-Synthesis maps to LVT first and uses SLVT where timing needs it. Ports are timed against
-the ideal clock at the pin, so an output path also carries its launch insertion delay.
+Synthesis maps to LVT first and uses SLVT where timing needs it. Port delays count from
+the mean clock arrival at the block's registers at each corner (from the ideal clock
+before the tree is built), so a port path carries only its own register's distance from
+that mean, which the skew limit bounds.
 
 =============  ========  =================  ======================================
 interface      budget    external           left inside, less uncertainty
@@ -446,11 +525,11 @@ interface      budget    external           left inside, less uncertainty
 ``scan_``      50%       0.556 ns, 5.0 ns   0.523 ns in ``func``
 =============  ========  =================  ======================================
 
-With 350 ps of launch insertion, an ``l2_`` output has 0.172 ns left, so every L2 output
-leaves a flip-flop at the east edge without logic after it. A ``pg_`` output has 0.228 ns
-and a lookup ready 0.339 ns. The minimum input delay is 0, so each of the 492 data and
-handshake inputs of the lookup, L2 and purge interfaces needs a delay of at least its capture flip-flop's insertion plus 8 ps at the fast
-corner, and the hold repair adds it near the pins.
+The L2 budget is the tightest, so every L2 output leaves a flip-flop at the east edge
+without logic after it. The minimum input delay is 0, so each of the 492 data and
+handshake inputs of the lookup, L2 and purge interfaces needs a delay of at least the
+time by which its capture flip-flop's clock arrives after the mean, plus 8 ps, at the fast
+corner. The hold repair adds it near the pins.
 
 Flat timing across a hierarchy does not apply, because the block is one flat level.
 

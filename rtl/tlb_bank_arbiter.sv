@@ -31,6 +31,9 @@ module tlb_bank_arbiter (
     logic [1:0] if_wins;
     logic [1:0] collide;
     logic [1:0] free;
+    logic [1:0] walker_wants;
+    logic [1:0] shared_cycle;
+    logic [1:0] walker_turn;
     logic       purge_grant;
     logic [4:0] purge_wait;
     logic [4:0] walker_wait;
@@ -45,8 +48,10 @@ module tlb_bank_arbiter (
             if_bank_grant[b] = if_wants[b] && (!op_wants[b] || if_wins[b]);
             op_bank_grant[b] = op_wants[b] && (!if_wants[b] || !if_wins[b]);
             free[b] = !if_wants[b] && !op_wants[b];
-            purge_bank_grant[b] = free[b] && purge_valid[b];
-            walker_bank_grant[b] = free[b] && walker_valid && (walker_bank == b[0]) && !purge_valid[b] && !purge_accept;
+            walker_wants[b] = free[b] && walker_valid && (walker_bank == b[0]) && !purge_accept;
+            shared_cycle[b] = walker_wants[b] && purge_valid[b];
+            purge_bank_grant[b] = free[b] && purge_valid[b] && !(shared_cycle[b] && walker_turn[b]);
+            walker_bank_grant[b] = walker_wants[b] && (!purge_valid[b] || walker_turn[b]);
         end
     end
 
@@ -66,6 +71,21 @@ module tlb_bank_arbiter (
             for (int b = 0; b < 2; b++) begin
                 if (collide[b] && !if_lost && !op_lost) begin
                     tie_to_op[b] <= !tie_to_op[b];
+                end
+            end
+        end
+    end
+
+    // purge and walker take turns at a free cycle that both want, so that
+    // an ASID sweep, which wants every free cycle of its bank, cannot hold
+    // the walker off until the guard stops both ports
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            walker_turn <= 2'b00;
+        end else begin
+            for (int b = 0; b < 2; b++) begin
+                if (shared_cycle[b]) begin
+                    walker_turn[b] <= !walker_turn[b];
                 end
             end
         end
