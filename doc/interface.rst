@@ -412,9 +412,11 @@ The walk is not seen directly at the ports, but its L2 traffic and results are.
    1), and a last permitted read that neither matches nor ends the chain ends the walk
    with ERROR. An index at or above ``1 << inv_size`` ends it with ERROR before it is
    read.
-4. A chain that ends without a match after a head from the cache is walked once more
-   from memory (anchor read, cache bypassed), and the read count starts again for that
-   pass. An end without a match after a head from memory is PAGE_FAULT.
+4. A walk that started from a head in the cache and ends without a match, at the chain
+   limit or at an index outside the table is walked once more from memory (anchor read,
+   cache bypassed), because the cached head can be older than the table. The read count
+   starts again for that pass. An end without a match after a head from memory is
+   PAGE_FAULT, and the other two ends are ERROR.
 5. On a match the walker sets R if it is clear, and sets C if the store flag is set, C is
    clear and ``prot[1]`` is 0. A store that protection forbids never sets C. If a bit is
    needed, one set-bits command is sent to the entry. If the returned entry's tag or

@@ -140,8 +140,9 @@ The walker takes the oldest WAITING entry while the loaded walker enable is 1. I
 page and ASID into the anchor index, looks the head up in the chain-head cache and reads
 the anchor line from memory on a miss. It then reads one inverted-table entry per L2 beat
 along the chain until the tag matches, the chain ends or ``chain_limit`` is reached. A
-chain that ends without a match after a cached head is walked once more from memory
-before a page fault is reported. The steps and their limits are listed in
+walk that started from a cached head and ends without a match, at the chain limit or
+outside the table is walked once more from memory before a fault or an error is
+reported, because a cached head can be older than the table. The steps and their limits are listed in
 *Jambolan-TLB interface*, section Walk.
 
 On a match whose reference bit is clear, or whose change bit is clear for a queued store

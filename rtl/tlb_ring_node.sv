@@ -49,6 +49,8 @@ module tlb_ring_node (
     logic        check_good;
     logic        frame_commit;
     logic [7:0]  out_data_next;
+    logic        out_valid;
+    logic        out_start;
     logic [31:0] register_value;
 
     // registers
@@ -199,13 +201,17 @@ module tlb_ring_node (
     // forwarding, one cycle of delay
     always_ff @(posedge ring_clk) begin
         if (ring_reset) begin
-            ring_out_valid <= 1'b0;
-            ring_out_start <= 1'b0;
+            out_valid <= 1'b0;
+            out_start <= 1'b0;
         end else begin
-            ring_out_valid <= ring_in_valid & (forwarding | ring_in_start);
-            ring_out_start <= ring_in_valid & ring_in_start;
+            out_valid <= ring_in_valid & (forwarding | ring_in_start);
+            out_start <= ring_in_valid & ring_in_start;
         end
     end
+
+    // the byte loaded at the edge that asserts the reset is masked as well
+    assign ring_out_valid = out_valid & ~ring_reset;
+    assign ring_out_start = out_start & ~ring_reset;
 
     always_ff @(posedge ring_clk) begin
         ring_out_data <= out_data_next;

@@ -314,7 +314,12 @@ module tlb_walker #(
                 end
 
                 S_ENTRY: begin
-                    if ((steps >= step_limit) || index_out_of_range) begin
+                    if (((steps >= step_limit) || index_out_of_range) && from_cache) begin
+                        // a chain from a cached head that runs out is walked once more from memory
+                        steps <= '0;
+                        state <= S_ANCHOR;
+                    end
+                    else if ((steps >= step_limit) || index_out_of_range) begin
                         result_status <= STATUS_ERROR;
                         result_l2_error <= 1'b0;
                         state <= S_FINISH;
