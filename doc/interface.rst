@@ -633,14 +633,17 @@ Where requests meet
      - A miss matched in or before the cycle in which the entry finishes joins it and
        is woken with the entry's status. A miss matched after that gets RETRY.
    * - a purge and a walk
-     - Every walk in progress at acceptance is stale, and so is a walk that takes its
-       queue entry in the acceptance cycle. A stale walk starts no new L2 request and
-       fills no chain-head entry, also not from an anchor beat taken in the acceptance
-       cycle. It ends when its outstanding request returns, dropping the beat, or at once
-       when it is in its install steps. It installs nothing and reports nothing, and in
-       the cycle in which it ends the walker repeats the miss from a new chain-head cache
-       lookup (sampling the store flag again). No purge is accepted until the repeat
-       ends.
+     - The purge takes effect in the cycle after its handshake (the purge unit's start
+       cycle). Every walk in progress then is stale, and so is a walk that takes its
+       queue entry in that cycle. A stale walk fills no chain-head entry, also not from
+       an anchor beat taken in that cycle. A read that it issues in that cycle is still
+       sent, and its beat is dropped; it issues no request after it. It ends when its
+       outstanding request returns, or at once when it is in its install steps. It
+       installs nothing and reports nothing, and in the cycle after it ends the walker
+       repeats the miss from a new chain-head cache lookup. The repeat keeps the store
+       flag sampled when the entry was taken, so a store that joined later and still
+       finds its change bit clear on replay misses again. No purge is accepted until the
+       repeat ends.
    * - a purge and an install write in one cycle
      - The write is made. The purge reads the set later and clears the new way if its
        tag matches.
