@@ -7,6 +7,14 @@ PICTURE_EXE = openroad
 # stamps of later stages would see a change on every run.
 export EDA_NO_STAMP = 1
 
+# layout commands of the router's own, for the flow's hooks
+export LAYOUT_TOOL_TCL = $(PROJECT_DIR)/tools/layout.tcl
+
+# The tree builder spends skew on timing unless -max_skew bounds it. Skew is
+# judged with the early and late derates, about 29 ps at 290 ps of latency,
+# so the tree's own skew is held to 30 ps of the 80 ps limit.
+export CTS_TOOL_ARGS = -max_skew 30
+
 # synthesis
 SYNTH_CMD = $(SYNTH_EXE) $(PROJECT_DIR)/tools/synth.tcl
 
@@ -18,6 +26,12 @@ ORFS_CMD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # pictures
 PICTURE_CMD = QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_init -no_splash
+
+# Edges over capacity after the last full global route, as the router reports
+# them. It accepts such edges where tracks are left, so the Makefile stops on
+# them before detailed routing, and also when the route's table is missing.
+GRT_OVERFLOW = GRT-9010\] [0-9]+ gcell edges exceed
+GRT_CLEAN = ^Total +[0-9]+ +[0-9]+ +[0-9.]+% +0 / +0 / +0 *$$
 
 # A constraint that names no object is only a warning of the timer, so the
 # stage logs are searched for these messages and the stage fails on any.
