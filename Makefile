@@ -33,10 +33,23 @@ PLACE_DB := $(RESULTS)/3_place.odb
 PLACE_DEF := $(RESULTS)/3_place.def
 PICTURE := $(PROJECT_DIR)/doc/layout_placed.png
 PICTURE_BUILD := $(FLOW_WORK)/pictures/$(RUN)/layout_placed.png
+CTS_DB := $(RESULTS)/4_cts.odb
+CTS_DEF := $(RESULTS)/4_cts.def
+CLOCK_CHECK := $(REPORTS)/4_cts_clock_tree.txt
+GRT_DB := $(RESULTS)/5_1_grt.odb
+GRT_DEF := $(RESULTS)/5_1_grt.def
+ROUTE_DB := $(RESULTS)/5_route.odb
+ROUTE_DEF := $(RESULTS)/5_route.def
+FINAL_DEF := $(RESULTS)/6_final.def
+FINAL_GDS := $(RESULTS)/6_final.gds
+FINAL_SPEF := $(RESULTS)/6_final.spef
+ROUTED_CLOCK_CHECK := $(REPORTS)/6_final_clock_tree.txt
+ROUTED_PICTURE := $(PROJECT_DIR)/doc/layout_routed.png
+ROUTED_PICTURE_BUILD := $(FLOW_WORK)/pictures/$(RUN)/layout_routed.png
 
 FLOW_SETTINGS := $(PROJECT_DIR)/flow/config.mk
 
-.PHONY: platform synth floorplan gpl place picture FORCE
+.PHONY: platform synth floorplan gpl place picture cts grt route gds routed_picture FORCE
 .DELETE_ON_ERROR:
 
 platform: $(PLATFORM_DONE)
@@ -45,6 +58,11 @@ floorplan: $(FLOORPLAN_DB)
 gpl: $(GPL_DB)
 place: $(PLACE_DB)
 picture: $(PICTURE)
+cts: $(CTS_DB) $(CLOCK_CHECK)
+grt: $(GRT_DB)
+route: $(ROUTE_DB)
+gds: $(FINAL_GDS) $(ROUTED_CLOCK_CHECK)
+routed_picture: $(ROUTED_PICTURE)
 
 # content stamps
 # A stage's .inputs file holds the sha256 of its inputs and settings. It is
@@ -125,4 +143,74 @@ $(PICTURE_BUILD): $(PICTURE_BUILD).inputs
 	    $(PICTURE_CMD) flow/picture.tcl
 
 $(PICTURE): $(PICTURE_BUILD)
+	cp $< $@
+
+# clock tree, then timing repair against the tree
+$(CTS_DB).inputs: FORCE $(PLACE_DB)
+	$(call stamp,$(PLACE_DB).inputs $(FLOW_SETTINGS) $(SDC_FILE) $(LAYOUT_TOOL_TCL) \
+	    $(addprefix $(PROJECT_DIR)/flow/,clock_branch.tcl clock_tree.tcl clock_trunk.tcl report.tcl),$(ORFS_CMD) $(CTS_TOOL_ARGS))
+
+$(CTS_DB): $(CTS_DB).inputs
+	rm -f $(filter-out %.inputs,$(wildcard $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*))
+	$(ORFS_CMD) do-4_1_cts do-4_cts
+	$(call check_logs,$(LOGS)/4_*.log)
+	grep -E '^(timing|pin channel|south branch|clock trunk)' $(LOGS)/4_1_cts.log
+	DB_FILE=$@ DEF_FILE=$(CTS_DEF) $(DEF_CMD)
+
+# insertion delay and skew with the SRAM clock pins, on the flow's own estimate
+$(CLOCK_CHECK): $(CTS_DB) $(PROJECT_DIR)/checks/clock_tree.sh $(PROJECT_DIR)/checks/clock_tree.tcl
+	cd $(PROJECT_DIR) && PLATFORM_DIR=$(PLATFORM_DIR) WORK=$(FLOW_WORK)/checks/$(RUN)/4_cts \
+	    checks/clock_tree.sh $(CTS_DEF) $(SDC_FILE) $(RESULTS)/4_cts_slow.spef $(RESULTS)/4_cts_fast.spef > $@.new \
+	    || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+# global route with repair on its parasitics
+$(GRT_DB).inputs: FORCE $(CTS_DB)
+	$(call stamp,$(CTS_DB).inputs $(LAYOUT_TOOL_TCL) $(addprefix $(PROJECT_DIR)/flow/,route_layers.tcl global_route.tcl),$(ORFS_CMD))
+
+$(GRT_DB): $(GRT_DB).inputs $(CLOCK_CHECK)
+	rm -f $(filter-out %.inputs,$(wildcard $(RESULTS)/5_* $(RESULTS)/6_*))
+	$(ORFS_CMD) do-5_1_grt
+	$(call check_logs,$(LOGS)/5_1_*.log)
+	sed -n '/^global route: full route after repair/,$$p' $(LOGS)/5_1_grt.log > $(REPORTS)/5_1_grt_final_route.txt
+	grep -E '$(GRT_CLEAN)' $(REPORTS)/5_1_grt_final_route.txt && ! grep -E '$(GRT_OVERFLOW)' $(REPORTS)/5_1_grt_final_route.txt \
+	    || { echo "global route ends with overflow, or its congestion table is missing"; exit 1; }
+	grep -E '^timing' $(LOGS)/5_1_grt.log
+	DB_FILE=$@ DEF_FILE=$(GRT_DEF) $(DEF_CMD)
+
+# detailed route and fill
+$(ROUTE_DB).inputs: FORCE $(GRT_DB)
+	$(call stamp,$(GRT_DB).inputs $(LAYOUT_TOOL_TCL) $(addprefix $(PROJECT_DIR)/flow/,detail_route.tcl report.tcl),$(ORFS_CMD))
+
+$(ROUTE_DB): $(ROUTE_DB).inputs
+	rm -f $(filter-out %.inputs,$(wildcard $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*))
+	$(ORFS_CMD) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call check_logs,$(LOGS)/5_2_*.log $(LOGS)/5_3_*.log)
+	grep -E '^timing|^Violations left' $(LOGS)/5_2_route.log
+	DB_FILE=$@ DEF_FILE=$(ROUTE_DEF) $(DEF_CMD)
+
+# extraction, final report and the merged GDS
+$(FINAL_GDS).inputs: FORCE $(ROUTE_DB)
+	$(call stamp,$(ROUTE_DB).inputs $(PROJECT_DIR)/flow/final_report.tcl,$(ORFS_CMD))
+
+$(FINAL_GDS): $(FINAL_GDS).inputs
+	rm -f $(filter-out %.inputs,$(wildcard $(RESULTS)/6_*))
+	$(ORFS_CMD) do-finish do-gds
+	$(call check_logs,$(LOGS)/6_*.log)
+	grep -E '^timing' $(LOGS)/6_report.log
+
+$(ROUTED_CLOCK_CHECK): $(FINAL_GDS) $(PROJECT_DIR)/checks/clock_tree.sh $(PROJECT_DIR)/checks/clock_tree.tcl
+	cd $(PROJECT_DIR) && PLATFORM_DIR=$(PLATFORM_DIR) WORK=$(FLOW_WORK)/checks/$(RUN)/6_final \
+	    checks/clock_tree.sh $(FINAL_DEF) $(SDC_FILE) $(FINAL_SPEF) $(FINAL_SPEF) > $@.new \
+	    || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+# picture of the routed design
+$(ROUTED_PICTURE_BUILD): $(FINAL_GDS) $(PROJECT_DIR)/flow/picture.tcl
+	cd $(PROJECT_DIR) && PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$@ \
+	    $(PICTURE_CMD) flow/picture.tcl
+
+$(ROUTED_PICTURE): $(ROUTED_PICTURE_BUILD)
 	cp $< $@

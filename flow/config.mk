@@ -62,3 +62,40 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/global_place_skip_io.tcl
 export SCAN_STITCH_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
+
+# clock tree
+# The SRAM branch is built before the tree, so the tree balances it with the
+# registers. The SDC is read again after the tree and timing repaired there,
+# because the port budgets follow the clock arrival at the registers.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_branch.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export CLOCK_TRUNK_LEVELS = 2
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = $(CTS_TOOL_ARGS) -apply_ndr none -root_buf BUFx24_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# timing repair, ps
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# repair on extracted wires after detailed routing
+# Input hold at the fast corner lost up to 10 ps from the global route's
+# estimate to the extracted wires. A hold margin of 20 ps before routing
+# cost 4,500 more buffers, so the last repair is made on extraction instead.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
+export ROUTED_HOLD_MARGIN = 5
+
+# fill and final report
+# The stock antenna steps stay in the flow, but the technology LEF has no
+# antenna rules, so they find nothing to repair. The platform's extraction
+# rules describe ten layers. The database has none above M7, so the tables of
+# the upper layers are never used, and M7 takes those for wires with nothing
+# above them, as it has on this stack.
+export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+export SKIP_REPORT_METRICS = 1

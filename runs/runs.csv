@@ -7,3 +7,9 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 004_channel_width,2026-12-20,66ff708 (work tree),detailed placement,144.0,0,-1.2,0.099 (10 edges at trial route),not routed,19341,49392
 005_bad_names,2026-12-20,66ff708 (work tree),floorplan (failed on purpose),,,,,not routed,,
 005_bad_gaps,2026-12-20,66ff708 (work tree),global placement (failed on purpose),,,,,not routed,,
+006_first_route (global route try),2026-12-20,5ffda0f (work tree),global route,126.0,0,10.1,5 edges over adjusted capacity (all with free tracks),not routed,,
+006_first_route,2026-12-20,5ffda0f (work tree),GDS (clock skew check failed),135.5,0,6.6,0,3,19576,
+007_routed,2026-12-20,3d69c3d (work tree),GDS,153.6 (sign-off 161.8),0,8.3 (sign-off 7.7),0,3,19595,51341
+008_new_rtl_hold (first try),2026-12-20,8024332 (work tree),GDS (hold 0.2 ps and overflow after repair),83.6,0,0.2,2 edges over adjusted capacity (all with free tracks),3,19551,
+008_new_rtl_hold (hold margin 20 try),2026-12-20,8024332 (work tree),GDS,83.7,0,7.4,2 edges over adjusted capacity (all with free tracks),3,19879,
+008_new_rtl_hold,2026-12-20,8024332 (work tree),GDS,83.1 (sign-off 95.4),0,10.8 (sign-off 10.1),0,3,19557,50744
