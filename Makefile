@@ -11,6 +11,7 @@ SHELL := /bin/bash
 include $(PROJECT_DIR)/tools/flow.mk
 -include $(PROJECT_DIR)/mk/model.mk
 -include $(PROJECT_DIR)/mk/ci.mk
+include $(PROJECT_DIR)/mk/signoff.mk
 
 DESIGN := jambolan_tlb
 RTL_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))

@@ -6,7 +6,7 @@ flow = "build/flow"
 
 [files]
 synth = "$flow/synth/base/synth.v"
-def = "$flow/results/asap7/jambolan_tlb/base/3_place.def"
+def = "$flow/results/asap7/jambolan_tlb/base/6_final.def"
 gds = "$flow/results/asap7/jambolan_tlb/base/6_final.gds"
 
 [platform]
@@ -57,3 +57,32 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flip-flops are swapped in after the floorplan and the chains stitched after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["l2_req_addr[0]", "l2_req_addr[1]", "l2_req_addr[2]", "l2_req_addr[3]", "l2_req_addr[4]"]
+reason = "requests are whole 32-byte entries, so the low five address bits are always 0"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "if_req_va[0]", "if_req_va[1]", "if_req_va[2]", "if_req_va[3]", "if_req_va[4]", "if_req_va[5]",
+    "if_req_va[6]", "if_req_va[7]", "if_req_va[8]", "if_req_va[9]", "if_req_va[10]",
+    "if_req_va[11]", "op_req_va[0]", "op_req_va[1]", "op_req_va[2]", "op_req_va[3]",
+    "op_req_va[4]", "op_req_va[5]", "op_req_va[6]", "op_req_va[7]", "op_req_va[8]", "op_req_va[9]",
+    "op_req_va[10]", "op_req_va[11]"]
+reason = "translation works on 4 KB pages, so the page offset of a lookup is not used"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "l2_rsp_data[120]", "l2_rsp_data[121]", "l2_rsp_data[122]", "l2_rsp_data[123]",
+    "l2_rsp_data[124]", "l2_rsp_data[125]", "l2_rsp_data[126]", "l2_rsp_data[153]",
+    "l2_rsp_data[154]", "l2_rsp_data[155]", "l2_rsp_data[156]", "l2_rsp_data[157]",
+    "l2_rsp_data[158]", "l2_rsp_data[184]", "l2_rsp_data[185]", "l2_rsp_data[186]",
+    "l2_rsp_data[187]", "l2_rsp_data[188]", "l2_rsp_data[189]", "l2_rsp_data[190]",
+    "l2_rsp_data[216]", "l2_rsp_data[217]", "l2_rsp_data[218]", "l2_rsp_data[219]",
+    "l2_rsp_data[220]", "l2_rsp_data[221]", "l2_rsp_data[222]", "l2_rsp_data[248]",
+    "l2_rsp_data[249]", "l2_rsp_data[250]", "l2_rsp_data[251]", "l2_rsp_data[252]",
+    "l2_rsp_data[253]", "l2_rsp_data[254]"]
+reason = "bits that neither an inverted-table entry nor any anchor word of a beat defines"

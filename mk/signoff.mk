@@ -1,0 +1,52 @@
+SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN)
+OWN_OUT = $(BUILD)/own_checks
+FINAL_NETLIST = $(RESULTS)/6_final.v
+OWN_CHECKS = floorplan_scan slvt_share strap_share gds_stack clock_tree scan_shift xprop_rtl xprop_netlist
+
+.PHONY: signoff own_checks $(addprefix own-,$(OWN_CHECKS))
+
+# whole flow, the sign-off command, then the project's own checks
+signoff: gds
+	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) | tee $(BUILD)/signoff.log; \
+	status=$$?; \
+	$(MAKE) --no-print-directory own_checks || status=1; \
+	exit $$status
+
+own_checks: gds
+	@mkdir -p $(OWN_OUT)
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory own-$$check > $(OWN_OUT)/$$check.log 2>&1; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	    echo "$$(tail -n 1 $(OWN_OUT)/$$check.log)"; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed" | tee $(OWN_OUT)/summary.txt; \
+	test $$failed -eq 0
+
+own-floorplan_scan:
+	cd $(PROJECT_DIR) && DEF=$(PLACE_DEF) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG=flow/config.mk \
+	    $(OPENROAD) -no_splash -exit checks/floorplan_scan.tcl
+
+own-slvt_share:
+	cd $(PROJECT_DIR) && python3 checks/slvt_share.py $(FINAL_NETLIST)
+
+own-strap_share:
+	cd $(PROJECT_DIR) && python3 checks/strap_share.py $(FINAL_DEF) --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+own-gds_stack:
+	cd $(PROJECT_DIR) && python3 checks/gds_stack.py $(FINAL_GDS)
+
+own-clock_tree:
+	cd $(PROJECT_DIR) && checks/clock_tree.sh $(FINAL_DEF) $(SDC_FILE) $(FINAL_SPEF) $(FINAL_SPEF)
+
+own-scan_shift:
+	cd $(PROJECT_DIR) && python3 checks/scan_shift.py $(FINAL_NETLIST)
+
+own-xprop_rtl:
+	cd $(PROJECT_DIR) && checks/xprop.sh 1
+
+own-xprop_netlist:
+	cd $(PROJECT_DIR) && NETLIST_FILES=$(FINAL_NETLIST) WORK=$(OWN_OUT)/xprop_netlist checks/xprop.sh 1
