@@ -1,4 +1,5 @@
 include = ["signoff/jambolan_tlb.limits.toml", "signoff/power_sources.toml"]
+patience = 2
 design = "design.json"
 
 [vars]
