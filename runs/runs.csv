@@ -15,3 +15,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 008_new_rtl_hold,2026-12-20,8024332 (work tree),GDS,83.1 (sign-off 95.4),0,10.8 (sign-off 10.1),0,3,19557,50744
 009_rtl_fixes,2026-12-20,32ec74b,GDS,132.1,0,10.8,0,3,19580,
 009_abut_try (macros abutting, not kept),2026-12-20,32ec74b (work tree),global route (stopped on overflow),124.9,0,9.8,4 edges over adjusted capacity (M2 and M4; all with free tracks),not routed,19602,
+010_signoff (whole sign-off on run 009),2026-12-20,48177f9,sign-off,140.1 (sign-off SS),0,8.5 (sign-off FF),0,0 (sign-off drc),19580,50744
