@@ -52,7 +52,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=pairs",
@@ -64,7 +64,8 @@
       "+test=ring_reset",
       "+test=ring",
       "+test=parity +way_sram_flip=1 +chain_sram_flip=1",
-      "+test=random"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -313,6 +313,7 @@ module jambolan_tlb_tb;
   int           owed_count [MAX_PAGES];
   int           owed_stores [MAX_PAGES];
   int           owed_mask [MAX_PAGES];
+  int           owed_total;
   bit           purge_pending [2][MAX_PAGES];
   bit           purge_keep [2][MAX_PAGES];
   translation_t purge_tr [2*MAX_PAGES][TR_SLOTS];
@@ -473,6 +474,11 @@ module jambolan_tlb_tb;
     end
   endfunction
 
+  function automatic bit ring_purge_pending();
+    for (int p = 0; p < page_count; p++) if (purge_pending[1][p]) return 1;
+    return 0;
+  endfunction
+
   function automatic void purge_dropped(int slot);
     for (int p = 0; p < page_count; p++) purge_pending[slot][p] = 0;
   endfunction
@@ -587,6 +593,48 @@ module jambolan_tlb_tb;
     if (result.status != WAKE_DONE) fail($sformatf("page %0d has no translation in the table", p));
     return result.entry.tr;
   endfunction
+
+  // l2 memory model state
+  bit           l2_busy;
+  bit           l2_offering;
+  logic [255:0] l2_line;
+  bit           l2_error_beat;
+  longint       l2_due;
+  int           l2_ready_percent;
+  int           l2_latency_min;
+  int           l2_latency_max;
+  int           l2_error_percent;
+  bit           l2_hold;
+  bit           l2_hold_armed;
+  logic [39:0]  l2_hold_address;
+  bit           l2_hold_any;
+  bit           l2_holding;
+  bit           l2_error_armed;
+  logic [39:0]  l2_error_address;
+  bit           l2_error_any;
+  int           l2_error_cmd;
+  bit           interfere_armed;
+  logic [39:0]  interfere_address;
+  logic [63:0]  interfere_tag;
+  l2_record_t   l2_log [$];
+  logic [255:0] l2_last_read [logic [34:0]];
+  bit           l2_waiting;
+  logic         l2_waiting_cmd;
+  logic [39:0]  l2_waiting_address;
+  logic [1:0]   l2_waiting_bits;
+  bit           l2_ready_driven;
+  int           l2_dropped;
+
+  // purge port state
+  purge_t purge_queue [$];
+  purge_t purge_storm_list [$];
+  bit     purge_storm;
+  bit     purge_offering;
+  purge_t purge_current;
+  bit     purge_outstanding;
+  longint purge_accept_edge;
+  int     purges_accepted;
+  int     purges_acked;
 
   // lookup ports and scoreboard
 
@@ -760,6 +808,8 @@ module jambolan_tlb_tb;
     for (int port = 0; port < 2; port++) begin
       if (s0[port] != null && s0_grant[port] == 0 && ready[port])
         fail($sformatf("port %0d ready while its request waits for a bank", port));
+      if (!ready[port] && (s0[port] == null || s0_grant[port] == 1) && owed_total == 0 && !purge_outstanding && !ring_purge_pending())
+        fail($sformatf("port %0d not ready with nothing to hold it", port));
       taken[port] = offer[port] != null && ready[port];
     end
 
@@ -925,6 +975,7 @@ module jambolan_tlb_tb;
           owed_mask[p] |= cache_mask[p];
           if (core_edge - last_error_edge < 16) owed_mask[p] |= MASK_ERROR;
           owed_count[p]++;
+          owed_total++;
           if (r.kind == TYPE_STORE) owed_stores[p]++;
           owed[port][r.id] = r;
           miss_edge[port][r.id] = core_edge;
@@ -967,6 +1018,7 @@ module jambolan_tlb_tb;
     if ((owed_mask[p] & status_mask(int'(status))) == 0)
       fail($sformatf("port %0d page %0d (tag %h): wake-up status %0d, the table walk allows mask %b", port, p, page_tag[p], status, owed_mask[p]));
     owed_count[p]--;
+    owed_total--;
     if (r.kind == TYPE_STORE) owed_stores[p]--;
     if (owed_count[p] == 0) owed_mask[p] = 0;
     r.woken = 1;
@@ -1015,6 +1067,7 @@ module jambolan_tlb_tb;
       tie_next[port] = IF_PORT;
     end
     l2_waiting = 0;
+    owed_total = 0;
     for (int p = 0; p < page_count; p++) begin
       owed_count[p] = 0;
       owed_stores[p] = 0;
@@ -1025,35 +1078,6 @@ module jambolan_tlb_tb;
 
   // l2 memory model
 
-  bit           l2_busy;
-  bit           l2_offering;
-  logic [255:0] l2_line;
-  bit           l2_error_beat;
-  longint       l2_due;
-  int           l2_ready_percent;
-  int           l2_latency_min;
-  int           l2_latency_max;
-  int           l2_error_percent;
-  bit           l2_hold;
-  bit           l2_hold_armed;
-  logic [39:0]  l2_hold_address;
-  bit           l2_hold_any;
-  bit           l2_holding;
-  bit           l2_error_armed;
-  logic [39:0]  l2_error_address;
-  bit           l2_error_any;
-  int           l2_error_cmd;
-  bit           interfere_armed;
-  logic [39:0]  interfere_address;
-  logic [63:0]  interfere_tag;
-  l2_record_t   l2_log [$];
-  logic [255:0] l2_last_read [logic [34:0]];
-  bit           l2_waiting;
-  logic         l2_waiting_cmd;
-  logic [39:0]  l2_waiting_address;
-  logic [1:0]   l2_waiting_bits;
-  bit           l2_ready_driven;
-  int           l2_dropped;
 
   function automatic void l2_observe();
     if (l2_cancel === 1'b1 && (l2_busy || l2_offering)) begin
@@ -1188,16 +1212,6 @@ module jambolan_tlb_tb;
   endfunction
 
   // purge port model
-
-  purge_t purge_queue [$];
-  purge_t purge_storm_list [$];
-  bit     purge_storm;
-  bit     purge_offering;
-  purge_t purge_current;
-  bit     purge_outstanding;
-  longint purge_accept_edge;
-  int     purges_accepted;
-  int     purges_acked;
 
   function automatic void purge_drive();
     if (!purge_offering) begin
@@ -1581,1757 +1595,2008 @@ module jambolan_tlb_tb;
     end
   end
 
-  // test helpers
+  // test sequences, in a class so that each task is compiled once and not
+  // copied into every caller
+  class tests;
 
-  task automatic cycles(int n);
-    repeat (n) @(posedge clk);
-  endtask
 
-  task automatic ring_cycles(int n);
-    repeat (n) @(posedge ring_clk);
-  endtask
+    static task automatic cycles(int n);
+      repeat (n) @(posedge clk);
+    endtask
 
-  task automatic ring_push_frame(frame_t f, output int frame);
-    ring_symbol_t symbol;
-    frame = ring_frame_count++;
-    for (int i = 0; i < 7; i++) begin
-      symbol.valid = 1;
-      symbol.start = i == 0;
-      symbol.data = f[i];
-      symbol.frame = frame;
-      ring_tx.push_back(symbol);
-    end
-  endtask
+    static task automatic ring_cycles(int n);
+      repeat (n) @(posedge ring_clk);
+    endtask
 
-  task automatic ring_push_idle(int n);
-    ring_symbol_t symbol;
-    symbol.valid = 0;
-    symbol.start = 0;
-    symbol.data = 8'h00;
-    symbol.frame = -1;
-    repeat (n) ring_tx.push_back(symbol);
-  endtask
-
-  task automatic ring_wait(int frame, output ring_result_t result);
-    int waited;
-    waited = 0;
-    while (!(ring_results.exists(frame) && ring_results[frame].ended)) begin
-      @(posedge ring_clk);
-      waited++;
-      if (waited > 400) begin
-        fail($sformatf("ring frame %0d never came back", frame));
-        result.ended = 0;
-        result.complete = 0;
-        return;
+    static task automatic ring_push_frame(frame_t f, output int frame);
+      ring_symbol_t symbol;
+      frame = ring_frame_count++;
+      for (int i = 0; i < 7; i++) begin
+        symbol.valid = 1;
+        symbol.start = i == 0;
+        symbol.data = f[i];
+        symbol.frame = frame;
+        ring_tx.push_back(symbol);
       end
-    end
-    result = ring_results[frame];
-  endtask
-
-  task automatic ring_transfer(logic [7:0] hop, bit write, logic [5:0] address, logic [31:0] data, output ring_result_t result);
-    int frame;
-    ring_push_frame(make_frame(hop, write, address, data), frame);
-    ring_push_idle(1);
-    ring_wait(frame, result);
-    if (!result.complete) fail($sformatf("ring frame to register %h did not complete", address));
-  endtask
-
-  task automatic ring_write(logic [5:0] address, logic [31:0] data);
-    ring_result_t result;
-    ring_transfer(8'd0, 1'b1, address, data, result);
-  endtask
-
-  task automatic ring_read(logic [5:0] address, output logic [31:0] data);
-    ring_result_t result;
-    ring_transfer(8'd0, 1'b0, address, 32'h0, result);
-    data = frame_data(result.out);
-    if (address == REG_STATUS && result.complete && !data[STATUS_BUSY] && result.start_edge > cfg_send_ring_edge)
-      config_confirmed();
-  endtask
-
-  task automatic ring_expect(logic [5:0] address, logic [31:0] expected);
-    logic [31:0] data;
-    logic [31:0] mask;
-    ring_read(address, data);
-    mask = register_mask(address);
-    if ((data & mask) !== (expected & mask))
-      fail($sformatf("ring register %h reads %h, expected %h", address, data & mask, expected & mask));
-  endtask
-
-  task automatic write_config(config_t cfg);
-    ring_write(REG_ANCHOR_BASE, cfg.anchor_base);
-    ring_write(REG_ANCHOR_SIZE, 32'(cfg.anchor_size));
-    ring_write(REG_INV_BASE, cfg.inv_base);
-    ring_write(REG_INV_SIZE, 32'(cfg.inv_size));
-    ring_write(REG_CHAIN_LIMIT, 32'(cfg.chain_limit));
-    ring_write(REG_CONTROL, {30'b0, cfg.cache_enable, cfg.walker_enable});
-  endtask
-
-  task automatic write_control(bit walker, bit cache, bit purge_all = 0, bit counter_clear = 0);
-    ring_write(REG_CONTROL, {28'b0, counter_clear, purge_all, cache, walker});
-  endtask
-
-  // polls the busy bit; the word loads only while the walker is idle
-  task automatic wait_config_loaded();
-    logic [31:0] status;
-    for (int i = 0; i < 60; i++) begin
-      ring_read(REG_STATUS, status);
-      if (!status[STATUS_BUSY]) return;
-    end
-    fail("configuration word never loaded (status busy stays 1)");
-  endtask
-
-  task automatic wait_counter(logic [5:0] address, int expected);
-    logic [31:0] data;
-    for (int i = 0; i < 40; i++) begin
-      ring_read(address, data);
-      if (data[15:0] == 16'(expected)) return;
-    end
-    fail($sformatf("counter %h reads %0d, expected %0d", address, data[15:0], expected));
-  endtask
-
-  task automatic wait_counter_at_least(logic [5:0] address, int expected);
-    logic [31:0] data;
-    for (int i = 0; i < 40; i++) begin
-      ring_read(address, data);
-      if (int'(data[15:0]) >= expected) return;
-    end
-    fail($sformatf("counter %h reads %0d, expected at least %0d", address, data[15:0], expected));
-  endtask
-
-  function automatic lookup_request make_request(int port, int page, logic [1:0] kind, bit auto_replay = 1,
-                                                 int expect_first = -1, int expect_result = -1);
-    lookup_request r;
-    r = new(port, page, kind, auto_replay);
-    r.expect_first = expect_first;
-    r.expect_result = expect_result;
-    return r;
-  endfunction
-
-  task automatic issue(lookup_request r);
-    queue_push(r);
-  endtask
-
-  task automatic wait_request(lookup_request r, int timeout = 30000);
-    int waited;
-    waited = 0;
-    while (!r.finished) begin
-      @(posedge clk);
-      waited++;
-      if (waited > timeout) begin
-        fail($sformatf("request port %0d page %0d type %0d did not finish", r.port, r.page, r.kind));
-        return;
-      end
-    end
-  endtask
-
-  task automatic wait_all(lookup_request list [$], int timeout = 60000);
-    foreach (list[i]) wait_request(list[i], timeout);
-  endtask
-
-  task automatic access(int port, int page, logic [1:0] kind, int expect_first, int expect_result, output lookup_request r);
-    r = make_request(port, page, kind, 1, expect_first, expect_result);
-    issue(r);
-    wait_request(r);
-  endtask
-
-  task automatic expect_access(int port, int page, logic [1:0] kind, int expect_first, int expect_result);
-    lookup_request r;
-    access(port, page, kind, expect_first, expect_result, r);
-  endtask
-
-  // auto-replayed requests on alternating ports, all must end in a hit
-  task automatic install(int pages [$], logic [1:0] kind = TYPE_LOAD);
-    lookup_request list [$];
-    foreach (pages[i]) begin
-      list.push_back(make_request(i % 2, pages[i], kind, 1, -1, RESULT_HIT));
-      issue(list[$]);
-    end
-    wait_all(list);
-  endtask
-
-  task automatic wait_quiet(int timeout = 60000);
-    int waited;
-    bit busy;
-    waited = 0;
-    forever begin
-      busy = 0;
-      for (int port = 0; port < 2; port++) begin
-        if (queue_size(port) > 0 || offer[port] != null) busy = 1;
-        for (int id = 0; id < 16; id++) if (inflight[port][id] != null || owed[port][id] != null) busy = 1;
-      end
-      if (purge_queue.size() > 0 || purge_offering || purge_outstanding) busy = 1;
-      if (!busy) return;
-      @(posedge clk);
-      waited++;
-      if (waited > timeout) begin
-        fail("traffic did not drain");
-        return;
-      end
-    end
-  endtask
-
-  task automatic purge(logic [1:0] kind, int page = -1, logic [11:0] asid = 12'h0, bit wait_ack = 1);
-    purge_t request;
-    int start;
-    request.kind = kind;
-    request.vpn = (page >= 0) ? page_tag[page][51:0] : {rand32()[19:0], rand32()};
-    request.asid = (page >= 0) ? page_tag[page][63:52] : asid;
-    start = purges_acked;
-    purge_queue.push_back(request);
-    if (!wait_ack) return;
-    while (purges_acked == start) @(posedge clk);
-  endtask
-
-  task automatic core_reset(int length);
-    @(posedge clk);
-    #(0.3 * period_ns);
-    rst_n = 1'b0;
-    repeat (length) @(posedge clk);
-    #(0.3 * period_ns);
-    rst_n = 1'b1;
-  endtask
-
-  task automatic ring_reset(int length);
-    @(posedge ring_clk);
-    #(1.0);
-    ring_rst_n = 1'b0;
-    repeat (length) @(posedge ring_clk);
-    #(1.0);
-    ring_rst_n = 1'b1;
-  endtask
-
-  function automatic int l2_reads_of(logic [39:0] address, int from);
-    int n;
-    n = 0;
-    for (int i = from; i < l2_log.size(); i++) if (l2_log[i].cmd == L2_READ && l2_log[i].address == address) n++;
-    return n;
-  endfunction
-
-  function automatic void l2_defaults();
-    l2_ready_percent = 70;
-    l2_latency_min = 1;
-    l2_latency_max = 8;
-    l2_error_percent = 0;
-    l2_hold = 0;
-    l2_hold_armed = 0;
-    l2_hold_any = 0;
-    l2_error_armed = 0;
-    l2_error_cmd = -1;
-    interfere_armed = 0;
-  endfunction
-
-  function automatic config_t table_config(logic [31:0] anchor_base, int anchor_size, logic [31:0] inv_base, int inv_size);
-    config_t cfg;
-    cfg = reset_config();
-    cfg.anchor_base = anchor_base;
-    cfg.anchor_size = 5'(anchor_size);
-    cfg.inv_base = inv_base;
-    cfg.inv_size = 5'(inv_size);
-    cfg.chain_limit = 8'd8;
-    cfg.walker_enable = 1'b1;
-    cfg.cache_enable = 1'b1;
-    return cfg;
-  endfunction
-
-  // both domains in reset, then table A loaded
-  task automatic start_run();
-    cfg_a = table_config(32'h0001_0000, 6, 32'h0002_0000, 10);
-    cfg_b = table_config(32'h0005_0000, 5, 32'h0006_0000, 9);
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-    ring_cycles(4);
-    #(1.0);
-    ring_rst_n = 1'b1;
-    cycles(3);
-    #(0.3 * period_ns);
-    rst_n = 1'b1;
-    ring_cycles(3);
-    write_config(cfg_a);
-    wait_config_loaded();
-  endtask
-
-  task automatic finish_run();
-    wait_quiet();
-    cycles(20);
-    note($sformatf("responses hit %0d miss %0d retry %0d prot %0d, wake-ups done %0d fault %0d error %0d, merged %0d",
-                   count_rsp[RSP_HIT], count_rsp[RSP_MISS], count_rsp[RSP_RETRY], count_rsp[RSP_PROT],
-                   count_wake[WAKE_DONE], count_wake[WAKE_PAGE_FAULT], count_wake[WAKE_ERROR], count_merged));
-    note($sformatf("pairs on different banks %0d, on one bank %0d, ties %0d; l2 reads %0d, set-bits %0d, error beats %0d, dropped %0d; purges %0d; core resets %0d",
-                   count_pairs_apart, count_pairs_same, count_ties, count_l2_reads, count_l2_set_bits, count_l2_errors,
-                   l2_dropped, purges_acked, core_resets));
-    finish_bench();
-  endtask
-
-  // sustained random hits on both ports
-
-  task automatic test_workload();
-    int pages [$];
-    int extra [$];
-    lookup_request list [$];
-    real rate;
-    logic [31:0] data;
-
-    start_run();
-    l2_ready_percent = 90;
-    l2_latency_min = 1;
-    l2_latency_max = 3;
-    for (int i = 0; i < 128; i++) begin
-      pages.push_back(roomy_page(12'(1 + i % 4)));
-      void'(map_page(cfg_a, pages[$], 3'b000, chance(50), chance(50)));
-    end
-    image_changed();
-    install(pages, TYPE_STORE);
-
-    set_pools(pages, pages);
-    random_types = 4'b1111;
-    random_expect = RSP_HIT;
-    random_mode[0] = 1;
-    random_mode[1] = 1;
-    cycles(100);
-    window_start = core_edge + 1;
-    window_end = window_start + 3000;
-    window_hits = 0;
-    cycles(3010);
-    rate = real'(window_hits) / 3000.0;
-    $display("FIGURE lookups_per_cycle %0.2f", rate);
-    if (rate < 1.4) fail($sformatf("%0d hits in 3000 cycles, %0.2f lookups a cycle, below 1.4", window_hits, rate));
-    if (count_pairs_same == 0 || count_pairs_apart == 0) fail("the workload made no same-bank or no different-bank pairs");
-
-    // a little of every other interface
-    set_pools(pages[0:63], pages[64:127]);
-    random_expect = -1;
-    for (int i = 0; i < 6; i++) begin
-      extra.push_back(roomy_page(12'h7));
-      if (i < 4) void'(map_page(cfg_a, extra[$], 3'b000, 0, 0));
-    end
-    image_changed();
-    foreach (extra[i]) begin
-      list.push_back(make_request(i % 2, extra[i], i % 3 == 0 ? TYPE_STORE : TYPE_LOAD, 1, RSP_MISS,
-                                  i < 4 ? RESULT_HIT : RESULT_PAGE_FAULT));
-      issue(list[$]);
-    end
-    purge(PURGE_PAGE, pages[5]);
-    purge(PURGE_ASID, -1, 12'h3);
-    wait_all(list);
-    wait_counter(REG_PAGE_FAULTS, 2);
-    wait_counter(REG_PARITY_ERRORS, 0);
-    ring_read(REG_L2_ERRORS, data);
-    ring_read(REG_CHAIN_LIMITS, data);
-    random_mode[0] = 0;
-    random_mode[1] = 0;
-  endtask
-
-  // arbitration and latency of pairs
-
-  task automatic test_pairs();
-    int bank0 [$];
-    int bank1 [$];
-    int all [$];
-    int other [$];
-    int w;
-    int first;
-    int second;
-    int last_loser;
-    lookup_request a;
-    lookup_request b;
-    lookup_request r;
-    int start;
-
-    start_run();
-    l2_latency_max = 3;
-    for (int i = 0; i < 24; i++) begin
-      bank0.push_back(roomy_page(12'h011, 0));
-      void'(map_page(cfg_a, bank0[$]));
-      all.push_back(bank0[$]);
-      bank1.push_back(roomy_page(12'h011, 1));
-      void'(map_page(cfg_a, bank1[$]));
-      all.push_back(bank1[$]);
-    end
-    for (int i = 0; i < 16; i++) begin
-      other.push_back(roomy_page(12'h022));
-      void'(map_page(cfg_a, other[$]));
-    end
-    image_changed();
-    install(all);
-    install(other);
-
-    // single lookups take 5 cycles
-    for (int i = 0; i < 8; i++) expect_access(i % 2, all[rand_below(all.size())], TYPE_LOAD, RSP_HIT, RESULT_HIT);
-
-    // different banks in one cycle: both accepted, both 5 cycles
-    for (int i = 0; i < 20; i++) begin
-      first = (i % 2 == 0) ? bank0[rand_below(24)] : bank1[rand_below(24)];
-      second = (i % 2 == 0) ? bank1[rand_below(24)] : bank0[rand_below(24)];
-      a = make_request(0, first, 2'(rand_below(3)), 0, RSP_HIT, RESULT_HIT);
-      b = make_request(1, second, 2'(rand_below(3)), 0, RSP_HIT, RESULT_HIT);
-      issue(a);
-      issue(b);
-      wait_request(a);
-      wait_request(b);
-      if (a.accept_edge != b.accept_edge) fail("a different-bank pair was not accepted in one cycle");
-      if (a.latency != 5 || b.latency != 5) fail($sformatf("different-bank pair took %0d and %0d cycles", a.latency, b.latency));
-      cycles(2);
-    end
-
-    // one bank in one cycle: one waits a cycle, and ties alternate
-    last_loser = -1;
-    for (int i = 0; i < 20; i++) begin
-      first = bank0[rand_below(24)];
-      second = bank0[rand_below(24)];
-      a = make_request(0, first, TYPE_LOAD, 0, RSP_HIT, RESULT_HIT);
-      b = make_request(1, second, TYPE_LOAD, 0, RSP_HIT, RESULT_HIT);
-      issue(a);
-      issue(b);
-      wait_request(a);
-      wait_request(b);
-      if (a.accept_edge != b.accept_edge) fail("a same-bank pair was not accepted in one cycle");
-      if (!((a.latency == 5 && b.latency == 6) || (a.latency == 6 && b.latency == 5)))
-        fail($sformatf("same-bank pair took %0d and %0d cycles", a.latency, b.latency));
-      if (last_loser >= 0 && (a.latency == 6 ? 0 : 1) == last_loser) fail("the same port lost two ties in a row");
-      last_loser = a.latency == 6 ? 0 : 1;
-      cycles(2);
-    end
-
-    // steady collisions, then random pairs
-    random_expect = RSP_HIT;
-    set_pools(bank0, bank0);
-    random_mode[0] = 1;
-    random_mode[1] = 1;
-    cycles(200);
-    set_pools(all, all);
-    cycles(300);
-    random_mode[0] = 0;
-    random_mode[1] = 0;
-    wait_quiet();
-
-    // both ports on bank 0 every cycle while an ASID purge and a walk need bank 0
-    w = roomy_page(12'h011, 0);
-    void'(map_page(cfg_a, w));
-    image_changed();
-    set_pools(bank0, bank0);
-    random_mode[0] = 1;
-    random_mode[1] = 1;
-    cycles(20);
-    r = make_request(0, w, TYPE_LOAD, 1, RSP_MISS, RESULT_HIT);
-    issue(r);
-    start = purges_acked;
-    purge(PURGE_ASID, -1, 12'h022, 0);
-    wait_request(r, 20000);
-    while (purges_acked == start) @(posedge clk);
-    random_mode[0] = 0;
-    random_mode[1] = 0;
-    random_expect = -1;
-    wait_quiet();
-    for (int i = 0; i < 4; i++) expect_access(i % 2, other[i], TYPE_LOAD, RSP_MISS, RESULT_HIT);
-  endtask
-
-  // walker
-
-  function automatic logic [40:0] read_of(logic [39:0] address);
-    return {L2_READ, address};
-  endfunction
-
-  function automatic logic [40:0] set_bits_of(logic [39:0] address);
-    return {L2_SET_BITS, address};
-  endfunction
-
-  function automatic string l2_text(int from);
-    string text;
-    text = "";
-    for (int i = from; i < l2_log.size(); i++)
-      text = {text, $sformatf(" %s %h", l2_log[i].cmd == L2_READ ? "read" : "set", l2_log[i].address)};
-    return text;
-  endfunction
-
-  function automatic void expect_l2(int from, logic [40:0] expected [$], string what);
-    bit same;
-    same = (l2_log.size() - from) == expected.size();
-    if (same) begin
-      foreach (expected[i]) if ({l2_log[from + i].cmd, l2_log[from + i].address} != expected[i]) same = 0;
-    end
-    if (!same) begin
-      string want;
-      want = "";
-      foreach (expected[i]) want = {want, $sformatf(" %s %h", expected[i][40] ? "set" : "read", expected[i][39:0])};
-      fail($sformatf("%s: l2 requests%s, expected%s", what, l2_text(from), want));
-    end
-  endfunction
-
-  function automatic logic [19:0] free_anchor(config_t cfg);
-    logic [19:0] anchor;
-    logic [31:0] word;
-    int size;
-    size = effective_anchor_size(cfg.anchor_size);
-    for (int attempt = 0; attempt < 1000; attempt++) begin
-      anchor = 20'(rand32() & ((32'd1 << size) - 1));
-      word = mem.get_anchor(cfg, anchor);
-      if (!word[31]) return anchor;
-    end
-    fail("no free anchor");
-    return 0;
-  endfunction
-
-  function automatic int anchor_page(config_t cfg, logic [11:0] asid, logic [19:0] anchor);
-    return add_page(tag_for_anchor(cfg, asid, anchor));
-  endfunction
-
-  function automatic logic [39:0] anchor_line_of(config_t cfg, int p);
-    return anchor_line_address(cfg, anchor_index(cfg, page_tag[p]));
-  endfunction
-
-  function automatic logic [39:0] entry_of(config_t cfg, int p);
-    walk_result_t result;
-    result = walk(cfg, mem, page_tag[p]);
-    return result.address;
-  endfunction
-
-  task automatic walk_basic();
-    int pages [$];
-    for (int i = 0; i < 8; i++) begin
-      pages.push_back(roomy_page(12'h031));
-      void'(map_page(cfg_a, pages[$], 3'b000, chance(50), chance(50)));
-    end
-    image_changed();
-    for (int i = 0; i < 8; i++) expect_access(i % 2, pages[i], 2'(i % 3), RSP_MISS, RESULT_HIT);
-    for (int i = 0; i < 8; i++) expect_access(1 - i % 2, pages[i], 2'(i % 3), RSP_HIT, RESULT_HIT);
-  endtask
-
-  task automatic walk_merge();
-    int m;
-    int from;
-    int merged;
-    lookup_request list [$];
-    m = roomy_page(12'h032);
-    void'(map_page(cfg_a, m, 3'b000, 1, 1));
-    image_changed();
-    l2_latency_min = 12;
-    l2_latency_max = 16;
-    from = l2_log.size();
-    merged = count_merged;
-    list.push_back(make_request(0, m, TYPE_LOAD, 0, RSP_MISS, RESULT_DONE));
-    list.push_back(make_request(1, m, TYPE_LOAD, 0, RSP_MISS, RESULT_DONE));
-    issue(list[0]);
-    issue(list[1]);
-    cycles(3);
-    list.push_back(make_request(0, m, TYPE_FETCH, 0, RSP_MISS, RESULT_DONE));
-    list.push_back(make_request(1, m, TYPE_STORE, 0, RSP_MISS, RESULT_DONE));
-    issue(list[2]);
-    issue(list[3]);
-    wait_all(list);
-    if (l2_reads_of(entry_of(cfg_a, m), from) != 1) fail($sformatf("merged misses walked %0d times", l2_reads_of(entry_of(cfg_a, m), from)));
-    if (count_merged - merged < 3) fail("misses to one page were not merged");
-    l2_defaults();
-    expect_access(0, m, TYPE_LOAD, RSP_HIT, RESULT_HIT);
-    expect_access(1, m, TYPE_STORE, RSP_HIT, RESULT_HIT);
-  endtask
-
-  // chains, chain-head cache hit and miss, cache disabled
-  task automatic walk_chains();
-    logic [19:0] anchor;
-    int c [4];
-    int d [2];
-    int from;
-    logic [40:0] expected [$];
-
-    anchor = free_anchor(cfg_a);
-    for (int i = 0; i < 4; i++) begin
-      c[i] = anchor_page(cfg_a, 12'h033, anchor);
-      void'(map_page(cfg_a, c[i]));
-    end
-    image_changed();
-
-    from = l2_log.size();
-    expect_access(0, c[0], TYPE_LOAD, RSP_MISS, RESULT_HIT);
-    expected = {read_of(anchor_line_of(cfg_a, c[0])), read_of(entry_of(cfg_a, c[3])), read_of(entry_of(cfg_a, c[2])),
-                read_of(entry_of(cfg_a, c[1])), read_of(entry_of(cfg_a, c[0]))};
-    expect_l2(from, expected, "walk to the end of a four-entry chain");
-
-    from = l2_log.size();
-    expect_access(1, c[2], TYPE_LOAD, RSP_MISS, RESULT_HIT);
-    expected = {read_of(entry_of(cfg_a, c[3])), read_of(entry_of(cfg_a, c[2]))};
-    expect_l2(from, expected, "walk with the chain head in the cache");
-
-    write_control(1, 0);
-    wait_config_loaded();
-    from = l2_log.size();
-    expect_access(0, c[1], TYPE_LOAD, RSP_MISS, RESULT_HIT);
-    expected = {read_of(anchor_line_of(cfg_a, c[1])), read_of(entry_of(cfg_a, c[3])), read_of(entry_of(cfg_a, c[2])),
-                read_of(entry_of(cfg_a, c[1]))};
-    expect_l2(from, expected, "walk with the chain-head cache disabled");
-
-    write_control(1, 1);
-    wait_config_loaded();
-    anchor = free_anchor(cfg_a);
-    for (int i = 0; i < 2; i++) begin
-      d[i] = anchor_page(cfg_a, 12'h033, anchor);
-      void'(map_page(cfg_a, d[i]));
-    end
-    image_changed();
-    from = l2_log.size();
-    expect_access(1, d[0], TYPE_FETCH, RSP_MISS, RESULT_HIT);
-    expected = {read_of(anchor_line_of(cfg_a, d[0])), read_of(entry_of(cfg_a, d[1])), read_of(entry_of(cfg_a, d[0]))};
-    expect_l2(from, expected, "walk after the cache was enabled again");
-    from = l2_log.size();
-    expect_access(0, d[1], TYPE_FETCH, RSP_MISS, RESULT_HIT);
-    expected = {read_of(entry_of(cfg_a, d[1]))};
-    expect_l2(from, expected, "walk with the head of a one-step chain in the cache");
-  endtask
-
-  // a cached head whose chain ends without a match is walked again from memory
-  task automatic walk_rewalk();
-    logic [19:0] anchor;
-    int x;
-    int w;
-    int v;
-    int from;
-    logic [40:0] expected [$];
-    logic [39:0] entry_x;
-
-    anchor = free_anchor(cfg_a);
-    x = anchor_page(cfg_a, 12'h034, anchor);
-    void'(map_page(cfg_a, x));
-    image_changed();
-    expect_access(0, x, TYPE_LOAD, RSP_MISS, RESULT_HIT);
-    entry_x = entry_of(cfg_a, x);
-
-    w = anchor_page(cfg_a, 12'h034, anchor);
-    void'(map_page(cfg_a, w));
-    image_changed();
-    from = l2_log.size();
-    expect_access(1, w, TYPE_LOAD, RSP_MISS, RESULT_HIT);
-    expected = {read_of(entry_x), read_of(anchor_line_of(cfg_a, w)), read_of(entry_of(cfg_a, w))};
-    expect_l2(from, expected, "walk from a cached head that misses the new chain head");
-
-    v = anchor_page(cfg_a, 12'h034, anchor);
-    image_changed();
-    from = l2_log.size();
-    expect_access(0, v, TYPE_LOAD, RSP_MISS, RESULT_PAGE_FAULT);
-    expected = {read_of(anchor_line_of(cfg_a, v)), read_of(entry_of(cfg_a, w)), read_of(entry_x)};
-    if (l2_log.size() - from < 3) begin
-      fail($sformatf("page fault after a cached head:%s", l2_text(from)));
-    end else begin
-      expect_l2(l2_log.size() - 3, expected, "second walk from memory before a page fault");
-      if (l2_reads_of(anchor_line_of(cfg_a, v), from) != 1) fail($sformatf("page fault walk:%s", l2_text(from)));
-    end
-  endtask
-
-  // reference and change bits
-  task automatic walk_set_bits();
-    int s [5];
-    int from;
-    entry_t e;
-    logic [40:0] expected [$];
-
-    for (int i = 0; i < 5; i++) s[i] = roomy_page(12'h035);
-    void'(map_page(cfg_a, s[0], 3'b000, 0, 0));
-    void'(map_page(cfg_a, s[1], 3'b000, 0, 0));
-    void'(map_page(cfg_a, s[2], 3'b000, 1, 0));
-    void'(map_page(cfg_a, s[3], 3'b000, 1, 1));
-    void'(map_page(cfg_a, s[4], 3'b000, 0, 1));
-    image_changed();
-
-    from = l2_log.size();
-    expect_access(0, s[0], TYPE_LOAD, RSP_MISS, RESULT_HIT);
-    if (l2_log[$].cmd != L2_SET_BITS || l2_log[$].bits != 2'b01 || l2_log[$].address != entry_of(cfg_a, s[0]))
-      fail($sformatf("load to a page with R clear:%s", l2_text(from)));
-    from = l2_log.size();
-    expect_access(1, s[0], TYPE_STORE, RSP_MISS, RESULT_HIT);
-    if (l2_log[$].cmd != L2_SET_BITS || l2_log[$].bits != 2'b10)
-      fail($sformatf("store to a cached page with C clear:%s", l2_text(from)));
-    e = unpack_entry(mem.read(entry_of(cfg_a, s[0])));
-    if (!e.r || !e.c) fail("reference and change bits not both set after a load and a store");
-
-    from = l2_log.size();
-    expect_access(0, s[1], TYPE_STORE, RSP_MISS, RESULT_HIT);
-    if (l2_log[$].cmd != L2_SET_BITS || l2_log[$].bits != 2'b11)
-      fail($sformatf("store to a page with R and C clear:%s", l2_text(from)));
-
-    from = l2_log.size();
-    expect_access(1, s[2], TYPE_LOAD, RSP_MISS, RESULT_HIT);
-    for (int i = from; i < l2_log.size(); i++) if (l2_log[i].cmd == L2_SET_BITS) fail("set-bits for a load to a page with R set");
-    expect_access(1, s[2], TYPE_LOAD, RSP_HIT, RESULT_HIT);
-    expect_access(0, s[2], TYPE_STORE, RSP_MISS, RESULT_HIT);
-
-    from = l2_log.size();
-    expect_access(0, s[3], TYPE_STORE, RSP_MISS, RESULT_HIT);
-    for (int i = from; i < l2_log.size(); i++) if (l2_log[i].cmd == L2_SET_BITS) fail("set-bits for a store to a page with R and C set");
-
-    from = l2_log.size();
-    expect_access(1, s[4], TYPE_FETCH, RSP_MISS, RESULT_HIT);
-    if (l2_log[$].cmd != L2_SET_BITS || l2_log[$].bits != 2'b01)
-      fail($sformatf("fetch from a page with R clear:%s", l2_text(from)));
-  endtask
-
-  // the entry changes under the set-bits, so the walker starts again
-  task automatic walk_interference();
-    logic [19:0] anchor;
-    int x;
-    int other;
-    entry_t first;
-    entry_t second;
-    logic [23:0] first_index;
-    int from;
-    lookup_request r;
-
-    anchor = free_anchor(cfg_a);
-    x = anchor_page(cfg_a, 12'h036, anchor);
-    other = anchor_page(cfg_a, 12'h036, anchor);
-    second = new_entry(page_tag[x], 3'b000, 0, 1);
-    void'(link_entry(cfg_a, second));
-    first = new_entry(page_tag[x], 3'b000, 0, 1);
-    first_index = link_entry(cfg_a, first);
-    image_changed();
-
-    interfere_armed = 1;
-    interfere_address = entry_address(cfg_a, first_index);
-    interfere_tag = page_tag[other];
-    from = l2_log.size();
-    access(0, x, TYPE_LOAD, RSP_MISS, RESULT_HIT, r);
-    if (r.response_tr != second.tr)
-      fail($sformatf("after the entry changed under set-bits, rpn %h, expected %h from the entry further down", r.response_tr.rpn, second.tr.rpn));
-    if (interfere_armed) fail("the walk never set bits on the first entry");
-    if (l2_reads_of(anchor_line_address(cfg_a, anchor), from) < 1) fail($sformatf("no walk from memory after the tag changed:%s", l2_text(from)));
-    for (int i = from; i < l2_log.size(); i++) begin
-      if (l2_log[i].cmd == L2_SET_BITS && l2_log[i].address == interfere_address) begin
-        if (l2_reads_of(anchor_line_address(cfg_a, anchor), i) < 1)
-          fail($sformatf("the walk did not restart from the anchor after the tag changed:%s", l2_text(from)));
-      end
-    end
-  endtask
-
-  // protection, and stores never set C where stores are forbidden
-  task automatic walk_protection();
-    int p [6];
-    entry_t e;
-    for (int i = 0; i < 6; i++) p[i] = roomy_page(12'h037);
-    void'(map_page(cfg_a, p[0], 3'b010, 0, 0));
-    void'(map_page(cfg_a, p[1], 3'b010, 1, 0));
-    void'(map_page(cfg_a, p[2], 3'b100, 0, 0));
-    void'(map_page(cfg_a, p[3], 3'b001, 1, 1));
-    void'(map_page(cfg_a, p[4], 3'b000, 1, 0));
-    void'(map_page(cfg_a, p[5], 3'b110, 0, 0));
-    image_changed();
-
-    expect_access(0, p[0], TYPE_STORE, RSP_MISS, RESULT_PROT);
-    expect_access(1, p[0], TYPE_STORE, RSP_PROT, RESULT_PROT);
-    e = unpack_entry(mem.read(entry_of(cfg_a, p[0])));
-    if (e.c) fail("a store that protection forbids set the change bit");
-    if (!e.r) fail("the walk of a forbidden store did not set the reference bit");
-
-    expect_access(1, p[1], TYPE_LOAD, RSP_MISS, RESULT_HIT);
-    expect_access(0, p[1], TYPE_STORE, RSP_PROT, RESULT_PROT);
-    expect_access(1, p[1], TYPE_STORE, RSP_PROT, RESULT_PROT);
-
-    expect_access(0, p[2], TYPE_FETCH, RSP_MISS, RESULT_PROT);
-    expect_access(1, p[2], TYPE_LOAD, RSP_HIT, RESULT_HIT);
-    expect_access(1, p[2], TYPE_RESERVED, RSP_HIT, RESULT_HIT);
-
-    expect_access(1, p[3], TYPE_LOAD, RSP_MISS, RESULT_PROT);
-    expect_access(0, p[3], TYPE_RESERVED, RSP_PROT, RESULT_PROT);
-    expect_access(0, p[3], TYPE_STORE, RSP_HIT, RESULT_HIT);
-    expect_access(1, p[3], TYPE_FETCH, RSP_HIT, RESULT_HIT);
-
-    expect_access(0, p[4], TYPE_LOAD, RSP_MISS, RESULT_HIT);
-    expect_access(1, p[4], TYPE_STORE, RSP_MISS, RESULT_HIT);
-
-    expect_access(1, p[5], TYPE_STORE, RSP_MISS, RESULT_PROT);
-    expect_access(0, p[5], TYPE_LOAD, RSP_HIT, RESULT_HIT);
-    e = unpack_entry(mem.read(entry_of(cfg_a, p[5])));
-    if (e.c) fail("a store that protection forbids set the change bit");
-  endtask
-
-  // a miss lined up with the install of its page
-  task automatic walk_install_window();
-    int x;
-    lookup_request first;
-    lookup_request list [$];
-    int quiet_retries;
-    l2_ready_percent = 100;
-    l2_latency_min = 1;
-    l2_latency_max = 1;
-    quiet_retries = count_retry_quiet;
-    for (int offset = 0; offset < 24; offset++) begin
-      x = roomy_page(12'h038);
-      void'(map_page(cfg_a, x));
-      image_changed();
-      list.delete();
-      first = make_request(0, x, TYPE_LOAD, 0, RSP_MISS, RESULT_DONE);
-      issue(first);
-      list.push_back(first);
-      cycles(offset);
-      for (int i = 0; i < 8; i++) begin
-        for (int port = 0; port < 2; port++) begin
-          list.push_back(make_request(port, x, TYPE_LOAD, 0));
-          list[$].not_before = core_edge + i;
-          issue(list[$]);
+    endtask
+
+    static task automatic ring_push_idle(int n);
+      ring_symbol_t symbol;
+      symbol.valid = 0;
+      symbol.start = 0;
+      symbol.data = 8'h00;
+      symbol.frame = -1;
+      repeat (n) ring_tx.push_back(symbol);
+    endtask
+
+    static task automatic ring_wait(int frame, output ring_result_t result);
+      int waited;
+      waited = 0;
+      while (!(ring_results.exists(frame) && ring_results[frame].ended)) begin
+        @(posedge ring_clk);
+        waited++;
+        if (waited > 400) begin
+          fail($sformatf("ring frame %0d never came back", frame));
+          result.ended = 0;
+          result.complete = 0;
+          return;
         end
       end
-      wait_all(list);
-    end
-    if (count_retry_quiet == quiet_retries) fail("no miss met a finished queue entry (RETRY) in the install window sweep");
-    l2_defaults();
-  endtask
+      result = ring_results[frame];
+    endtask
 
-  // eight waiting entries, then RETRY
-  task automatic walk_queue_full();
-    int pages [$];
-    lookup_request list [$];
-    write_control(0, 1);
-    wait_config_loaded();
-    for (int i = 0; i < 9; i++) begin
-      pages.push_back(roomy_page(12'h039));
-      void'(map_page(cfg_a, pages[$]));
-    end
-    image_changed();
-    for (int i = 0; i < 8; i++) begin
-      list.push_back(make_request(i % 2, pages[i], TYPE_LOAD, 0, RSP_MISS, RESULT_DONE));
-      issue(list[$]);
-    end
-    cycles(20);
-    list.push_back(make_request(0, pages[8], TYPE_LOAD, 0, RSP_RETRY, RESULT_RETRY));
-    issue(list[$]);
-    wait_request(list[$]);
-    list.push_back(make_request(1, pages[3], TYPE_STORE, 0, RSP_MISS, RESULT_DONE));
-    issue(list[$]);
-    cycles(300);
-    for (int i = 0; i < 8; i++) if (list[i].finished) fail("a miss finished while the walker was disabled");
-    if (list[9].finished) fail("a miss finished while the walker was disabled");
-    write_control(1, 1);
-    wait_all(list);
-    expect_access(0, pages[8], TYPE_LOAD, RSP_MISS, RESULT_HIT);
-  endtask
+    static task automatic ring_transfer(logic [7:0] hop, bit write, logic [5:0] address, logic [31:0] data, output ring_result_t result);
+      int frame;
+      ring_push_frame(make_frame(hop, write, address, data), frame);
+      ring_push_idle(1);
+      ring_wait(frame, result);
+      if (!result.complete) fail($sformatf("ring frame to register %h did not complete", address));
+    endtask
 
-  task automatic test_walks();
-    start_run();
-    walk_chains();
-    walk_rewalk();
-    walk_basic();
-    walk_merge();
-    walk_set_bits();
-    walk_interference();
-    walk_protection();
-    walk_install_window();
-    walk_queue_full();
-  endtask
+    static task automatic ring_write(logic [5:0] address, logic [31:0] data);
+      ring_result_t result;
+      ring_transfer(8'd0, 1'b1, address, data, result);
+    endtask
 
-  // walk errors and the error counters
+    static task automatic ring_read(logic [5:0] address, output logic [31:0] data);
+      ring_result_t result;
+      ring_transfer(8'd0, 1'b0, address, 32'h0, result);
+      data = frame_data(result.out);
+      if (address == REG_STATUS && result.complete && !data[STATUS_BUSY] && result.start_edge > cfg_send_ring_edge)
+        config_confirmed();
+    endtask
 
-  task automatic test_errors();
-    logic [19:0] anchor;
-    int page;
-    int faults;
-    int chains;
-    int l2_faults;
-    int q [5];
-    entry_t e1;
-    entry_t e2;
-    logic [23:0] i1;
-    logic [23:0] i2;
-    int from;
-    int reads;
-    logic [31:0] data;
+    static task automatic ring_expect(logic [5:0] address, logic [31:0] expected);
+      logic [31:0] data;
+      logic [31:0] mask;
+      ring_read(address, data);
+      mask = register_mask(address);
+      if (data !== (expected & mask))
+        fail($sformatf("ring register %h reads %h, expected %h", address, data, expected & mask));
+    endtask
 
-    start_run();
-    faults = 0;
-    chains = 0;
-    l2_faults = 0;
+    static task automatic write_config(config_t cfg);
+      ring_write(REG_ANCHOR_BASE, cfg.anchor_base);
+      ring_write(REG_ANCHOR_SIZE, 32'(cfg.anchor_size));
+      ring_write(REG_INV_BASE, cfg.inv_base);
+      ring_write(REG_INV_SIZE, 32'(cfg.inv_size));
+      ring_write(REG_CHAIN_LIMIT, 32'(cfg.chain_limit));
+      ring_write(REG_CONTROL, {30'b0, cfg.cache_enable, cfg.walker_enable});
+    endtask
 
-    // page faults: empty anchor, chain without the page, entry not valid
-    anchor = free_anchor(cfg_a);
-    page = anchor_page(cfg_a, 12'h041, anchor);
-    image_changed();
-    expect_access(0, page, TYPE_LOAD, RSP_MISS, RESULT_PAGE_FAULT);
-    faults++;
+    static task automatic write_control(bit walker, bit cache, bit purge_all = 0, bit counter_clear = 0);
+      ring_write(REG_CONTROL, {28'b0, counter_clear, purge_all, cache, walker});
+    endtask
 
-    anchor = free_anchor(cfg_a);
-    for (int i = 0; i < 3; i++) void'(map_page(cfg_a, anchor_page(cfg_a, 12'h041, anchor)));
-    page = anchor_page(cfg_a, 12'h041, anchor);
-    image_changed();
-    expect_access(1, page, TYPE_FETCH, RSP_MISS, RESULT_PAGE_FAULT);
-    faults++;
-    expect_access(0, page, TYPE_LOAD, RSP_MISS, RESULT_PAGE_FAULT);
-    faults++;
-
-    anchor = free_anchor(cfg_a);
-    page = anchor_page(cfg_a, 12'h041, anchor);
-    e1 = new_entry(page_tag[page], 3'b000, 1, 1);
-    e1.valid = 1'b0;
-    void'(link_entry(cfg_a, e1));
-    void'(map_page(cfg_a, anchor_page(cfg_a, 12'h041, anchor)));
-    image_changed();
-    expect_access(1, page, TYPE_LOAD, RSP_MISS, RESULT_PAGE_FAULT);
-    faults++;
-
-    // a chain that loops ends at the chain limit
-    anchor = free_anchor(cfg_a);
-    i1 = free_index(cfg_a);
-    i2 = free_index(cfg_a);
-    e1 = new_entry(page_tag[anchor_page(cfg_a, 12'h042, anchor)], 3'b000, 1, 1);
-    e2 = new_entry(page_tag[anchor_page(cfg_a, 12'h042, anchor)], 3'b000, 1, 1);
-    e1.next = i2;
-    e2.next = i1;
-    mem.write_entry(cfg_a, i1, e1);
-    mem.write_entry(cfg_a, i2, e2);
-    mem.set_anchor(cfg_a, anchor, 1'b1, i1);
-    page = anchor_page(cfg_a, 12'h042, anchor);
-    image_changed();
-    from = l2_log.size();
-    expect_access(0, page, TYPE_LOAD, RSP_MISS, RESULT_ERROR);
-    chains++;
-    reads = l2_reads_of(entry_address(cfg_a, i1), from) + l2_reads_of(entry_address(cfg_a, i2), from);
-    if (reads != 8) fail($sformatf("a looping chain was read %0d times with chain limit 8", reads));
-
-    // an index out of the table, at the anchor and in a chain
-    anchor = free_anchor(cfg_a);
-    mem.set_anchor(cfg_a, anchor, 1'b1, 24'd1029);
-    page = anchor_page(cfg_a, 12'h043, anchor);
-    image_changed();
-    from = l2_log.size();
-    expect_access(1, page, TYPE_STORE, RSP_MISS, RESULT_ERROR);
-    chains++;
-    if (l2_reads_of(entry_address(cfg_a, 24'd1029), from) != 0) fail("the walker read an entry beyond the table");
-
-    anchor = free_anchor(cfg_a);
-    e1 = new_entry(page_tag[anchor_page(cfg_a, 12'h043, anchor)], 3'b000, 1, 1);
-    e1.next = 24'hfff000;
-    i1 = free_index(cfg_a);
-    mem.write_entry(cfg_a, i1, e1);
-    mem.set_anchor(cfg_a, anchor, 1'b1, i1);
-    page = anchor_page(cfg_a, 12'h043, anchor);
-    image_changed();
-    expect_access(0, page, TYPE_LOAD, RSP_MISS, RESULT_ERROR);
-    chains++;
-
-    // chain limit 3, then 0 (taken as 1)
-    ring_write(REG_CHAIN_LIMIT, 32'd3);
-    write_control(1, 1);
-    wait_config_loaded();
-    anchor = free_anchor(cfg_a);
-    for (int i = 0; i < 5; i++) begin
-      q[i] = anchor_page(cfg_a, 12'h044, anchor);
-      void'(map_page(cfg_a, q[i]));
-    end
-    image_changed();
-    expect_access(1, q[0], TYPE_LOAD, RSP_MISS, RESULT_ERROR);
-    chains++;
-    expect_access(0, q[3], TYPE_LOAD, RSP_MISS, RESULT_HIT);
-
-    ring_write(REG_CHAIN_LIMIT, 32'd0);
-    write_control(1, 1);
-    wait_config_loaded();
-    anchor = free_anchor(cfg_a);
-    for (int i = 0; i < 3; i++) begin
-      q[i] = anchor_page(cfg_a, 12'h045, anchor);
-      void'(map_page(cfg_a, q[i]));
-    end
-    image_changed();
-    expect_access(0, q[2], TYPE_LOAD, RSP_MISS, RESULT_HIT);
-    expect_access(1, q[0], TYPE_LOAD, RSP_MISS, RESULT_ERROR);
-    chains++;
-    ring_write(REG_CHAIN_LIMIT, 32'd8);
-    write_control(1, 1);
-    wait_config_loaded();
-
-    // l2 error beats on the anchor, an entry and a set-bits
-    anchor = free_anchor(cfg_a);
-    page = anchor_page(cfg_a, 12'h046, anchor);
-    void'(map_page(cfg_a, page));
-    image_changed();
-    l2_error_armed = 1;
-    l2_error_any = 0;
-    l2_error_address = anchor_line_of(cfg_a, page);
-    l2_error_cmd = L2_READ;
-    expect_access(0, page, TYPE_LOAD, RSP_MISS, RESULT_ERROR);
-    l2_faults++;
-    if (l2_error_armed) fail("the walk never read the anchor that carries the error");
-    expect_access(1, page, TYPE_LOAD, RSP_MISS, RESULT_HIT);
-
-    page = roomy_page(12'h046);
-    void'(map_page(cfg_a, page));
-    image_changed();
-    l2_error_armed = 1;
-    l2_error_address = entry_of(cfg_a, page);
-    l2_error_cmd = L2_READ;
-    expect_access(1, page, TYPE_FETCH, RSP_MISS, RESULT_ERROR);
-    l2_faults++;
-    if (l2_error_armed) fail("the walk never read the entry that carries the error");
-    expect_access(0, page, TYPE_FETCH, RSP_MISS, RESULT_HIT);
-
-    page = roomy_page(12'h046);
-    void'(map_page(cfg_a, page, 3'b000, 0, 0));
-    image_changed();
-    l2_error_armed = 1;
-    l2_error_address = entry_of(cfg_a, page);
-    l2_error_cmd = L2_SET_BITS;
-    expect_access(0, page, TYPE_STORE, RSP_MISS, RESULT_ERROR);
-    l2_faults++;
-    if (l2_error_armed) fail("the walk never set bits on the entry that carries the error");
-    expect_access(1, page, TYPE_STORE, RSP_MISS, RESULT_HIT);
-    l2_defaults();
-
-    // counters through the ring, then clear
-    wait_counter(REG_PAGE_FAULTS, faults);
-    wait_counter(REG_CHAIN_LIMITS, chains);
-    wait_counter(REG_L2_ERRORS, l2_faults);
-    wait_counter(REG_PARITY_ERRORS, 0);
-    write_control(1, 1, 0, 1);
-    wait_counter(REG_PAGE_FAULTS, 0);
-    wait_counter(REG_CHAIN_LIMITS, 0);
-    wait_counter(REG_L2_ERRORS, 0);
-    for (int i = 0; i < 20; i++) begin
-      ring_read(REG_CONTROL, data);
-      if (!data[CONTROL_COUNTER_CLEAR]) break;
-    end
-    if (data[CONTROL_COUNTER_CLEAR]) fail("counter clear bit never read back 0");
-    if (data[1:0] != 2'b11) fail("control enables changed by a counter clear");
-    page = roomy_page(12'h047);
-    image_changed();
-    expect_access(0, page, TYPE_LOAD, RSP_MISS, RESULT_PAGE_FAULT);
-    wait_counter(REG_PAGE_FAULTS, 1);
-  endtask
-
-  // purges
-
-  task automatic purge_in_flight(int page, int lead);
-    int start;
-    set_pools({page}, {page});
-    random_types = 4'b0111;
-    random_mode[0] = 1;
-    random_mode[1] = 1;
-    cycles(lead);
-    l2_hold = 1;
-    start = purges_acked;
-    purge(PURGE_PAGE, page, 12'h0, 0);
-    while (purges_acked == start) @(posedge clk);
-    cycles(30);
-    random_mode[0] = 0;
-    random_mode[1] = 0;
-    cycles(10);
-    forbid_hit_page = -1;
-    l2_hold = 0;
-    wait_quiet();
-  endtask
-
-  task automatic purge_stale_walk();
-    logic [19:0] anchor;
-    int p;
-    int q;
-    entry_t moved;
-    logic [23:0] i9;
-    logic [23:0] i11;
-    lookup_request r;
-    int accepted;
-    int acked;
-
-    anchor = free_anchor(cfg_a);
-    p = anchor_page(cfg_a, 12'h05a, anchor);
-    q = anchor_page(cfg_a, 12'h05a, anchor);
-    i9 = map_page(cfg_a, q);
-    void'(map_page(cfg_a, p));
-    image_changed();
-    purge(PURGE_ALL);
-
-    l2_hold_armed = 1;
-    l2_hold_any = 0;
-    l2_hold_address = anchor_line_address(cfg_a, anchor);
-    r = make_request(0, p, TYPE_LOAD, 1, RSP_MISS, RESULT_HIT);
-    issue(r);
-    while (!l2_holding) @(posedge clk);
-
-    moved = new_entry(page_tag[p], 3'b000, 1, 1);
-    moved.next = i9;
-    moved.last = 1'b0;
-    i11 = free_index(cfg_a);
-    mem.write_entry(cfg_a, i11, moved);
-    mem.set_anchor(cfg_a, anchor, 1'b1, i11);
-    image_changed();
-
-    accepted = purges_accepted;
-    acked = purges_acked;
-    purge(PURGE_PAGE, p, 12'h0, 0);
-    while (purges_accepted == accepted) @(posedge clk);
-    cycles(3);
-    l2_holding = 0;
-    wait_request(r);
-    while (purges_acked == acked) @(posedge clk);
-    if (r.response_tr != moved.tr) fail($sformatf("page moved before a purge translates to rpn %h, the table now gives %h", r.response_tr.rpn, moved.tr.rpn));
-    expect_access(1, p, TYPE_LOAD, RSP_HIT, RESULT_HIT);
-    expect_access(1, q, TYPE_LOAD, RSP_MISS, RESULT_HIT);
-  endtask
-
-  task automatic purge_storm_walk();
-    int x;
-    int accepted;
-    lookup_request r;
-    purge_t unrelated;
-    x = roomy_page(12'h05b);
-    void'(map_page(cfg_a, x));
-    image_changed();
-    purge_storm_list.delete();
-    for (int i = 0; i < 16; i++) begin
-      unrelated.kind = PURGE_PAGE;
-      unrelated.asid = 12'h5ff;
-      unrelated.vpn = {rand32()[19:0], rand32()};
-      purge_storm_list.push_back(unrelated);
-    end
-    l2_latency_min = 4;
-    l2_latency_max = 8;
-    purge_storm = 1;
-    cycles(30);
-    accepted = purges_accepted;
-    r = make_request(1, x, TYPE_LOAD, 1, RSP_MISS, RESULT_HIT);
-    issue(r);
-    wait_request(r, 6000);
-    if (purges_accepted - accepted < 2) fail($sformatf("only %0d purges were accepted while the miss waited", purges_accepted - accepted));
-    purge_storm = 0;
-    while (purge_offering || purge_outstanding) @(posedge clk);
-    l2_defaults();
-  endtask
-
-  task automatic purge_all_pending(int pages [$]);
-    int w;
-    lookup_request r;
-    logic [31:0] data;
-    w = roomy_page(12'h05c);
-    void'(map_page(cfg_a, w));
-    image_changed();
-    install(pages);
-
-    l2_hold_armed = 1;
-    l2_hold_any = 1;
-    r = make_request(0, w, TYPE_LOAD, 0, RSP_MISS, RESULT_DONE);
-    issue(r);
-    while (!l2_holding) @(posedge clk);
-    write_control(1, 1, 1, 0);
-    write_control(1, 1, 0, 0);
-    ring_read(REG_STATUS, data);
-    if (!data[STATUS_BUSY]) fail("status busy reads 0 while a configuration word waits for the walker");
-    ring_read(REG_CONTROL, data);
-    if (!data[CONTROL_PURGE_ALL]) fail("purge-all reads 0 before the core domain has done it");
-    l2_holding = 0;
-    wait_request(r);
-    wait_config_loaded();
-    for (int i = 0; i < 20; i++) begin
-      ring_read(REG_CONTROL, data);
-      if (!data[CONTROL_PURGE_ALL]) break;
-    end
-    if (data[CONTROL_PURGE_ALL]) fail("purge-all bit never read back 0");
-    purge_finished(1);
-    foreach (pages[i]) expect_access(i % 2, pages[i], TYPE_LOAD, RSP_MISS, RESULT_HIT);
-    expect_access(0, w, TYPE_LOAD, RSP_MISS, RESULT_HIT);
-  endtask
-
-  task automatic test_purges();
-    int pages [$];
-    purge_t request;
-
-    start_run();
-    for (int a = 0; a < 3; a++) begin
-      for (int i = 0; i < 16; i++) begin
-        pages.push_back(roomy_page(12'(12'h050 + a)));
-        void'(map_page(cfg_a, pages[$]));
+    // polls the busy bit; the word loads only while the walker is idle
+    static task automatic wait_config_loaded();
+      logic [31:0] status;
+      for (int i = 0; i < 60; i++) begin
+        ring_read(REG_STATUS, status);
+        if (!status[STATUS_BUSY]) return;
       end
-    end
-    image_changed();
-    install(pages);
+      fail("configuration word never loaded (status busy stays 1)");
+    endtask
 
-    purge(PURGE_PAGE, pages[0]);
-    expect_access(0, pages[0], TYPE_LOAD, RSP_MISS, RESULT_HIT);
-    expect_access(1, pages[1], TYPE_LOAD, RSP_HIT, RESULT_HIT);
+    static task automatic wait_counter(logic [5:0] address, int expected);
+      logic [31:0] data;
+      for (int i = 0; i < 40; i++) begin
+        ring_read(address, data);
+        if (data[15:0] == 16'(expected)) return;
+      end
+      fail($sformatf("counter %h reads %0d, expected %0d", address, data[15:0], expected));
+    endtask
 
-    purge(PURGE_ASID, -1, 12'h051);
-    for (int i = 0; i < 4; i++) expect_access(i % 2, pages[16 + i], TYPE_LOAD, RSP_MISS, RESULT_HIT);
-    for (int i = 0; i < 4; i++) expect_access(i % 2, pages[32 + i], TYPE_LOAD, RSP_HIT, RESULT_HIT);
+    static task automatic wait_counter_at_least(logic [5:0] address, int expected);
+      logic [31:0] data;
+      for (int i = 0; i < 40; i++) begin
+        ring_read(address, data);
+        if (int'(data[15:0]) >= expected) return;
+      end
+      fail($sformatf("counter %h reads %0d, expected at least %0d", address, data[15:0], expected));
+    endtask
 
-    purge(PURGE_ALL);
-    for (int i = 0; i < 4; i++) expect_access(i % 2, pages[16 * (i % 3) + i + 4], TYPE_LOAD, RSP_MISS, RESULT_HIT);
-    install(pages);
-    purge(PURGE_RESERVED);
-    for (int i = 0; i < 4; i++) expect_access(i % 2, pages[16 * (i % 3) + i + 8], TYPE_FETCH, RSP_MISS, RESULT_HIT);
-    install(pages);
+    static function automatic lookup_request make_request(int port, int page, logic [1:0] kind, bit auto_replay = 1,
+                                                   int expect_first = -1, int expect_result = -1);
+      lookup_request r;
+      r = new(port, page, kind, auto_replay);
+      r.expect_first = expect_first;
+      r.expect_result = expect_result;
+      return r;
+    endfunction
 
-    // purges while both ports run
-    set_pools(pages, pages);
-    random_types = 4'b0111;
-    random_mode[0] = 1;
-    random_mode[1] = 1;
-    for (int i = 0; i < 8; i++) begin
-      request.kind = 2'(rand_below(4));
-      purge(request.kind, pages[rand_below(pages.size())], 12'(12'h050 + rand_below(3)));
-      cycles(40);
-    end
-    random_mode[0] = 0;
-    random_mode[1] = 0;
-    wait_quiet();
+    static task automatic issue(lookup_request r);
+      queue_push(r);
+    endtask
 
-    // lookups in every cycle around a page purge
-    for (int lead = 3; lead < 12; lead += 4) begin
-      expect_access(0, pages[32 + lead], TYPE_LOAD, -1, RESULT_HIT);
-      forbid_after_ack = pages[32 + lead];
-      purge_in_flight(pages[32 + lead], lead);
-      forbid_after_ack = -1;
-    end
+    static task automatic wait_request(lookup_request r, int timeout = 30000);
+      int waited;
+      waited = 0;
+      while (!r.finished) begin
+        @(posedge clk);
+        waited++;
+        if (waited > timeout) begin
+          fail($sformatf("request port %0d page %0d type %0d did not finish", r.port, r.page, r.kind));
+          return;
+        end
+      end
+    endtask
 
-    purge_stale_walk();
-    purge_storm_walk();
-    purge_all_pending(pages[0:11]);
-  endtask
+    static task automatic wait_all(lookup_request list [$], int timeout = 60000);
+      foreach (list[i]) wait_request(list[i], timeout);
+    endtask
 
-  // table switches through the ring
+    static task automatic access(int port, int page, logic [1:0] kind, int expect_first, int expect_result, output lookup_request r);
+      r = make_request(port, page, kind, 1, expect_first, expect_result);
+      issue(r);
+      wait_request(r);
+    endtask
 
-  task automatic expect_translation(int port, int page, config_t cfg);
-    lookup_request r;
-    translation_t expected;
-    expected = table_translation(cfg, page);
-    access(port, page, TYPE_LOAD, -1, RESULT_HIT, r);
-    if (r.response_tr != expected)
-      fail($sformatf("page %0d translates to rpn %h, the table at %h gives %h", page, r.response_tr.rpn, cfg.inv_base, expected.rpn));
-  endtask
+    static task automatic expect_access(int port, int page, logic [1:0] kind, int expect_first, int expect_result);
+      lookup_request r;
+      access(port, page, kind, expect_first, expect_result, r);
+    endtask
 
-  task automatic switch_tables(config_t cfg);
-    ring_write(REG_ANCHOR_BASE, cfg.anchor_base);
-    cycles(rand_below(40));
-    ring_write(REG_ANCHOR_SIZE, 32'(cfg.anchor_size));
-    ring_write(REG_INV_BASE, cfg.inv_base);
-    cycles(rand_below(40));
-    ring_write(REG_INV_SIZE, 32'(cfg.inv_size));
-  endtask
+    // auto-replayed requests on alternating ports, all must end in a hit
+    static task automatic install(int pages [$], logic [1:0] kind = TYPE_LOAD);
+      lookup_request list [$];
+      foreach (pages[i]) begin
+        list.push_back(make_request(i % 2, pages[i], kind, 1, -1, RESULT_HIT));
+        issue(list[$]);
+      end
+      wait_all(list);
+    endtask
 
-  task automatic test_tables();
-    int pages [$];
-    int busy [$];
+    static task automatic wait_quiet(int timeout = 60000);
+      int waited;
+      bit busy;
+      waited = 0;
+      forever begin
+        busy = 0;
+        for (int port = 0; port < 2; port++) begin
+          if (queue_size(port) > 0 || offer[port] != null) busy = 1;
+          for (int id = 0; id < 16; id++) if (inflight[port][id] != null || owed[port][id] != null) busy = 1;
+        end
+        if (purge_queue.size() > 0 || purge_offering || purge_outstanding) busy = 1;
+        if (!busy) return;
+        @(posedge clk);
+        waited++;
+        if (waited > timeout) begin
+          fail("traffic did not drain");
+          return;
+        end
+      end
+    endtask
 
-    start_run();
-    for (int i = 0; i < 48; i++) begin
-      pages.push_back(roomy_page(12'(12'h061 + i % 3)));
-      void'(map_page(cfg_a, pages[$]));
-      void'(map_page(cfg_b, pages[$]));
-    end
-    image_changed();
-    install(pages[0:15]);
+    static task automatic purge(logic [1:0] kind, int page = -1, logic [11:0] asid = 12'h0, bit wait_ack = 1);
+      purge_t request;
+      int start;
+      request.kind = kind;
+      request.vpn = (page >= 0) ? page_tag[page][51:0] : {rand32()[19:0], rand32()};
+      request.asid = (page >= 0) ? page_tag[page][63:52] : asid;
+      start = purges_acked;
+      purge_queue.push_back(request);
+      if (!wait_ack) return;
+      while (purges_acked == start) @(posedge clk);
+    endtask
 
-    for (int round = 0; round < 2; round++) begin
-      busy = pages[16:47];
-      set_pools(busy, busy);
-      random_types = 4'b0111;
-      l2_latency_min = 2;
-      l2_latency_max = 10;
+    static task automatic core_reset(int length);
+      @(posedge clk);
+      #(0.3 * period_ns);
+      rst_n = 1'b0;
+      repeat (length) @(posedge clk);
+      #(0.3 * period_ns);
+      rst_n = 1'b1;
+    endtask
+
+    static task automatic ring_reset(int length);
+      @(posedge ring_clk);
+      #(1.0);
+      ring_rst_n = 1'b0;
+      repeat (length) @(posedge ring_clk);
+      #(1.0);
+      ring_rst_n = 1'b1;
+    endtask
+
+    static function automatic int first_read_of(logic [39:0] address, int from);
+      for (int i = from; i < l2_log.size(); i++) if (l2_log[i].cmd == L2_READ && l2_log[i].address == address) return i;
+      return l2_log.size();
+    endfunction
+
+    static function automatic int l2_reads_of(logic [39:0] address, int from);
+      int n;
+      n = 0;
+      for (int i = from; i < l2_log.size(); i++) if (l2_log[i].cmd == L2_READ && l2_log[i].address == address) n++;
+      return n;
+    endfunction
+
+    static function automatic void l2_defaults();
+      l2_ready_percent = 70;
+      l2_latency_min = 1;
+      l2_latency_max = 8;
+      l2_error_percent = 0;
+      l2_hold = 0;
+      l2_hold_armed = 0;
+      l2_hold_any = 0;
+      l2_error_armed = 0;
+      l2_error_cmd = -1;
+      interfere_armed = 0;
+    endfunction
+
+    static function automatic config_t table_config(logic [31:0] anchor_base, int anchor_size, logic [31:0] inv_base, int inv_size);
+      config_t cfg;
+      cfg = reset_config();
+      cfg.anchor_base = anchor_base;
+      cfg.anchor_size = 5'(anchor_size);
+      cfg.inv_base = inv_base;
+      cfg.inv_size = 5'(inv_size);
+      cfg.chain_limit = 8'd8;
+      cfg.walker_enable = 1'b1;
+      cfg.cache_enable = 1'b1;
+      return cfg;
+    endfunction
+
+    // both domains in reset, then table A loaded
+    static task automatic start_run();
+      cfg_a = table_config(32'h0001_0000, 6, 32'h0002_0000, 10);
+      cfg_b = table_config(32'h0005_0000, 5, 32'h0006_0000, 9);
+      rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      ring_cycles(4);
+      #(1.0);
+      ring_rst_n = 1'b1;
+      cycles(3);
+      #(0.3 * period_ns);
+      rst_n = 1'b1;
+      ring_cycles(3);
+      write_config(cfg_a);
+      wait_config_loaded();
+    endtask
+
+    static task automatic finish_run();
+      wait_quiet();
+      cycles(20);
+      note($sformatf("responses hit %0d miss %0d retry %0d prot %0d, wake-ups done %0d fault %0d error %0d, merged %0d",
+                     count_rsp[RSP_HIT], count_rsp[RSP_MISS], count_rsp[RSP_RETRY], count_rsp[RSP_PROT],
+                     count_wake[WAKE_DONE], count_wake[WAKE_PAGE_FAULT], count_wake[WAKE_ERROR], count_merged));
+      note($sformatf("pairs on different banks %0d, on one bank %0d, ties %0d; l2 reads %0d, set-bits %0d, error beats %0d, dropped %0d; purges %0d; core resets %0d",
+                     count_pairs_apart, count_pairs_same, count_ties, count_l2_reads, count_l2_set_bits, count_l2_errors,
+                     l2_dropped, purges_acked, core_resets));
+      finish_bench();
+    endtask
+
+    // sustained random hits on both ports
+
+    static task automatic test_workload();
+      int pages [$];
+      int extra [$];
+      lookup_request list [$];
+      real rate;
+      logic [31:0] data;
+
+      start_run();
+      l2_ready_percent = 90;
+      l2_latency_min = 1;
+      l2_latency_max = 3;
+      for (int i = 0; i < 128; i++) begin
+        pages.push_back(roomy_page(12'(1 + i % 4)));
+        void'(map_page(cfg_a, pages[$], 3'b000, chance(50), chance(50)));
+      end
+      image_changed();
+      install(pages, TYPE_STORE);
+
+      set_pools(pages, pages);
+      random_types = 4'b1111;
+      random_expect = RSP_HIT;
       random_mode[0] = 1;
       random_mode[1] = 1;
       cycles(100);
-      switch_tables(round == 0 ? cfg_b : cfg_a);
+      window_start = core_edge + 1;
+      window_end = window_start + 3000;
+      window_hits = 0;
+      cycles(3010);
+      rate = real'(window_hits) / 3000.0;
+      $display("FIGURE lookups_per_cycle %0.2f", rate);
+      if (rate < 1.4) fail($sformatf("%0d hits in 3000 cycles, %0.2f lookups a cycle, below 1.4", window_hits, rate));
+      if (count_pairs_same == 0 || count_pairs_apart == 0) fail("the workload made no same-bank or no different-bank pairs");
+
+      // a little of every other interface
+      set_pools(pages[0:63], pages[64:127]);
+      random_expect = -1;
+      for (int i = 0; i < 6; i++) begin
+        extra.push_back(roomy_page(12'h7));
+        if (i < 4) void'(map_page(cfg_a, extra[$], 3'b000, 0, 0));
+      end
+      image_changed();
+      foreach (extra[i]) begin
+        list.push_back(make_request(i % 2, extra[i], i % 3 == 0 ? TYPE_STORE : TYPE_LOAD, 1, RSP_MISS,
+                                    i < 4 ? RESULT_HIT : RESULT_PAGE_FAULT));
+        issue(list[$]);
+      end
+      purge(PURGE_PAGE, pages[5]);
+      purge(PURGE_ASID, -1, 12'h3);
+      wait_all(list);
+      wait_counter(REG_PAGE_FAULTS, 2);
+      wait_counter(REG_PARITY_ERRORS, 0);
+      ring_read(REG_L2_ERRORS, data);
+      ring_read(REG_CHAIN_LIMITS, data);
+      random_mode[0] = 0;
+      random_mode[1] = 0;
+    endtask
+
+    // arbitration and latency of pairs
+
+    static task automatic test_pairs();
+      int bank0 [$];
+      int bank1 [$];
+      int all [$];
+      int other [$];
+      int w;
+      int first;
+      int second;
+      int last_loser;
+      lookup_request a;
+      lookup_request b;
+      lookup_request r;
+      int start;
+
+      start_run();
+      l2_latency_max = 3;
+      for (int i = 0; i < 24; i++) begin
+        bank0.push_back(roomy_page(12'h011, 0));
+        void'(map_page(cfg_a, bank0[$]));
+        all.push_back(bank0[$]);
+        bank1.push_back(roomy_page(12'h011, 1));
+        void'(map_page(cfg_a, bank1[$]));
+        all.push_back(bank1[$]);
+      end
+      for (int i = 0; i < 16; i++) begin
+        other.push_back(roomy_page(12'h022));
+        void'(map_page(cfg_a, other[$]));
+      end
+      image_changed();
+      install(all);
+      install(other);
+
+      // single lookups take 5 cycles
+      for (int i = 0; i < 8; i++) expect_access(i % 2, all[rand_below(all.size())], TYPE_LOAD, RSP_HIT, RESULT_HIT);
+
+      // different banks in one cycle: both accepted, both 5 cycles
+      for (int i = 0; i < 20; i++) begin
+        first = (i % 2 == 0) ? bank0[rand_below(24)] : bank1[rand_below(24)];
+        second = (i % 2 == 0) ? bank1[rand_below(24)] : bank0[rand_below(24)];
+        a = make_request(0, first, 2'(rand_below(3)), 0, RSP_HIT, RESULT_HIT);
+        b = make_request(1, second, 2'(rand_below(3)), 0, RSP_HIT, RESULT_HIT);
+        issue(a);
+        issue(b);
+        wait_request(a);
+        wait_request(b);
+        if (a.accept_edge != b.accept_edge) fail("a different-bank pair was not accepted in one cycle");
+        if (a.latency != 5 || b.latency != 5) fail($sformatf("different-bank pair took %0d and %0d cycles", a.latency, b.latency));
+        cycles(2);
+      end
+
+      // one bank in one cycle: one waits a cycle, and ties alternate
+      last_loser = -1;
+      for (int i = 0; i < 20; i++) begin
+        first = bank0[rand_below(24)];
+        second = bank0[rand_below(24)];
+        a = make_request(0, first, TYPE_LOAD, 0, RSP_HIT, RESULT_HIT);
+        b = make_request(1, second, TYPE_LOAD, 0, RSP_HIT, RESULT_HIT);
+        issue(a);
+        issue(b);
+        wait_request(a);
+        wait_request(b);
+        if (a.accept_edge != b.accept_edge) fail("a same-bank pair was not accepted in one cycle");
+        if (!((a.latency == 5 && b.latency == 6) || (a.latency == 6 && b.latency == 5)))
+          fail($sformatf("same-bank pair took %0d and %0d cycles", a.latency, b.latency));
+        if (last_loser >= 0 && (a.latency == 6 ? 0 : 1) == last_loser) fail("the same port lost two ties in a row");
+        last_loser = a.latency == 6 ? 0 : 1;
+        cycles(2);
+      end
+
+      // steady collisions, then random pairs
+      random_expect = RSP_HIT;
+      set_pools(bank0, bank0);
+      random_mode[0] = 1;
+      random_mode[1] = 1;
       cycles(200);
-      write_control(1, 1);
+      set_pools(all, all);
       cycles(300);
-      wait_config_loaded();
-      cycles(100);
       random_mode[0] = 0;
       random_mode[1] = 0;
       wait_quiet();
-      purge(PURGE_ALL);
-      for (int i = 0; i < 8; i++) expect_translation(i % 2, pages[i * 5], round == 0 ? cfg_b : cfg_a);
-      l2_defaults();
-    end
 
-    // register writes without a control write change nothing
-    switch_tables(cfg_b);
-    purge(PURGE_ALL);
-    for (int i = 0; i < 6; i++) expect_translation(i % 2, pages[i * 7], cfg_a);
-    write_control(1, 1);
-    wait_config_loaded();
-    purge(PURGE_ALL);
-    for (int i = 0; i < 6; i++) expect_translation(i % 2, pages[i * 7 + 1], cfg_b);
-  endtask
-
-  // core domain reset
-
-  task automatic test_core_reset();
-    int pages [$];
-    int fresh [$];
-    int x;
-    lookup_request r;
-    lookup_request list [$];
-    logic [31:0] data;
-    int frame;
-    ring_result_t result;
-    config_t target;
-    int start;
-
-    start_run();
-    for (int i = 0; i < 64; i++) begin
-      pages.push_back(roomy_page(12'(12'h071 + i % 2)));
-      void'(map_page(cfg_a, pages[$]));
-      void'(map_page(cfg_b, pages[$]));
-    end
-    for (int i = 0; i < 24; i++) begin
-      fresh.push_back(roomy_page(12'h073));
-      void'(map_page(cfg_a, fresh[$]));
-      void'(map_page(cfg_b, fresh[$]));
-    end
-    image_changed();
-    install(pages[0:31]);
-
-    // long reset in mid traffic, with the status read during it
-    set_pools(pages, pages);
-    random_types = 4'b0111;
-    random_mode[0] = 1;
-    random_mode[1] = 1;
-    cycles(200);
-    purge(PURGE_ASID, -1, 12'h071, 0);
-    cycles(5);
-    fork
-      core_reset(150);
-    join_none
-    cycles(20);
-    ring_read(REG_STATUS, data);
-    if (!data[STATUS_CORE_RESET]) fail("status does not show the core domain in reset");
-    while (rst_n !== 1'b1) @(posedge clk);
-    purge(PURGE_PAGE, pages[3], 12'h0, 0);
-    cycles(1500);
-    random_mode[0] = 0;
-    random_mode[1] = 0;
-    wait_quiet();
-    ring_read(REG_STATUS, data);
-    if (data[STATUS_CORE_RESET]) fail("status shows the core domain in reset after it ended");
-
-    // reset with an l2 read outstanding
-    for (int i = 0; i < 2; i++) begin
-      x = fresh[i];
-      if (i == 0) begin
-        l2_hold_armed = 1;
-        l2_hold_any = 1;
-      end else begin
-        l2_latency_min = 40;
-        l2_latency_max = 40;
-      end
-      r = make_request(i, x, TYPE_LOAD, 0, RSP_MISS, -1);
+      // both ports on bank 0 every cycle while an ASID purge and a walk need bank 0
+      w = roomy_page(12'h011, 0);
+      void'(map_page(cfg_a, w));
+      image_changed();
+      set_pools(bank0, bank0);
+      random_mode[0] = 1;
+      random_mode[1] = 1;
+      cycles(20);
+      r = make_request(0, w, TYPE_LOAD, 1, RSP_MISS, RESULT_HIT);
       issue(r);
-      while (!l2_busy) @(posedge clk);
-      cycles(2);
-      core_reset(6);
+      start = purges_acked;
+      purge(PURGE_ASID, -1, 12'h022, 0);
+      wait_request(r, 20000);
+      while (purges_acked == start) @(posedge clk);
+      random_mode[0] = 0;
+      random_mode[1] = 0;
+      random_expect = -1;
+      wait_quiet();
+      for (int i = 0; i < 4; i++) expect_access(i % 2, other[i], TYPE_LOAD, RSP_MISS, RESULT_HIT);
+    endtask
+
+    // walker
+
+    static function automatic logic [40:0] read_of(logic [39:0] address);
+      return {L2_READ, address};
+    endfunction
+
+    static function automatic logic [40:0] set_bits_of(logic [39:0] address);
+      return {L2_SET_BITS, address};
+    endfunction
+
+    static function automatic string l2_text(int from);
+      string text;
+      text = "";
+      for (int i = from; i < l2_log.size(); i++)
+        text = {text, $sformatf(" %s %h", l2_log[i].cmd == L2_READ ? "read" : "set", l2_log[i].address)};
+      return text;
+    endfunction
+
+    static function automatic void expect_l2(int from, logic [40:0] expected [$], string what);
+      bit same;
+      same = (l2_log.size() - from) == expected.size();
+      if (same) begin
+        foreach (expected[i]) if ({l2_log[from + i].cmd, l2_log[from + i].address} != expected[i]) same = 0;
+      end
+      if (!same) begin
+        string want;
+        want = "";
+        foreach (expected[i]) want = {want, $sformatf(" %s %h", expected[i][40] ? "set" : "read", expected[i][39:0])};
+        fail($sformatf("%s: l2 requests%s, expected%s", what, l2_text(from), want));
+      end
+    endfunction
+
+    static function automatic logic [19:0] free_anchor(config_t cfg);
+      logic [19:0] anchor;
+      logic [31:0] word;
+      int size;
+      size = effective_anchor_size(cfg.anchor_size);
+      for (int attempt = 0; attempt < 1000; attempt++) begin
+        anchor = 20'(rand32() & ((32'd1 << size) - 1));
+        word = mem.get_anchor(cfg, anchor);
+        if (!word[31]) return anchor;
+      end
+      fail("no free anchor");
+      return 0;
+    endfunction
+
+    static function automatic int anchor_page(config_t cfg, logic [11:0] asid, logic [19:0] anchor);
+      return add_page(tag_for_anchor(cfg, asid, anchor));
+    endfunction
+
+    static function automatic logic [39:0] anchor_line_of(config_t cfg, int p);
+      return anchor_line_address(cfg, anchor_index(cfg, page_tag[p]));
+    endfunction
+
+    static function automatic logic [39:0] entry_of(config_t cfg, int p);
+      walk_result_t result;
+      result = walk(cfg, mem, page_tag[p]);
+      return result.address;
+    endfunction
+
+    static task automatic walk_basic();
+      int pages [$];
+      for (int i = 0; i < 8; i++) begin
+        pages.push_back(roomy_page(12'h031));
+        void'(map_page(cfg_a, pages[$], 3'b000, chance(50), chance(50)));
+      end
+      image_changed();
+      for (int i = 0; i < 8; i++) expect_access(i % 2, pages[i], 2'(i % 3), RSP_MISS, RESULT_HIT);
+      for (int i = 0; i < 8; i++) expect_access(1 - i % 2, pages[i], 2'(i % 3), RSP_HIT, RESULT_HIT);
+    endtask
+
+    static task automatic walk_merge();
+      int m;
+      int from;
+      int merged;
+      lookup_request list [$];
+      m = roomy_page(12'h032);
+      void'(map_page(cfg_a, m, 3'b000, 1, 1));
+      image_changed();
+      l2_latency_min = 12;
+      l2_latency_max = 16;
+      from = l2_log.size();
+      merged = count_merged;
+      list.push_back(make_request(0, m, TYPE_LOAD, 0, RSP_MISS, RESULT_DONE));
+      list.push_back(make_request(1, m, TYPE_LOAD, 0, RSP_MISS, RESULT_DONE));
+      issue(list[0]);
+      issue(list[1]);
       cycles(3);
-      if (l2_busy || l2_holding) fail("the l2 model still owes a response after l2_cancel");
+      list.push_back(make_request(0, m, TYPE_FETCH, 0, RSP_MISS, RESULT_DONE));
+      list.push_back(make_request(1, m, TYPE_STORE, 0, RSP_MISS, RESULT_DONE));
+      issue(list[2]);
+      issue(list[3]);
+      wait_all(list);
+      if (l2_reads_of(entry_of(cfg_a, m), from) != 1) fail($sformatf("merged misses walked %0d times", l2_reads_of(entry_of(cfg_a, m), from)));
+      if (count_merged - merged < 3) fail("misses to one page were not merged");
       l2_defaults();
-      expect_translation(1 - i, x, cfg_a);
-    end
+      expect_access(0, m, TYPE_LOAD, RSP_HIT, RESULT_HIT);
+      expect_access(1, m, TYPE_STORE, RSP_HIT, RESULT_HIT);
+    endtask
 
-    // short reset in mid traffic, then misses must finish
-    random_mode[0] = 1;
-    random_mode[1] = 1;
-    cycles(150);
-    core_reset(4);
-    cycles(10);
-    random_mode[0] = 0;
-    random_mode[1] = 0;
-    list.delete();
-    for (int i = 2; i < 6; i++) begin
-      list.push_back(make_request(i % 2, fresh[i], TYPE_LOAD, 1, -1, RESULT_HIT));
+    // chains, chain-head cache hit and miss, cache disabled
+    static task automatic walk_chains();
+      logic [19:0] anchor;
+      int c [4];
+      int d [2];
+      int from;
+      logic [40:0] expected [$];
+
+      anchor = free_anchor(cfg_a);
+      for (int i = 0; i < 4; i++) begin
+        c[i] = anchor_page(cfg_a, 12'h033, anchor);
+        void'(map_page(cfg_a, c[i]));
+      end
+      image_changed();
+
+      from = l2_log.size();
+      expect_access(0, c[0], TYPE_LOAD, RSP_MISS, RESULT_HIT);
+      expected = {read_of(anchor_line_of(cfg_a, c[0])), read_of(entry_of(cfg_a, c[3])), read_of(entry_of(cfg_a, c[2])),
+                  read_of(entry_of(cfg_a, c[1])), read_of(entry_of(cfg_a, c[0]))};
+      expect_l2(from, expected, "walk to the end of a four-entry chain");
+
+      from = l2_log.size();
+      expect_access(1, c[2], TYPE_LOAD, RSP_MISS, RESULT_HIT);
+      expected = {read_of(entry_of(cfg_a, c[3])), read_of(entry_of(cfg_a, c[2]))};
+      expect_l2(from, expected, "walk with the chain head in the cache");
+
+      write_control(1, 0);
+      wait_config_loaded();
+      from = l2_log.size();
+      expect_access(0, c[1], TYPE_LOAD, RSP_MISS, RESULT_HIT);
+      expected = {read_of(anchor_line_of(cfg_a, c[1])), read_of(entry_of(cfg_a, c[3])), read_of(entry_of(cfg_a, c[2])),
+                  read_of(entry_of(cfg_a, c[1]))};
+      expect_l2(from, expected, "walk with the chain-head cache disabled");
+
+      write_control(1, 1);
+      wait_config_loaded();
+      anchor = free_anchor(cfg_a);
+      for (int i = 0; i < 2; i++) begin
+        d[i] = anchor_page(cfg_a, 12'h033, anchor);
+        void'(map_page(cfg_a, d[i]));
+      end
+      image_changed();
+      from = l2_log.size();
+      expect_access(1, d[0], TYPE_FETCH, RSP_MISS, RESULT_HIT);
+      expected = {read_of(anchor_line_of(cfg_a, d[0])), read_of(entry_of(cfg_a, d[1])), read_of(entry_of(cfg_a, d[0]))};
+      expect_l2(from, expected, "walk after the cache was enabled again");
+      from = l2_log.size();
+      expect_access(0, d[1], TYPE_FETCH, RSP_MISS, RESULT_HIT);
+      expected = {read_of(entry_of(cfg_a, d[1]))};
+      expect_l2(from, expected, "walk with the head of a one-step chain in the cache");
+    endtask
+
+    // a cached head whose chain ends without a match is walked again from memory
+    static task automatic walk_rewalk();
+      logic [19:0] anchor;
+      int x;
+      int w;
+      int v;
+      int from;
+      logic [40:0] expected [$];
+      logic [39:0] entry_x;
+
+      anchor = free_anchor(cfg_a);
+      x = anchor_page(cfg_a, 12'h034, anchor);
+      void'(map_page(cfg_a, x));
+      image_changed();
+      expect_access(0, x, TYPE_LOAD, RSP_MISS, RESULT_HIT);
+      entry_x = entry_of(cfg_a, x);
+
+      w = anchor_page(cfg_a, 12'h034, anchor);
+      void'(map_page(cfg_a, w));
+      image_changed();
+      from = l2_log.size();
+      expect_access(1, w, TYPE_LOAD, RSP_MISS, RESULT_HIT);
+      expected = {read_of(entry_x), read_of(anchor_line_of(cfg_a, w)), read_of(entry_of(cfg_a, w))};
+      expect_l2(from, expected, "walk from a cached head that misses the new chain head");
+
+      v = anchor_page(cfg_a, 12'h034, anchor);
+      image_changed();
+      from = l2_log.size();
+      expect_access(0, v, TYPE_LOAD, RSP_MISS, RESULT_PAGE_FAULT);
+      expected = {read_of(anchor_line_of(cfg_a, v)), read_of(entry_of(cfg_a, w)), read_of(entry_x)};
+      if (l2_log.size() - from < 3) begin
+        fail($sformatf("page fault after a cached head:%s", l2_text(from)));
+      end else begin
+        expect_l2(l2_log.size() - 3, expected, "second walk from memory before a page fault");
+        if (l2_reads_of(anchor_line_of(cfg_a, v), from) != 1) fail($sformatf("page fault walk:%s", l2_text(from)));
+      end
+    endtask
+
+    // reference and change bits
+    static task automatic walk_set_bits();
+      int s [5];
+      int from;
+      entry_t e;
+      logic [40:0] expected [$];
+
+      for (int i = 0; i < 5; i++) s[i] = roomy_page(12'h035);
+      void'(map_page(cfg_a, s[0], 3'b000, 0, 0));
+      void'(map_page(cfg_a, s[1], 3'b000, 0, 0));
+      void'(map_page(cfg_a, s[2], 3'b000, 1, 0));
+      void'(map_page(cfg_a, s[3], 3'b000, 1, 1));
+      void'(map_page(cfg_a, s[4], 3'b000, 0, 1));
+      image_changed();
+
+      from = l2_log.size();
+      expect_access(0, s[0], TYPE_LOAD, RSP_MISS, RESULT_HIT);
+      if (l2_log[$].cmd != L2_SET_BITS || l2_log[$].bits != 2'b01 || l2_log[$].address != entry_of(cfg_a, s[0]))
+        fail($sformatf("load to a page with R clear:%s", l2_text(from)));
+      from = l2_log.size();
+      expect_access(1, s[0], TYPE_STORE, RSP_MISS, RESULT_HIT);
+      if (l2_log[$].cmd != L2_SET_BITS || l2_log[$].bits != 2'b10)
+        fail($sformatf("store to a cached page with C clear:%s", l2_text(from)));
+      e = unpack_entry(mem.read(entry_of(cfg_a, s[0])));
+      if (!e.r || !e.c) fail("reference and change bits not both set after a load and a store");
+
+      from = l2_log.size();
+      expect_access(0, s[1], TYPE_STORE, RSP_MISS, RESULT_HIT);
+      if (l2_log[$].cmd != L2_SET_BITS || l2_log[$].bits != 2'b11)
+        fail($sformatf("store to a page with R and C clear:%s", l2_text(from)));
+
+      from = l2_log.size();
+      expect_access(1, s[2], TYPE_LOAD, RSP_MISS, RESULT_HIT);
+      for (int i = from; i < l2_log.size(); i++) if (l2_log[i].cmd == L2_SET_BITS) fail("set-bits for a load to a page with R set");
+      expect_access(1, s[2], TYPE_LOAD, RSP_HIT, RESULT_HIT);
+      expect_access(0, s[2], TYPE_STORE, RSP_MISS, RESULT_HIT);
+
+      from = l2_log.size();
+      expect_access(0, s[3], TYPE_STORE, RSP_MISS, RESULT_HIT);
+      for (int i = from; i < l2_log.size(); i++) if (l2_log[i].cmd == L2_SET_BITS) fail("set-bits for a store to a page with R and C set");
+
+      from = l2_log.size();
+      expect_access(1, s[4], TYPE_FETCH, RSP_MISS, RESULT_HIT);
+      if (l2_log[$].cmd != L2_SET_BITS || l2_log[$].bits != 2'b01)
+        fail($sformatf("fetch from a page with R clear:%s", l2_text(from)));
+    endtask
+
+    // the entry changes under the set-bits, so the walker starts again
+    static task automatic walk_interference();
+      logic [19:0] anchor;
+      int x;
+      int other;
+      entry_t first;
+      entry_t second;
+      logic [23:0] first_index;
+      int from;
+      lookup_request r;
+
+      anchor = free_anchor(cfg_a);
+      x = anchor_page(cfg_a, 12'h036, anchor);
+      other = anchor_page(cfg_a, 12'h036, anchor);
+      second = new_entry(page_tag[x], 3'b000, 0, 1);
+      void'(link_entry(cfg_a, second));
+      first = new_entry(page_tag[x], 3'b000, 0, 1);
+      first_index = link_entry(cfg_a, first);
+      image_changed();
+
+      interfere_armed = 1;
+      interfere_address = entry_address(cfg_a, first_index);
+      interfere_tag = page_tag[other];
+      from = l2_log.size();
+      access(0, x, TYPE_LOAD, RSP_MISS, RESULT_HIT, r);
+      if (r.response_tr != second.tr)
+        fail($sformatf("after the entry changed under set-bits, rpn %h, expected %h from the entry further down", r.response_tr.rpn, second.tr.rpn));
+      if (interfere_armed) fail("the walk never set bits on the first entry");
+      if (l2_reads_of(anchor_line_address(cfg_a, anchor), from) < 1) fail($sformatf("no walk from memory after the tag changed:%s", l2_text(from)));
+      for (int i = from; i < l2_log.size(); i++) begin
+        if (l2_log[i].cmd == L2_SET_BITS && l2_log[i].address == interfere_address) begin
+          if (l2_reads_of(anchor_line_address(cfg_a, anchor), i) < 1)
+            fail($sformatf("the walk did not restart from the anchor after the tag changed:%s", l2_text(from)));
+        end
+      end
+    endtask
+
+    // protection, and stores never set C where stores are forbidden
+    static task automatic walk_protection();
+      int p [6];
+      entry_t e;
+      for (int i = 0; i < 6; i++) p[i] = roomy_page(12'h037);
+      void'(map_page(cfg_a, p[0], 3'b010, 0, 0));
+      void'(map_page(cfg_a, p[1], 3'b010, 1, 0));
+      void'(map_page(cfg_a, p[2], 3'b100, 0, 0));
+      void'(map_page(cfg_a, p[3], 3'b001, 1, 1));
+      void'(map_page(cfg_a, p[4], 3'b000, 1, 0));
+      void'(map_page(cfg_a, p[5], 3'b110, 0, 0));
+      image_changed();
+
+      expect_access(0, p[0], TYPE_STORE, RSP_MISS, RESULT_PROT);
+      expect_access(1, p[0], TYPE_STORE, RSP_PROT, RESULT_PROT);
+      e = unpack_entry(mem.read(entry_of(cfg_a, p[0])));
+      if (e.c) fail("a store that protection forbids set the change bit");
+      if (!e.r) fail("the walk of a forbidden store did not set the reference bit");
+
+      expect_access(1, p[1], TYPE_LOAD, RSP_MISS, RESULT_HIT);
+      expect_access(0, p[1], TYPE_STORE, RSP_PROT, RESULT_PROT);
+      expect_access(1, p[1], TYPE_STORE, RSP_PROT, RESULT_PROT);
+
+      expect_access(0, p[2], TYPE_FETCH, RSP_MISS, RESULT_PROT);
+      expect_access(1, p[2], TYPE_LOAD, RSP_HIT, RESULT_HIT);
+      expect_access(1, p[2], TYPE_RESERVED, RSP_HIT, RESULT_HIT);
+
+      expect_access(1, p[3], TYPE_LOAD, RSP_MISS, RESULT_PROT);
+      expect_access(0, p[3], TYPE_RESERVED, RSP_PROT, RESULT_PROT);
+      expect_access(0, p[3], TYPE_STORE, RSP_HIT, RESULT_HIT);
+      expect_access(1, p[3], TYPE_FETCH, RSP_HIT, RESULT_HIT);
+
+      expect_access(0, p[4], TYPE_LOAD, RSP_MISS, RESULT_HIT);
+      expect_access(1, p[4], TYPE_STORE, RSP_MISS, RESULT_HIT);
+
+      expect_access(1, p[5], TYPE_STORE, RSP_MISS, RESULT_PROT);
+      expect_access(0, p[5], TYPE_LOAD, RSP_HIT, RESULT_HIT);
+      e = unpack_entry(mem.read(entry_of(cfg_a, p[5])));
+      if (e.c) fail("a store that protection forbids set the change bit");
+    endtask
+
+    // a miss lined up with the install of its page
+    static task automatic walk_install_window();
+      int x;
+      lookup_request first;
+      lookup_request list [$];
+      int quiet_retries;
+      l2_ready_percent = 100;
+      l2_latency_min = 1;
+      l2_latency_max = 1;
+      quiet_retries = count_retry_quiet;
+      for (int offset = 0; offset < 24; offset++) begin
+        x = roomy_page(12'h038);
+        void'(map_page(cfg_a, x));
+        image_changed();
+        list.delete();
+        first = make_request(0, x, TYPE_LOAD, 0, RSP_MISS, RESULT_DONE);
+        issue(first);
+        list.push_back(first);
+        cycles(offset);
+        for (int i = 0; i < 8; i++) begin
+          for (int port = 0; port < 2; port++) begin
+            list.push_back(make_request(port, x, TYPE_LOAD, 0));
+            list[$].not_before = core_edge + i;
+            issue(list[$]);
+          end
+        end
+        wait_all(list);
+      end
+      if (count_retry_quiet == quiet_retries) fail("no miss met a finished queue entry (RETRY) in the install window sweep");
+      l2_defaults();
+    endtask
+
+    // eight waiting entries, then RETRY
+    // eight waiting entries, then RETRY; the fetch port wins the last free entry
+    static task automatic walk_queue_full();
+      int pages [$];
+      lookup_request list [$];
+      int from;
+      write_control(0, 1);
+      wait_config_loaded();
+      for (int i = 0; i < 10; i++) begin
+        pages.push_back(page_in_bank_and_anchor(cfg_a, 12'h039, (i == 8) ? 1 : 0, free_anchor(cfg_a)));
+        void'(map_page(cfg_a, pages[$]));
+      end
+      image_changed();
+      for (int i = 0; i < 7; i++) begin
+        list.push_back(make_request(i % 2, pages[i], TYPE_LOAD, 0, RSP_MISS, RESULT_DONE));
+        issue(list[$]);
+      end
+      cycles(20);
+      list.push_back(make_request(IF_PORT, pages[7], TYPE_LOAD, 0, RSP_MISS, RESULT_DONE));
+      list.push_back(make_request(OP_PORT, pages[8], TYPE_LOAD, 0, RSP_RETRY, RESULT_RETRY));
+      issue(list[7]);
+      issue(list[8]);
+      wait_request(list[8]);
+      if (list[7].accept_edge != list[8].accept_edge) fail("two new tags did not meet the last free entry in one cycle");
+      list.push_back(make_request(0, pages[9], TYPE_LOAD, 0, RSP_RETRY, RESULT_RETRY));
       issue(list[$]);
-    end
-    foreach (list[i]) wait_request(list[i], 4000);
-    wait_quiet();
+      wait_request(list[$]);
+      list.push_back(make_request(1, pages[3], TYPE_STORE, 0, RSP_MISS, RESULT_DONE));
+      issue(list[$]);
+      cycles(300);
+      foreach (list[i]) if (list[i].result == RESULT_DONE) fail("a miss finished while the walker was disabled");
+      from = l2_log.size();
+      write_control(1, 1);
+      wait_all(list);
 
-    // reset at several points of a configuration transfer
-    for (int k = 0; k < 8; k++) begin
-      target = (k % 2 == 0) ? cfg_b : cfg_a;
-      switch_tables(target);
-      if (k % 4 >= 2) write_control(1, 1);
-      ring_push_frame(make_frame(8'd0, 1'b1, REG_CONTROL, 32'h3), frame);
-      ring_push_idle(1);
-      while (!(ring_results.exists(frame) && ring_results[frame].ended)) @(posedge clk);
-      cycles(k * 3);
+      // the walker takes the oldest entry first
+      for (int i = 0; i < 8; i++) begin
+        for (int j = 0; j < 8; j++) begin
+          if (list[i].accept_edge + list[i].latency < list[j].accept_edge + list[j].latency &&
+              first_read_of(entry_of(cfg_a, pages[i]), from) > first_read_of(entry_of(cfg_a, pages[j]), from))
+            fail($sformatf("the walk of a younger miss (page %0d) came before an older one (page %0d)", pages[j], pages[i]));
+        end
+      end
+      expect_access(0, pages[8], TYPE_LOAD, RSP_MISS, RESULT_HIT);
+      expect_access(1, pages[9], TYPE_LOAD, RSP_MISS, RESULT_HIT);
+    endtask
+
+    // replacement follows the NRU bits; hits on ways 0, 1, 2, 0, 1 leave
+    // only way 3 clear, whatever the bits were before
+    static task automatic walk_replacement();
+      int p [5];
+      purge(PURGE_ALL);
+      p[0] = new_page(12'h03b);
+      for (int i = 1; i < 5; i++) p[i] = page_in_set(p[0], 4 * i);
+      for (int i = 0; i < 5; i++) void'(map_page(cfg_a, p[i]));
+      image_changed();
+      for (int i = 0; i < 4; i++) expect_access(i % 2, p[i], TYPE_LOAD, RSP_MISS, RESULT_HIT);
+      expect_access(0, p[0], TYPE_LOAD, RSP_HIT, RESULT_HIT);
+      expect_access(1, p[1], TYPE_LOAD, RSP_HIT, RESULT_HIT);
+      expect_access(0, p[2], TYPE_LOAD, RSP_HIT, RESULT_HIT);
+      expect_access(1, p[0], TYPE_LOAD, RSP_HIT, RESULT_HIT);
+      expect_access(0, p[1], TYPE_LOAD, RSP_HIT, RESULT_HIT);
+      expect_access(1, p[4], TYPE_LOAD, RSP_MISS, RESULT_HIT);
+      expect_access(0, p[0], TYPE_FETCH, RSP_HIT, RESULT_HIT);
+      expect_access(1, p[1], TYPE_FETCH, RSP_HIT, RESULT_HIT);
+      expect_access(0, p[2], TYPE_FETCH, RSP_HIT, RESULT_HIT);
+      expect_access(1, p[4], TYPE_FETCH, RSP_HIT, RESULT_HIT);
+      expect_access(0, p[3], TYPE_LOAD, RSP_MISS, RESULT_HIT);
+      expect_access(1, p[1], TYPE_LOAD, RSP_HIT, RESULT_HIT);
+      expect_access(0, p[2], TYPE_LOAD, RSP_HIT, RESULT_HIT);
+      expect_access(1, p[4], TYPE_LOAD, RSP_HIT, RESULT_HIT);
+      expect_access(0, p[3], TYPE_LOAD, RSP_HIT, RESULT_HIT);
+      expect_access(1, p[0], TYPE_LOAD, RSP_MISS, RESULT_HIT);
+    endtask
+
+    static function automatic logic [23:0] link_entry_at(config_t cfg, entry_t e, logic [23:0] index);
+      logic [19:0] anchor;
+      logic [31:0] word;
+      index_used[entry_address(cfg, index)] = 1;
+      anchor = anchor_index(cfg, e.tag);
+      word = mem.get_anchor(cfg, anchor);
+      e.last = !word[31];
+      e.next = word[31] ? word[23:0] : 24'd0;
+      mem.write_entry(cfg, index, e);
+      mem.set_anchor(cfg, anchor, 1'b1, index);
+      return index;
+    endfunction
+
+    // sizes above the limits, high index bits, and three anchors on one
+    // chain-head cache set
+    static task automatic walk_big_tables();
+      config_t big;
+      logic [19:0] anchor [3];
+      int p [3][3];
+      int from;
+      logic [40:0] expected [$];
+      logic [39:0] line [3];
+      logic [39:0] entry [3][3];
+
+      big = table_config(32'h0009_0000, 25, 32'h0100_0000, 26);
+      anchor[0] = 20'(rand32()) & 20'h0007f;
+      anchor[1] = anchor[0] | 20'h12380;
+      anchor[2] = anchor[0] | 20'h0a500;
+      for (int k = 0; k < 3; k++) begin
+        for (int j = 0; j < 3; j++) begin
+          p[k][j] = anchor_page(big, 12'h03c, anchor[k]);
+          void'(link_entry_at(big, new_entry(page_tag[p[k][j]], 3'b000, 1, 1),
+                              24'({k[1:0], j[1:0]} << 20) | 24'h020000 | 24'(rand32() & 32'h1ffff)));
+        end
+      end
+      write_config(big);
+      wait_config_loaded();
+      image_changed();
+      for (int k = 0; k < 3; k++) begin
+        line[k] = anchor_line_address(big, anchor[k]);
+        for (int j = 0; j < 3; j++) entry[k][j] = entry_of(big, p[k][j]);
+      end
+
+      from = l2_log.size();
+      expect_access(0, p[0][0], TYPE_LOAD, RSP_MISS, RESULT_HIT);
+      expected = {read_of(line[0]), read_of(entry[0][2]), read_of(entry[0][1]), read_of(entry[0][0])};
+      expect_l2(from, expected, "walk in a table of 2^24 entries");
+      from = l2_log.size();
+      expect_access(1, p[1][0], TYPE_LOAD, RSP_MISS, RESULT_HIT);
+      expected = {read_of(line[1]), read_of(entry[1][2]), read_of(entry[1][1]), read_of(entry[1][0])};
+      expect_l2(from, expected, "walk of a second anchor on one chain-head set");
+      from = l2_log.size();
+      expect_access(0, p[0][1], TYPE_LOAD, RSP_MISS, RESULT_HIT);
+      expected = {read_of(entry[0][2]), read_of(entry[0][1])};
+      expect_l2(from, expected, "first anchor of a chain-head set from the cache");
+      from = l2_log.size();
+      expect_access(1, p[1][1], TYPE_LOAD, RSP_MISS, RESULT_HIT);
+      expected = {read_of(entry[1][2]), read_of(entry[1][1])};
+      expect_l2(from, expected, "second anchor of a chain-head set from the cache");
+      from = l2_log.size();
+      expect_access(0, p[2][0], TYPE_LOAD, RSP_MISS, RESULT_HIT);
+      expected = {read_of(line[2]), read_of(entry[2][2]), read_of(entry[2][1]), read_of(entry[2][0])};
+      expect_l2(from, expected, "walk of a third anchor on one chain-head set");
+      from = l2_log.size();
+      expect_access(1, p[1][2], TYPE_LOAD, RSP_MISS, RESULT_HIT);
+      expected = {read_of(entry[1][2])};
+      expect_l2(from, expected, "anchor filled last stays in the cache");
+      from = l2_log.size();
+      expect_access(0, p[0][2], TYPE_LOAD, RSP_MISS, RESULT_HIT);
+      expected = {read_of(line[0]), read_of(entry[0][2])};
+      expect_l2(from, expected, "anchor filled first was replaced");
+
+      write_config(cfg_a);
+      wait_config_loaded();
+      purge(PURGE_ALL);
+    endtask
+
+    static task automatic test_walks();
+      start_run();
+      walk_big_tables();
+      walk_replacement();
+      walk_chains();
+      walk_rewalk();
+      walk_basic();
+      walk_merge();
+      walk_set_bits();
+      walk_interference();
+      walk_protection();
+      walk_install_window();
+      walk_queue_full();
+    endtask
+
+    // walk errors and the error counters
+
+    static task automatic test_errors();
+      logic [19:0] anchor;
+      int page;
+      int faults;
+      int chains;
+      int l2_faults;
+      int q [5];
+      entry_t e1;
+      entry_t e2;
+      logic [23:0] i1;
+      logic [23:0] i2;
+      int from;
+      int reads;
+      logic [31:0] data;
+
+      start_run();
+      faults = 0;
+      chains = 0;
+      l2_faults = 0;
+
+      // page faults: empty anchor, chain without the page, entry not valid
+      anchor = free_anchor(cfg_a);
+      page = anchor_page(cfg_a, 12'h041, anchor);
+      image_changed();
+      for (int i = 0; i < 5; i++) begin
+        expect_access(i % 2, page, TYPE_LOAD, RSP_MISS, RESULT_PAGE_FAULT);
+        faults++;
+      end
+
+      anchor = free_anchor(cfg_a);
+      for (int i = 0; i < 3; i++) void'(map_page(cfg_a, anchor_page(cfg_a, 12'h041, anchor)));
+      page = anchor_page(cfg_a, 12'h041, anchor);
+      image_changed();
+      expect_access(1, page, TYPE_FETCH, RSP_MISS, RESULT_PAGE_FAULT);
+      faults++;
+      expect_access(0, page, TYPE_LOAD, RSP_MISS, RESULT_PAGE_FAULT);
+      faults++;
+
+      anchor = free_anchor(cfg_a);
+      page = anchor_page(cfg_a, 12'h041, anchor);
+      e1 = new_entry(page_tag[page], 3'b000, 1, 1);
+      e1.valid = 1'b0;
+      void'(link_entry(cfg_a, e1));
+      void'(map_page(cfg_a, anchor_page(cfg_a, 12'h041, anchor)));
+      image_changed();
+      expect_access(1, page, TYPE_LOAD, RSP_MISS, RESULT_PAGE_FAULT);
+      faults++;
+
+      // a chain that loops ends at the chain limit
+      anchor = free_anchor(cfg_a);
+      i1 = free_index(cfg_a);
+      i2 = free_index(cfg_a);
+      e1 = new_entry(page_tag[anchor_page(cfg_a, 12'h042, anchor)], 3'b000, 1, 1);
+      e2 = new_entry(page_tag[anchor_page(cfg_a, 12'h042, anchor)], 3'b000, 1, 1);
+      e1.next = i2;
+      e2.next = i1;
+      mem.write_entry(cfg_a, i1, e1);
+      mem.write_entry(cfg_a, i2, e2);
+      mem.set_anchor(cfg_a, anchor, 1'b1, i1);
+      page = anchor_page(cfg_a, 12'h042, anchor);
+      image_changed();
+      from = l2_log.size();
+      expect_access(0, page, TYPE_LOAD, RSP_MISS, RESULT_ERROR);
+      chains++;
+      reads = l2_reads_of(entry_address(cfg_a, i1), from) + l2_reads_of(entry_address(cfg_a, i2), from);
+      if (reads != 8) fail($sformatf("a looping chain was read %0d times with chain limit 8", reads));
+
+      // an index out of the table, at the anchor and in a chain
+      anchor = free_anchor(cfg_a);
+      mem.set_anchor(cfg_a, anchor, 1'b1, 24'd1029);
+      page = anchor_page(cfg_a, 12'h043, anchor);
+      image_changed();
+      from = l2_log.size();
+      for (int i = 0; i < 5; i++) begin
+        expect_access(i % 2, page, TYPE_STORE, RSP_MISS, RESULT_ERROR);
+        chains++;
+      end
+      if (l2_reads_of(entry_address(cfg_a, 24'd1029), from) != 0) fail("the walker read an entry beyond the table");
+
+      anchor = free_anchor(cfg_a);
+      e1 = new_entry(page_tag[anchor_page(cfg_a, 12'h043, anchor)], 3'b000, 1, 1);
+      e1.next = 24'hfff000;
+      i1 = free_index(cfg_a);
+      mem.write_entry(cfg_a, i1, e1);
+      mem.set_anchor(cfg_a, anchor, 1'b1, i1);
+      page = anchor_page(cfg_a, 12'h043, anchor);
+      image_changed();
+      expect_access(0, page, TYPE_LOAD, RSP_MISS, RESULT_ERROR);
+      chains++;
+
+      // chain limit 3, then 0 (taken as 1)
+      ring_write(REG_CHAIN_LIMIT, 32'd3);
+      write_control(1, 1);
+      wait_config_loaded();
+      anchor = free_anchor(cfg_a);
+      for (int i = 0; i < 5; i++) begin
+        q[i] = anchor_page(cfg_a, 12'h044, anchor);
+        void'(map_page(cfg_a, q[i]));
+      end
+      image_changed();
+      expect_access(1, q[0], TYPE_LOAD, RSP_MISS, RESULT_ERROR);
+      chains++;
+      expect_access(0, q[3], TYPE_LOAD, RSP_MISS, RESULT_HIT);
+
+      ring_write(REG_CHAIN_LIMIT, 32'd0);
+      write_control(1, 1);
+      wait_config_loaded();
+      anchor = free_anchor(cfg_a);
+      for (int i = 0; i < 3; i++) begin
+        q[i] = anchor_page(cfg_a, 12'h045, anchor);
+        void'(map_page(cfg_a, q[i]));
+      end
+      image_changed();
+      expect_access(0, q[2], TYPE_LOAD, RSP_MISS, RESULT_HIT);
+      expect_access(1, q[0], TYPE_LOAD, RSP_MISS, RESULT_ERROR);
+      chains++;
+      ring_write(REG_CHAIN_LIMIT, 32'd8);
+      write_control(1, 1);
+      wait_config_loaded();
+
+      // l2 error beats on the anchor, an entry and a set-bits
+      anchor = free_anchor(cfg_a);
+      page = anchor_page(cfg_a, 12'h046, anchor);
+      void'(map_page(cfg_a, page));
+      image_changed();
+      l2_error_armed = 1;
+      l2_error_any = 0;
+      l2_error_address = anchor_line_of(cfg_a, page);
+      l2_error_cmd = L2_READ;
+      expect_access(0, page, TYPE_LOAD, RSP_MISS, RESULT_ERROR);
+      l2_faults++;
+      if (l2_error_armed) fail("the walk never read the anchor that carries the error");
+      expect_access(1, page, TYPE_LOAD, RSP_MISS, RESULT_HIT);
+
+      page = roomy_page(12'h046);
+      void'(map_page(cfg_a, page));
+      image_changed();
+      l2_error_armed = 1;
+      l2_error_address = entry_of(cfg_a, page);
+      l2_error_cmd = L2_READ;
+      expect_access(1, page, TYPE_FETCH, RSP_MISS, RESULT_ERROR);
+      l2_faults++;
+      if (l2_error_armed) fail("the walk never read the entry that carries the error");
+      expect_access(0, page, TYPE_FETCH, RSP_MISS, RESULT_HIT);
+
+      page = roomy_page(12'h046);
+      void'(map_page(cfg_a, page, 3'b000, 0, 0));
+      image_changed();
+      l2_error_armed = 1;
+      l2_error_address = entry_of(cfg_a, page);
+      l2_error_cmd = L2_SET_BITS;
+      expect_access(0, page, TYPE_STORE, RSP_MISS, RESULT_ERROR);
+      l2_faults++;
+      if (l2_error_armed) fail("the walk never set bits on the entry that carries the error");
+      expect_access(1, page, TYPE_STORE, RSP_MISS, RESULT_HIT);
+      l2_defaults();
+
+      // counters through the ring, then clear
+      wait_counter(REG_PAGE_FAULTS, faults);
+      wait_counter(REG_CHAIN_LIMITS, chains);
+      wait_counter(REG_L2_ERRORS, l2_faults);
+      wait_counter(REG_PARITY_ERRORS, 0);
+      write_control(1, 1, 0, 1);
+      wait_counter(REG_PAGE_FAULTS, 0);
+      wait_counter(REG_CHAIN_LIMITS, 0);
+      wait_counter(REG_L2_ERRORS, 0);
+      for (int i = 0; i < 20; i++) begin
+        ring_read(REG_CONTROL, data);
+        if (!data[CONTROL_COUNTER_CLEAR]) break;
+      end
+      if (data[CONTROL_COUNTER_CLEAR]) fail("counter clear bit never read back 0");
+      if (data[1:0] != 2'b11) fail("control enables changed by a counter clear");
+      page = roomy_page(12'h047);
+      image_changed();
+      expect_access(0, page, TYPE_LOAD, RSP_MISS, RESULT_PAGE_FAULT);
+      wait_counter(REG_PAGE_FAULTS, 1);
+
+      // a core reset clears the counters
+      expect_access(1, page, TYPE_LOAD, RSP_MISS, RESULT_PAGE_FAULT);
+      wait_counter(REG_PAGE_FAULTS, 2);
+      core_reset(6);
+      wait_counter(REG_PAGE_FAULTS, 0);
+      wait_config_loaded();
+      expect_access(0, page, TYPE_FETCH, RSP_MISS, RESULT_PAGE_FAULT);
+      wait_counter(REG_PAGE_FAULTS, 1);
+    endtask
+
+    // purges
+
+    static task automatic purge_in_flight(int page, int lead);
+      int start;
+      set_pools({page}, {page});
+      random_types = 4'b0111;
+      random_mode[0] = 1;
+      random_mode[1] = 1;
+      cycles(lead);
+      l2_hold = 1;
+      start = purges_acked;
+      purge(PURGE_PAGE, page, 12'h0, 0);
+      while (purges_acked == start) @(posedge clk);
+      cycles(30);
+      random_mode[0] = 0;
+      random_mode[1] = 0;
+      cycles(10);
+      forbid_hit_page = -1;
+      l2_hold = 0;
+      wait_quiet();
+    endtask
+
+    // the anchor beat of a walk arrives around the acceptance of a purge
+    // (offset cycles after the purge is offered, or before it when negative)
+    static task automatic purge_stale_walk(int offset);
+      logic [19:0] anchor;
+      int p;
+      int q;
+      entry_t moved;
+      logic [23:0] i9;
+      logic [23:0] i11;
+      lookup_request r;
+      int accepted;
+      int acked;
+
+      anchor = free_anchor(cfg_a);
+      p = anchor_page(cfg_a, 12'h05a, anchor);
+      q = anchor_page(cfg_a, 12'h05a, anchor);
+      i9 = map_page(cfg_a, q);
+      void'(map_page(cfg_a, p));
+      image_changed();
+      purge(PURGE_ALL);
+
+      l2_hold_armed = 1;
+      l2_hold_any = 0;
+      l2_hold_address = anchor_line_address(cfg_a, anchor);
+      r = make_request(0, p, TYPE_LOAD, 1, RSP_MISS, RESULT_HIT);
+      issue(r);
+      while (!l2_holding) @(posedge clk);
+
+      moved = new_entry(page_tag[p], 3'b000, 1, 1);
+      moved.next = i9;
+      moved.last = 1'b0;
+      i11 = free_index(cfg_a);
+      mem.write_entry(cfg_a, i11, moved);
+      mem.set_anchor(cfg_a, anchor, 1'b1, i11);
+      image_changed();
+
+      accepted = purges_accepted;
+      acked = purges_acked;
+      if (offset < 0) begin
+        l2_holding = 0;
+        cycles(-offset);
+      end
+      purge(PURGE_PAGE, p, 12'h0, 0);
+      if (offset >= 0) begin
+        cycles(offset);
+        l2_holding = 0;
+      end
+      wait_request(r);
+      while (purges_acked == acked) @(posedge clk);
+      if (offset >= 0 && r.response_tr != moved.tr)
+        fail($sformatf("page moved before a purge translates to rpn %h, the table now gives %h", r.response_tr.rpn, moved.tr.rpn));
+      access(1, p, TYPE_LOAD, -1, RESULT_HIT, r);
+      if (r.response_tr != moved.tr)
+        fail($sformatf("after the purge the moved page translates to rpn %h, the table gives %h", r.response_tr.rpn, moved.tr.rpn));
+      expect_access(0, q, TYPE_LOAD, RSP_MISS, RESULT_HIT);
+    endtask
+
+    static task automatic purge_storm_walk();
+      int x;
+      int accepted;
+      lookup_request r;
+      purge_t unrelated;
+      x = roomy_page(12'h05b);
+      void'(map_page(cfg_a, x));
+      image_changed();
+      purge_storm_list.delete();
+      for (int i = 0; i < 16; i++) begin
+        unrelated.kind = PURGE_PAGE;
+        unrelated.asid = 12'h5ff;
+        unrelated.vpn = {rand32()[19:0], rand32()};
+        purge_storm_list.push_back(unrelated);
+      end
+      l2_latency_min = 4;
+      l2_latency_max = 8;
+      purge_storm = 1;
+      cycles(30);
+      accepted = purges_accepted;
+      r = make_request(1, x, TYPE_LOAD, 1, RSP_MISS, RESULT_HIT);
+      issue(r);
+      wait_request(r, 6000);
+      if (purges_accepted - accepted < 2) fail($sformatf("only %0d purges were accepted while the miss waited", purges_accepted - accepted));
+      purge_storm = 0;
+      while (purge_offering || purge_outstanding) @(posedge clk);
+      l2_defaults();
+    endtask
+
+    static task automatic purge_all_pending(int pages [$]);
+      int w;
+      lookup_request r;
+      logic [31:0] data;
+      w = roomy_page(12'h05c);
+      void'(map_page(cfg_a, w));
+      image_changed();
+      install(pages);
+
+      l2_hold_armed = 1;
+      l2_hold_any = 1;
+      r = make_request(0, w, TYPE_LOAD, 0, RSP_MISS, RESULT_DONE);
+      issue(r);
+      while (!l2_holding) @(posedge clk);
+      write_control(1, 1, 1, 0);
+      write_control(1, 1, 0, 0);
+      ring_read(REG_STATUS, data);
+      if (!data[STATUS_BUSY]) fail("status busy reads 0 while a configuration word waits for the walker");
+      ring_read(REG_CONTROL, data);
+      if (!data[CONTROL_PURGE_ALL]) fail("purge-all reads 0 before the core domain has done it");
+      l2_holding = 0;
+      wait_request(r);
+      wait_config_loaded();
+      for (int i = 0; i < 20; i++) begin
+        ring_read(REG_CONTROL, data);
+        if (!data[CONTROL_PURGE_ALL]) break;
+      end
+      if (data[CONTROL_PURGE_ALL]) fail("purge-all bit never read back 0");
+      purge_finished(1);
+      foreach (pages[i]) expect_access(i % 2, pages[i], TYPE_LOAD, RSP_MISS, RESULT_HIT);
+      expect_access(0, w, TYPE_LOAD, RSP_MISS, RESULT_HIT);
+
+      // the purge-all comes second, while a plain word waits
+      w = roomy_page(12'h05c);
+      void'(map_page(cfg_a, w));
+      image_changed();
+      l2_hold_armed = 1;
+      l2_hold_any = 1;
+      r = make_request(1, w, TYPE_LOAD, 0, RSP_MISS, RESULT_DONE);
+      issue(r);
+      while (!l2_holding) @(posedge clk);
+      write_control(1, 1, 0, 0);
+      write_control(1, 1, 1, 0);
+      ring_read(REG_STATUS, data);
+      if (!data[STATUS_BUSY]) fail("status busy reads 0 while a configuration word waits for the walker");
+      l2_holding = 0;
+      wait_request(r);
+      wait_config_loaded();
+      for (int i = 0; i < 20; i++) begin
+        ring_read(REG_CONTROL, data);
+        if (!data[CONTROL_PURGE_ALL]) break;
+      end
+      if (data[CONTROL_PURGE_ALL]) fail("purge-all bit never read back 0");
+      purge_finished(1);
+      foreach (pages[i]) expect_access(1 - i % 2, pages[i], TYPE_FETCH, RSP_MISS, RESULT_HIT);
+      expect_access(0, w, TYPE_LOAD, RSP_MISS, RESULT_HIT);
+    endtask
+
+    // the page at the head of its chain moves to a new entry, which takes its
+    // place in the chain
+    static function automatic entry_t move_head(config_t cfg, int p);
+      entry_t old;
+      entry_t moved;
+      logic [19:0] anchor;
+      logic [31:0] word;
+      logic [23:0] index;
+      anchor = anchor_index(cfg, page_tag[p]);
+      word = mem.get_anchor(cfg, anchor);
+      old = mem.read_entry(cfg, word[23:0]);
+      if (old.tag != page_tag[p]) fail("the page to move is not at the head of its chain");
+      moved = new_entry(page_tag[p], 3'b000, 1, 1);
+      moved.next = old.next;
+      moved.last = old.last;
+      index = free_index(cfg);
+      mem.write_entry(cfg, index, moved);
+      mem.set_anchor(cfg, anchor, 1'b1, index);
+      return moved;
+    endfunction
+
+    // a page moves to a new entry and is purged (the page alone, or all) at
+    // each point of its walk
+    static task automatic purge_during_walk();
+      int p;
+      int offset;
+      entry_t moved;
+      lookup_request r;
+      l2_ready_percent = 100;
+      l2_latency_min = 2;
+      l2_latency_max = 2;
+      for (int step = 0; step < 48; step++) begin
+        offset = step / 2;
+        p = roomy_page(12'h05d);
+        void'(map_page(cfg_a, p, 3'b000, offset % 3 == 0, 1));
+        image_changed();
+        r = make_request(offset % 2, p, TYPE_LOAD, 0, RSP_MISS, -1);
+        issue(r);
+        while (!r.responded) @(posedge clk);
+        cycles(offset);
+        moved = move_head(cfg_a, p);
+        image_changed();
+        purge(step % 2 == 0 ? PURGE_PAGE : PURGE_ALL, p);
+        wait_request(r);
+        access(1 - offset % 2, p, TYPE_LOAD, -1, RESULT_HIT, r);
+        if (r.response_tr != moved.tr)
+          fail($sformatf("page moved and purged during its walk translates to rpn %h, the table gives %h", r.response_tr.rpn, moved.tr.rpn));
+      end
+      l2_defaults();
+    endtask
+
+    static task automatic test_purges();
+      int pages [$];
+      purge_t request;
+
+      start_run();
+      for (int a = 0; a < 3; a++) begin
+        for (int i = 0; i < 16; i++) begin
+          pages.push_back(roomy_page(12'(12'h050 + a)));
+          void'(map_page(cfg_a, pages[$]));
+        end
+      end
+      image_changed();
+      install(pages);
+
+      purge(PURGE_PAGE, pages[0]);
+      expect_access(0, pages[0], TYPE_LOAD, RSP_MISS, RESULT_HIT);
+      expect_access(1, pages[1], TYPE_LOAD, RSP_HIT, RESULT_HIT);
+
+      purge(PURGE_ASID, -1, 12'h051);
+      for (int i = 0; i < 4; i++) expect_access(i % 2, pages[16 + i], TYPE_LOAD, RSP_MISS, RESULT_HIT);
+      for (int i = 0; i < 4; i++) expect_access(i % 2, pages[32 + i], TYPE_LOAD, RSP_HIT, RESULT_HIT);
+
+      purge(PURGE_ALL);
+      for (int i = 0; i < 4; i++) expect_access(i % 2, pages[16 * (i % 3) + i + 4], TYPE_LOAD, RSP_MISS, RESULT_HIT);
+      install(pages);
+      purge(PURGE_RESERVED);
+      for (int i = 0; i < 4; i++) expect_access(i % 2, pages[16 * (i % 3) + i + 8], TYPE_FETCH, RSP_MISS, RESULT_HIT);
+      install(pages);
+
+      // purges while both ports run
+      set_pools(pages, pages);
+      random_types = 4'b0111;
+      random_mode[0] = 1;
+      random_mode[1] = 1;
+      for (int i = 0; i < 8; i++) begin
+        request.kind = 2'(rand_below(4));
+        purge(request.kind, pages[rand_below(pages.size())], 12'(12'h050 + rand_below(3)));
+        cycles(40);
+      end
+      random_mode[0] = 0;
+      random_mode[1] = 0;
+      wait_quiet();
+
+      // lookups in every cycle around a page purge
+      for (int lead = 3; lead < 12; lead += 4) begin
+        expect_access(0, pages[32 + lead], TYPE_LOAD, -1, RESULT_HIT);
+        forbid_after_ack = pages[32 + lead];
+        purge_in_flight(pages[32 + lead], lead);
+        forbid_after_ack = -1;
+      end
+
+      for (int offset = -3; offset <= 4; offset++) purge_stale_walk(offset);
+      purge_during_walk();
+      purge_storm_walk();
+      purge_all_pending(pages[0:11]);
+    endtask
+
+    // table switches through the ring
+
+    static task automatic expect_translation(int port, int page, config_t cfg);
+      lookup_request r;
+      translation_t expected;
+      expected = table_translation(cfg, page);
+      access(port, page, TYPE_LOAD, -1, RESULT_HIT, r);
+      if (r.response_tr != expected)
+        fail($sformatf("page %0d translates to rpn %h, the table at %h gives %h", page, r.response_tr.rpn, cfg.inv_base, expected.rpn));
+    endtask
+
+    static task automatic switch_tables(config_t cfg);
+      ring_write(REG_ANCHOR_BASE, cfg.anchor_base);
+      cycles(rand_below(40));
+      ring_write(REG_ANCHOR_SIZE, 32'(cfg.anchor_size));
+      ring_write(REG_INV_BASE, cfg.inv_base);
+      cycles(rand_below(40));
+      ring_write(REG_INV_SIZE, 32'(cfg.inv_size));
+    endtask
+
+    static task automatic test_tables();
+      int pages [$];
+      int busy [$];
+
+      start_run();
+      for (int i = 0; i < 48; i++) begin
+        pages.push_back(roomy_page(12'(12'h061 + i % 3)));
+        void'(map_page(cfg_a, pages[$]));
+        void'(map_page(cfg_b, pages[$]));
+      end
+      image_changed();
+      install(pages[0:15]);
+
+      for (int round = 0; round < 2; round++) begin
+        busy = pages[16:47];
+        set_pools(busy, busy);
+        random_types = 4'b0111;
+        l2_latency_min = 2;
+        l2_latency_max = 10;
+        random_mode[0] = 1;
+        random_mode[1] = 1;
+        cycles(100);
+        switch_tables(round == 0 ? cfg_b : cfg_a);
+        cycles(200);
+        write_control(1, 1);
+        cycles(300);
+        wait_config_loaded();
+        cycles(100);
+        random_mode[0] = 0;
+        random_mode[1] = 0;
+        wait_quiet();
+        purge(PURGE_ALL);
+        for (int i = 0; i < 8; i++) expect_translation(i % 2, pages[i * 5], round == 0 ? cfg_b : cfg_a);
+        l2_defaults();
+      end
+
+      // register writes without a control write change nothing
+      switch_tables(cfg_b);
+      purge(PURGE_ALL);
+      for (int i = 0; i < 6; i++) expect_translation(i % 2, pages[i * 7], cfg_a);
+      write_control(1, 1);
+      wait_config_loaded();
+      purge(PURGE_ALL);
+      for (int i = 0; i < 6; i++) expect_translation(i % 2, pages[i * 7 + 1], cfg_b);
+    endtask
+
+    // core domain reset
+
+    static task automatic test_core_reset();
+      int pages [$];
+      int fresh [$];
+      int x;
+      lookup_request r;
+      lookup_request list [$];
+      logic [31:0] data;
+      int frame;
+      ring_result_t result;
+      config_t target;
+      int start;
+
+      start_run();
+      for (int i = 0; i < 64; i++) begin
+        pages.push_back(roomy_page(12'(12'h071 + i % 2)));
+        void'(map_page(cfg_a, pages[$]));
+        void'(map_page(cfg_b, pages[$]));
+      end
+      for (int i = 0; i < 24; i++) begin
+        fresh.push_back(roomy_page(12'h073));
+        void'(map_page(cfg_a, fresh[$]));
+        void'(map_page(cfg_b, fresh[$]));
+      end
+      image_changed();
+      install(pages[0:31]);
+
+      // long reset in mid traffic, with the status read during it
+      set_pools(pages, pages);
+      random_types = 4'b0111;
+      random_mode[0] = 1;
+      random_mode[1] = 1;
+      cycles(200);
+      purge(PURGE_ASID, -1, 12'h071, 0);
+      cycles(5);
+      fork
+        core_reset(150);
+      join_none
+      cycles(20);
+      ring_read(REG_STATUS, data);
+      if (!data[STATUS_CORE_RESET]) fail("status does not show the core domain in reset");
+      while (rst_n !== 1'b1) @(posedge clk);
+      purge(PURGE_PAGE, pages[3], 12'h0, 0);
+      cycles(1500);
+      random_mode[0] = 0;
+      random_mode[1] = 0;
+      wait_quiet();
+      ring_read(REG_STATUS, data);
+      if (data[STATUS_CORE_RESET]) fail("status shows the core domain in reset after it ended");
+
+      // reset with an l2 read outstanding
+      for (int i = 0; i < 2; i++) begin
+        x = fresh[i];
+        if (i == 0) begin
+          l2_hold_armed = 1;
+          l2_hold_any = 1;
+        end else begin
+          l2_latency_min = 40;
+          l2_latency_max = 40;
+        end
+        r = make_request(i, x, TYPE_LOAD, 0, RSP_MISS, -1);
+        issue(r);
+        while (!l2_busy) @(posedge clk);
+        cycles(2);
+        core_reset(6);
+        cycles(3);
+        if (l2_busy || l2_holding) fail("the l2 model still owes a response after l2_cancel");
+        l2_defaults();
+        expect_translation(1 - i, x, cfg_a);
+      end
+
+      // short reset in mid traffic, then misses must finish
+      random_mode[0] = 1;
+      random_mode[1] = 1;
+      cycles(150);
+      core_reset(4);
+      cycles(10);
+      random_mode[0] = 0;
+      random_mode[1] = 0;
+      list.delete();
+      for (int i = 2; i < 6; i++) begin
+        list.push_back(make_request(i % 2, fresh[i], TYPE_LOAD, 1, -1, RESULT_HIT));
+        issue(list[$]);
+      end
+      foreach (list[i]) wait_request(list[i], 4000);
+      wait_quiet();
+
+      // reset at several points of a configuration transfer
+      for (int k = 0; k < 8; k++) begin
+        target = (k % 2 == 0) ? cfg_b : cfg_a;
+        switch_tables(target);
+        if (k % 4 >= 2) write_control(1, 1);
+        ring_push_frame(make_frame(8'd0, 1'b1, REG_CONTROL, 32'h3), frame);
+        ring_push_idle(1);
+        while (!(ring_results.exists(frame) && ring_results[frame].ended)) @(posedge clk);
+        cycles(k * 3);
+        core_reset(5);
+        cycles(4);
+        for (int i = 0; i < 3; i++) expect_translation(i % 2, fresh[6 + k * 2 + i % 2], target);
+      end
+      wait_quiet();
+
+      // reset with a purge outstanding, then a purge in the first cycle after it
+      install(pages[0:7]);
+      start = purges_accepted;
+      purge(PURGE_ASID, -1, 12'h072, 0);
+      while (purges_accepted == start) @(posedge clk);
+      cycles(10);
+      purge(PURGE_PAGE, pages[1], 12'h0, 0);
       core_reset(5);
-      cycles(4);
-      for (int i = 0; i < 3; i++) expect_translation(i % 2, fresh[6 + k * 2 + i % 2], target);
-    end
-    wait_quiet();
+      while (purge_queue.size() > 0 || purge_offering || purge_outstanding) @(posedge clk);
+      if (purges_accepted - start != 2) fail("purges lost around the core reset");
+    endtask
 
-    // reset with a purge outstanding, then a purge in the first cycle after it
-    install(pages[0:7]);
-    start = purges_accepted;
-    purge(PURGE_ASID, -1, 12'h072, 0);
-    while (purges_accepted == start) @(posedge clk);
-    cycles(10);
-    purge(PURGE_PAGE, pages[1], 12'h0, 0);
-    core_reset(5);
-    while (purge_queue.size() > 0 || purge_offering || purge_outstanding) @(posedge clk);
-    if (purges_accepted - start != 2) fail("purges lost around the core reset");
-  endtask
+    // ring domain reset
 
-  // ring domain reset
+    static task automatic ring_push_symbol(bit valid, bit start, logic [7:0] data, int frame);
+      ring_symbol_t symbol;
+      symbol.valid = valid;
+      symbol.start = start;
+      symbol.data = data;
+      symbol.frame = frame;
+      ring_tx.push_back(symbol);
+    endtask
 
-  task automatic ring_push_symbol(bit valid, bit start, logic [7:0] data, int frame);
-    ring_symbol_t symbol;
-    symbol.valid = valid;
-    symbol.start = start;
-    symbol.data = data;
-    symbol.frame = frame;
-    ring_tx.push_back(symbol);
-  endtask
-
-  // releases the ring reset and starts a frame in the first cycle the node can take it
-  task automatic ring_reset_then_read_id(int length);
-    int frame;
-    ring_result_t result;
-    @(posedge ring_clk);
-    #(1.0);
-    ring_rst_n = 1'b0;
-    repeat (length) @(posedge ring_clk);
-    #(1.0);
-    ring_rst_n = 1'b1;
-    repeat (2) @(posedge ring_clk);
-    ring_push_frame(make_frame(8'd0, 1'b0, REG_ID, 32'h0), frame);
-    ring_push_idle(1);
-    ring_wait(frame, result);
-    if (!result.complete) fail("a frame starting in the first cycle after the ring reset was lost");
-    else if (frame_data(result.out) != ID_VALUE) fail($sformatf("id reads %h right after the ring reset", frame_data(result.out)));
-  endtask
-
-  task automatic test_ring_reset();
-    int pages [$];
-    int fresh [$];
-    lookup_request list [$];
-    int frame;
-    int start;
-    config_t target;
-
-    start_run();
-    for (int i = 0; i < 32; i++) begin
-      pages.push_back(roomy_page(12'h081));
-      void'(map_page(cfg_a, pages[$]));
-      void'(map_page(cfg_b, pages[$]));
-    end
-    for (int i = 0; i < 16; i++) begin
-      fresh.push_back(roomy_page(12'h082));
-      void'(map_page(cfg_a, fresh[$]));
-      void'(map_page(cfg_b, fresh[$]));
-    end
-    image_changed();
-    install(pages);
-
-    // cut a write frame after byte 2, with lookups and a purge going on
-    set_pools(pages[0:29], pages[0:29]);
-    random_types = 4'b0111;
-    random_expect = RSP_HIT;
-    random_mode[0] = 1;
-    random_mode[1] = 1;
-    ring_push_frame(make_frame(8'd0, 1'b1, REG_CHAIN_LIMIT, 32'd3), frame);
-    for (int i = 0; i < 6; i++) ring_push_symbol(1, 0, rand32()[7:0], -1);
-    while (ring_tx.size() > 10) @(posedge ring_clk);
-    fork
-      ring_reset(3);
-    join_none
-    ring_cycles(1);
-    start = purges_acked;
-    purge(PURGE_PAGE, pages[30], 12'h0, 0);
-    while (ring_tx.size() > 0) @(posedge ring_clk);
-    ring_cycles(4);
-    random_mode[0] = 0;
-    random_mode[1] = 0;
-    random_expect = -1;
-    while (purges_acked == start) @(posedge clk);
-    ring_expect(REG_CHAIN_LIMIT, 32'd8);
-    ring_expect(REG_CONTROL, 32'd0);
-    ring_expect(REG_ANCHOR_BASE, 32'd0);
-    ring_cycles(40);
-    wait_config_loaded();
-
-    // the walker stays disabled until the control register is written
-    for (int i = 0; i < 2; i++) begin
-      list.push_back(make_request(i, fresh[i], TYPE_LOAD, 1, RSP_MISS, RESULT_HIT));
-      issue(list[$]);
-    end
-    cycles(600);
-    foreach (list[i]) if (list[i].finished) fail("a miss finished while the walker was disabled by the ring reset");
-    write_config(cfg_a);
-    wait_all(list);
-    expect_access(0, pages[0], TYPE_LOAD, RSP_HIT, RESULT_HIT);
-
-    // ring reset at several points of a configuration transfer
-    for (int k = 0; k < 4; k++) begin
-      target = (k % 2 == 0) ? cfg_b : cfg_a;
-      switch_tables(target);
-      ring_push_frame(make_frame(8'd0, 1'b1, REG_CONTROL, 32'h3), frame);
+    // releases the ring reset and starts a frame in the first cycle the node can take it
+    static task automatic ring_reset_then_read_id(int length);
+      int frame;
+      ring_result_t result;
+      @(posedge ring_clk);
+      #(1.0);
+      ring_rst_n = 1'b0;
+      repeat (length) @(posedge ring_clk);
+      #(1.0);
+      ring_rst_n = 1'b1;
+      repeat (2) @(posedge ring_clk);
+      ring_push_frame(make_frame(8'd0, 1'b0, REG_ID, 32'h0), frame);
       ring_push_idle(1);
-      while (!(ring_results.exists(frame) && ring_results[frame].ended)) @(posedge ring_clk);
-      ring_cycles(k);
-      ring_reset_then_read_id(2 + k);
-      ring_expect(REG_INV_BASE, 32'd0);
+      ring_wait(frame, result);
+      if (!result.complete) fail("a frame starting in the first cycle after the ring reset was lost");
+      else if (frame_data(result.out) != ID_VALUE) fail($sformatf("id reads %h right after the ring reset", frame_data(result.out)));
+    endtask
+
+    static task automatic test_ring_reset();
+      int pages [$];
+      int fresh [$];
+      lookup_request list [$];
+      int frame;
+      int start;
+      config_t target;
+
+      start_run();
+      for (int i = 0; i < 32; i++) begin
+        pages.push_back(roomy_page(12'h081));
+        void'(map_page(cfg_a, pages[$]));
+        void'(map_page(cfg_b, pages[$]));
+      end
+      for (int i = 0; i < 16; i++) begin
+        fresh.push_back(roomy_page(12'h082));
+        void'(map_page(cfg_a, fresh[$]));
+        void'(map_page(cfg_b, fresh[$]));
+      end
+      image_changed();
+      install(pages);
+
+      // cut a write frame after byte 2, with lookups and a purge going on
+      set_pools(pages[0:29], pages[0:29]);
+      random_types = 4'b0111;
+      random_expect = RSP_HIT;
+      random_mode[0] = 1;
+      random_mode[1] = 1;
+      ring_push_frame(make_frame(8'd0, 1'b1, REG_CHAIN_LIMIT, 32'd3), frame);
+      for (int i = 0; i < 6; i++) ring_push_symbol(1, 0, rand32()[7:0], -1);
+      while (ring_tx.size() > 10) @(posedge ring_clk);
+      fork
+        ring_reset(3);
+      join_none
+      ring_cycles(1);
+      start = purges_acked;
+      purge(PURGE_PAGE, pages[30], 12'h0, 0);
+      while (ring_tx.size() > 0) @(posedge ring_clk);
+      ring_cycles(4);
+      random_mode[0] = 0;
+      random_mode[1] = 0;
+      random_expect = -1;
+      while (purges_acked == start) @(posedge clk);
+      ring_expect(REG_CHAIN_LIMIT, 32'd8);
+      ring_expect(REG_CONTROL, 32'd0);
+      ring_expect(REG_ANCHOR_BASE, 32'd0);
       ring_cycles(40);
       wait_config_loaded();
-      write_config(target);
+
+      // the walker stays disabled until the control register is written
+      for (int i = 0; i < 2; i++) begin
+        list.push_back(make_request(i, fresh[i], TYPE_LOAD, 1, RSP_MISS, RESULT_HIT));
+        issue(list[$]);
+      end
+      cycles(600);
+      foreach (list[i]) if (list[i].finished) fail("a miss finished while the walker was disabled by the ring reset");
+      write_config(cfg_a);
+      wait_all(list);
+      expect_access(0, pages[0], TYPE_LOAD, RSP_HIT, RESULT_HIT);
+
+      // ring reset at several points of a configuration transfer
+      for (int k = 0; k < 4; k++) begin
+        target = (k % 2 == 0) ? cfg_b : cfg_a;
+        switch_tables(target);
+        ring_push_frame(make_frame(8'd0, 1'b1, REG_CONTROL, 32'h3), frame);
+        ring_push_idle(1);
+        while (!(ring_results.exists(frame) && ring_results[frame].ended)) @(posedge ring_clk);
+        ring_cycles(k);
+        ring_reset_then_read_id(2 + k);
+        ring_expect(REG_INV_BASE, 32'd0);
+        ring_cycles(40);
+        wait_config_loaded();
+        write_config(target);
+        wait_config_loaded();
+        purge(PURGE_ALL);
+        expect_translation(k % 2, fresh[2 + k * 2], target);
+        expect_translation(1 - k % 2, pages[k], target);
+      end
+    endtask
+
+    // ring protocol
+
+    static task automatic test_ring();
+      ring_result_t result;
+      logic [31:0] data;
+      frame_t f;
+      int frame;
+      int first;
+      int page;
+
+      start_run();
+      ring_expect(REG_ID, ID_VALUE);
+      ring_expect(REG_ANCHOR_BASE, cfg_a.anchor_base);
+      ring_expect(REG_ANCHOR_SIZE, 32'(cfg_a.anchor_size));
+      ring_expect(REG_INV_BASE, cfg_a.inv_base);
+      ring_expect(REG_INV_SIZE, 32'(cfg_a.inv_size));
+      ring_expect(REG_CHAIN_LIMIT, 32'd8);
+      ring_expect(REG_CONTROL, 32'h3);
+      ring_expect(REG_STATUS, 32'h0);
+      ring_expect(REG_PARITY_ERRORS, 32'h0);
+      ring_expect(REG_L2_ERRORS, 32'h0);
+      ring_expect(REG_CHAIN_LIMITS, 32'h0);
+      ring_expect(REG_PAGE_FAULTS, 32'h0);
+
+      // unknown and read-only registers
+      ring_expect(6'h0c, 32'h0);
+      ring_expect(6'h3f, 32'h0);
+      ring_write(6'h20, 32'hdead_beef);
+      ring_expect(6'h20, 32'h0);
+      ring_write(REG_ID, 32'h0);
+      ring_expect(REG_ID, ID_VALUE);
+      ring_write(REG_PAGE_FAULTS, 32'h1234);
+      ring_expect(REG_PAGE_FAULTS, 32'h0);
+
+      // read-write registers keep their fields, other bits read 0
+      ring_write(REG_CHAIN_LIMIT, 32'hffff_ffa5);
+      ring_expect(REG_CHAIN_LIMIT, 32'h0000_00a5);
+      ring_write(REG_ANCHOR_BASE, 32'h5a5a_1234);
+      ring_expect(REG_ANCHOR_BASE, 32'h5a5a_1234);
+      ring_write(REG_INV_BASE, 32'ha5a5_edcb);
+      ring_expect(REG_INV_BASE, 32'ha5a5_edcb);
+      ring_write(REG_ANCHOR_SIZE, 32'hffff_fff3);
+      ring_expect(REG_ANCHOR_SIZE, 32'h0000_0013);
+      ring_write(REG_INV_SIZE, 32'h8000_0035);
+      ring_expect(REG_INV_SIZE, 32'h0000_0015);
+      ring_write(REG_ANCHOR_BASE, cfg_a.anchor_base);
+      ring_write(REG_INV_BASE, cfg_a.inv_base);
+      ring_write(REG_ANCHOR_SIZE, 32'(cfg_a.anchor_size));
+      ring_write(REG_INV_SIZE, 32'(cfg_a.inv_size));
+      ring_write(REG_CHAIN_LIMIT, 32'd8);
+
+      // frames for other nodes pass with the hop count decremented
+      ring_transfer(8'd1, 1'b1, REG_CHAIN_LIMIT, 32'd5, result);
+      if (result.addressed) fail("a frame with hop count 1 was taken as addressed");
+      ring_transfer(8'd7, 1'b0, REG_ID, 32'h1122_3344, result);
+      ring_expect(REG_CHAIN_LIMIT, 32'd8);
+
+      // a bad check byte, an idle cycle and a new start inside a frame have no effect
+      f = make_frame(8'd0, 1'b1, REG_CHAIN_LIMIT, 32'd6);
+      f[6] = f[6] ^ 8'h10;
+      ring_push_frame(f, frame);
+      ring_push_idle(1);
+      ring_wait(frame, result);
+      if (result.good) fail("the node took a bad check byte as good");
+      f = make_frame(8'd0, 1'b0, REG_ID, 32'h0);
+      f[6] = f[6] ^ 8'h01;
+      ring_push_frame(f, frame);
+      ring_push_idle(1);
+      ring_wait(frame, result);
+      ring_expect(REG_CHAIN_LIMIT, 32'd8);
+
+      f = make_frame(8'd0, 1'b1, REG_CHAIN_LIMIT, 32'd7);
+      frame = ring_frame_count++;
+      for (int i = 0; i < 4; i++) ring_push_symbol(1, i == 0, f[i], frame);
+      ring_push_symbol(0, 0, 8'h00, -1);
+      for (int i = 4; i < 7; i++) ring_push_symbol(1, 0, f[i], frame);
+      ring_push_idle(2);
+      ring_wait(frame, result);
+      ring_expect(REG_CHAIN_LIMIT, 32'd8);
+
+      f = make_frame(8'd0, 1'b1, REG_CHAIN_LIMIT, 32'd7);
+      frame = ring_frame_count++;
+      for (int i = 0; i < 3; i++) ring_push_symbol(1, i == 0, f[i], frame);
+      ring_push_frame(make_frame(8'd0, 1'b1, REG_CHAIN_LIMIT, 32'd9), frame);
+      ring_push_idle(1);
+      ring_wait(frame, result);
+      ring_expect(REG_CHAIN_LIMIT, 32'd9);
+
+      // frames back to back
+      ring_push_frame(make_frame(8'd0, 1'b1, REG_ANCHOR_SIZE, 32'd7), first);
+      ring_push_frame(make_frame(8'd0, 1'b0, REG_ANCHOR_SIZE, 32'd0), frame);
+      ring_push_frame(make_frame(8'd3, 1'b0, REG_ANCHOR_SIZE, 32'd0), frame);
+      ring_push_idle(1);
+      ring_wait(frame, result);
+      ring_expect(REG_ANCHOR_SIZE, 32'd7);
+      ring_write(REG_ANCHOR_SIZE, 32'(cfg_a.anchor_size));
+      ring_write(REG_CHAIN_LIMIT, 32'd8);
+      write_control(1, 1);
       wait_config_loaded();
+
+      // the ring answers while the core domain is in reset
+      fork
+        core_reset(200);
+      join_none
+      cycles(10);
+      ring_expect(REG_ID, ID_VALUE);
+      ring_read(REG_STATUS, data);
+      if (!data[STATUS_CORE_RESET]) fail("status does not show the core domain in reset");
+      while (rst_n !== 1'b1) @(posedge clk);
+      cycles(10);
+      wait_config_loaded();
+      expect_access(0, roomy_page(12'h091), TYPE_LOAD, RSP_MISS, RESULT_PAGE_FAULT);
+      page = roomy_page(12'h091);
+      void'(map_page(cfg_a, page));
+      image_changed();
+      expect_access(1, page, TYPE_LOAD, RSP_MISS, RESULT_HIT);
+      expect_access(0, page, TYPE_FETCH, RSP_HIT, RESULT_HIT);
+    endtask
+
+    // parity errors in the way and chain-head SRAMs
+
+    static function automatic int page_in_bank_and_anchor(config_t cfg, logic [11:0] asid, int bank, logic [19:0] anchor);
+      logic [63:0] tag;
+      for (int attempt = 0; attempt < 1000; attempt++) begin
+        tag = tag_for_anchor(cfg, asid, anchor);
+        if (lookup_bank(tag) == bank[0]) return add_page(tag);
+      end
+      fail("no page for that bank and anchor");
+      return 0;
+    endfunction
+
+    // a tag in the same lookup set: equal changes in two slices keep the hash
+    static function automatic int page_in_set(int p, int n);
+      logic [63:0] tag;
+      tag = page_tag[p];
+      for (int attempt = 0; attempt < 100; attempt++) begin
+        tag[12 + n] = ~tag[12 + n];
+        tag[21 + n] = ~tag[21 + n];
+        n = n + 1;
+        if (!page_of_tag.exists(tag)) return add_page(tag);
+      end
+      fail("no page in that set");
+      return 0;
+    endfunction
+
+    static task automatic test_parity();
+      int way_flip;
+      int chain_flip;
+      logic [19:0] anchor;
+      int a0;
+      int a1;
+      int b;
+      int set_pages [4];
+      int from;
+      lookup_request r;
+      int pages [$];
+
+      way_flip = 0;
+      chain_flip = 0;
+      void'($value$plusargs("way_sram_flip=%d", way_flip));
+      void'($value$plusargs("chain_sram_flip=%d", chain_flip));
+      if (way_flip != 1 || chain_flip != 1) fail("the parity test runs with +way_sram_flip=1 +chain_sram_flip=1");
+      start_run();
+
+      anchor = free_anchor(cfg_a);
+      a0 = page_in_bank_and_anchor(cfg_a, 12'h0a1, 0, anchor);
+      b = page_in_bank_and_anchor(cfg_a, 12'h0a1, 1, anchor);
+      do a1 = new_page(12'h0a2, 1); while (lookup_set(page_tag[a1]) == lookup_set(page_tag[b]));
+      void'(map_page(cfg_a, a0));
+      void'(map_page(cfg_a, b));
+      void'(map_page(cfg_a, a1));
+      image_changed();
+
+      // first install in each bank lands in way 0 and is stored corrupted
+      from = l2_log.size();
+      access(0, a0, TYPE_LOAD, RSP_MISS, RESULT_HIT, r);
+      if (r.attempts != 2) fail($sformatf("page installed into a corrupted way took %0d replays, expected a second walk", r.attempts));
+      if (l2_reads_of(anchor_line_address(cfg_a, anchor), from) != 2)
+        fail($sformatf("second walk after a corrupted chain-head word:%s", l2_text(from)));
+      access(1, a1, TYPE_LOAD, RSP_MISS, RESULT_HIT, r);
+      if (r.attempts != 2) fail($sformatf("page installed into a corrupted way took %0d replays, expected a second walk", r.attempts));
+      from = l2_log.size();
+      expect_access(0, b, TYPE_LOAD, RSP_MISS, RESULT_HIT);
+      if (l2_reads_of(anchor_line_address(cfg_a, anchor), from) != 0)
+        fail($sformatf("walk after the chain-head word was refilled:%s", l2_text(from)));
+      expect_access(1, a0, TYPE_LOAD, RSP_HIT, RESULT_HIT);
+      expect_access(0, a1, TYPE_LOAD, RSP_HIT, RESULT_HIT);
+
+      // four pages in one set fill ways 1 to 3 for the first time
+      do set_pages[0] = roomy_page(12'h0a3, 0); while (lookup_set(page_tag[set_pages[0]]) == lookup_set(page_tag[a0]));
+      for (int i = 1; i < 4; i++) set_pages[i] = page_in_set(set_pages[0], 4 * i);
+      for (int i = 0; i < 4; i++) begin
+        if (lookup_hash(page_tag[set_pages[i]]) != lookup_hash(page_tag[set_pages[0]])) fail("set construction broke");
+        void'(map_page(cfg_a, set_pages[i]));
+      end
+      image_changed();
+      for (int i = 0; i < 4; i++) begin
+        access(i % 2, set_pages[i], TYPE_LOAD, RSP_MISS, RESULT_HIT, r);
+        if (r.attempts != ((i == 0) ? 1 : 2))
+          fail($sformatf("install %0d of a set took %0d replays", i, r.attempts));
+      end
+      for (int i = 0; i < 4; i++) expect_access(1 - i % 2, set_pages[i], TYPE_FETCH, RSP_HIT, RESULT_HIT);
+      wait_counter_at_least(REG_PARITY_ERRORS, 6);
+
+      // traffic over many sets, every hit checked against the table
+      for (int i = 0; i < 48; i++) begin
+        pages.push_back(roomy_page(12'h0a4));
+        void'(map_page(cfg_a, pages[$]));
+      end
+      image_changed();
+      set_pools(pages, pages);
+      random_types = 4'b0111;
+      random_mode[0] = 1;
+      random_mode[1] = 1;
+      cycles(3000);
       purge(PURGE_ALL);
-      expect_translation(k % 2, fresh[2 + k * 2], target);
-      expect_translation(1 - k % 2, pages[k], target);
-    end
-  endtask
+      cycles(1000);
+      random_mode[0] = 0;
+      random_mode[1] = 0;
+      wait_quiet();
+      wait_counter_at_least(REG_PARITY_ERRORS, 6);
+      write_control(1, 1, 0, 1);
+      wait_counter(REG_PARITY_ERRORS, 0);
+    endtask
 
-  // ring protocol
+    // random traffic on every interface
 
-  task automatic test_ring();
-    ring_result_t result;
-    logic [31:0] data;
-    frame_t f;
-    int frame;
-    int first;
+    static task automatic test_random();
+      int pages [$];
+      int loop_pages [$];
+      logic [19:0] anchor;
+      entry_t e1;
+      logic [23:0] i1;
+      logic [31:0] data;
+      purge_t request;
 
-    start_run();
-    ring_expect(REG_ID, ID_VALUE);
-    ring_expect(REG_ANCHOR_BASE, cfg_a.anchor_base);
-    ring_expect(REG_ANCHOR_SIZE, 32'(cfg_a.anchor_size));
-    ring_expect(REG_INV_BASE, cfg_a.inv_base);
-    ring_expect(REG_INV_SIZE, 32'(cfg_a.inv_size));
-    ring_expect(REG_CHAIN_LIMIT, 32'd8);
-    ring_expect(REG_CONTROL, 32'h3);
-    ring_expect(REG_STATUS, 32'h0);
-    ring_expect(REG_PARITY_ERRORS, 32'h0);
-    ring_expect(REG_L2_ERRORS, 32'h0);
-    ring_expect(REG_CHAIN_LIMITS, 32'h0);
-    ring_expect(REG_PAGE_FAULTS, 32'h0);
+      start_run();
+      for (int i = 0; i < 160; i++) begin
+        pages.push_back(new_page(12'(12'h0b0 + rand_below(4))));
+        if (i < 130) void'(map_page(cfg_a, pages[$], 3'(rand_below(8) & (chance(70) ? 0 : 7)), chance(60), chance(40)));
+      end
+      anchor = free_anchor(cfg_a);
+      i1 = free_index(cfg_a);
+      e1 = new_entry(page_tag[anchor_page(cfg_a, 12'h0b5, anchor)], 3'b000, 1, 1);
+      e1.next = i1;
+      mem.write_entry(cfg_a, i1, e1);
+      mem.set_anchor(cfg_a, anchor, 1'b1, i1);
+      for (int i = 0; i < 4; i++) pages.push_back(anchor_page(cfg_a, 12'h0b5, anchor));
+      image_changed();
 
-    // unknown and read-only registers
-    ring_expect(6'h0c, 32'h0);
-    ring_expect(6'h3f, 32'h0);
-    ring_write(6'h20, 32'hdead_beef);
-    ring_expect(6'h20, 32'h0);
-    ring_write(REG_ID, 32'h0);
-    ring_expect(REG_ID, ID_VALUE);
-    ring_write(REG_PAGE_FAULTS, 32'h1234);
-    ring_expect(REG_PAGE_FAULTS, 32'h0);
+      set_pools(pages, pages);
+      random_types = 4'b1111;
+      l2_ready_percent = 60;
+      l2_latency_min = 0;
+      l2_latency_max = 12;
+      l2_error_percent = 2;
+      offer_percent[0] = 40;
+      offer_percent[1] = 60;
+      random_mode[0] = 1;
+      random_mode[1] = 1;
+      for (int step = 0; step < 16; step++) begin
+        cycles(300 + rand_below(300));
+        request.kind = 2'(rand_below(4));
+        purge(request.kind, pages[rand_below(pages.size())], 12'(12'h0b0 + rand_below(4)), chance(50));
+        if (step % 4 == 1) ring_read(REG_PAGE_FAULTS, data);
+        if (step % 4 == 3) write_control(1, chance(70));
+      end
+      random_mode[0] = 0;
+      random_mode[1] = 0;
+      l2_error_percent = 0;
+      wait_quiet();
+      offer_percent[0] = 100;
+      offer_percent[1] = 100;
+    endtask
 
-    // read-write registers keep what was written
-    ring_write(REG_CHAIN_LIMIT, 32'h0000_00a5);
-    ring_expect(REG_CHAIN_LIMIT, 32'h0000_00a5);
-    ring_write(REG_ANCHOR_BASE, 32'h5a5a_1234);
-    ring_expect(REG_ANCHOR_BASE, 32'h5a5a_1234);
-    ring_write(REG_ANCHOR_BASE, cfg_a.anchor_base);
-    ring_write(REG_CHAIN_LIMIT, 32'd8);
-
-    // frames for other nodes pass with the hop count decremented
-    ring_transfer(8'd1, 1'b1, REG_CHAIN_LIMIT, 32'd5, result);
-    if (result.addressed) fail("a frame with hop count 1 was taken as addressed");
-    ring_transfer(8'd7, 1'b0, REG_ID, 32'h1122_3344, result);
-    ring_expect(REG_CHAIN_LIMIT, 32'd8);
-
-    // a bad check byte, an idle cycle and a new start inside a frame have no effect
-    f = make_frame(8'd0, 1'b1, REG_CHAIN_LIMIT, 32'd6);
-    f[6] = f[6] ^ 8'h10;
-    ring_push_frame(f, frame);
-    ring_push_idle(1);
-    ring_wait(frame, result);
-    if (result.good) fail("the node took a bad check byte as good");
-    f = make_frame(8'd0, 1'b0, REG_ID, 32'h0);
-    f[6] = f[6] ^ 8'h01;
-    ring_push_frame(f, frame);
-    ring_push_idle(1);
-    ring_wait(frame, result);
-    ring_expect(REG_CHAIN_LIMIT, 32'd8);
-
-    f = make_frame(8'd0, 1'b1, REG_CHAIN_LIMIT, 32'd7);
-    frame = ring_frame_count++;
-    for (int i = 0; i < 4; i++) ring_push_symbol(1, i == 0, f[i], frame);
-    ring_push_symbol(0, 0, 8'h00, -1);
-    for (int i = 4; i < 7; i++) ring_push_symbol(1, 0, f[i], frame);
-    ring_push_idle(2);
-    ring_wait(frame, result);
-    ring_expect(REG_CHAIN_LIMIT, 32'd8);
-
-    f = make_frame(8'd0, 1'b1, REG_CHAIN_LIMIT, 32'd7);
-    frame = ring_frame_count++;
-    for (int i = 0; i < 3; i++) ring_push_symbol(1, i == 0, f[i], frame);
-    ring_push_frame(make_frame(8'd0, 1'b1, REG_CHAIN_LIMIT, 32'd9), frame);
-    ring_push_idle(1);
-    ring_wait(frame, result);
-    ring_expect(REG_CHAIN_LIMIT, 32'd9);
-
-    // frames back to back
-    ring_push_frame(make_frame(8'd0, 1'b1, REG_ANCHOR_SIZE, 32'd7), first);
-    ring_push_frame(make_frame(8'd0, 1'b0, REG_ANCHOR_SIZE, 32'd0), frame);
-    ring_push_frame(make_frame(8'd3, 1'b0, REG_ANCHOR_SIZE, 32'd0), frame);
-    ring_push_idle(1);
-    ring_wait(frame, result);
-    ring_expect(REG_ANCHOR_SIZE, 32'd7);
-    ring_write(REG_ANCHOR_SIZE, 32'(cfg_a.anchor_size));
-    ring_write(REG_CHAIN_LIMIT, 32'd8);
-    write_control(1, 1);
-    wait_config_loaded();
-
-    // the ring answers while the core domain is in reset
-    fork
-      core_reset(200);
-    join_none
-    cycles(10);
-    ring_expect(REG_ID, ID_VALUE);
-    ring_read(REG_STATUS, data);
-    if (!data[STATUS_CORE_RESET]) fail("status does not show the core domain in reset");
-    while (rst_n !== 1'b1) @(posedge clk);
-    cycles(10);
-    wait_config_loaded();
-    expect_access(0, roomy_page(12'h091), TYPE_LOAD, RSP_MISS, RESULT_PAGE_FAULT);
-  endtask
-
-  // parity errors in the way and chain-head SRAMs
-
-  function automatic int page_in_bank_and_anchor(config_t cfg, logic [11:0] asid, int bank, logic [19:0] anchor);
-    logic [63:0] tag;
-    for (int attempt = 0; attempt < 1000; attempt++) begin
-      tag = tag_for_anchor(cfg, asid, anchor);
-      if (lookup_bank(tag) == bank[0]) return add_page(tag);
-    end
-    fail("no page for that bank and anchor");
-    return 0;
-  endfunction
-
-  // a tag in the same lookup set: equal changes in two slices keep the hash
-  function automatic int page_in_set(int p, int n);
-    logic [63:0] tag;
-    tag = page_tag[p];
-    for (int attempt = 0; attempt < 100; attempt++) begin
-      tag[12 + n] = ~tag[12 + n];
-      tag[21 + n] = ~tag[21 + n];
-      n = n + 1;
-      if (!page_of_tag.exists(tag)) return add_page(tag);
-    end
-    fail("no page in that set");
-    return 0;
-  endfunction
-
-  task automatic test_parity();
-    int way_flip;
-    int chain_flip;
-    logic [19:0] anchor;
-    int a0;
-    int a1;
-    int b;
-    int set_pages [4];
-    int from;
-    lookup_request r;
-    int pages [$];
-
-    way_flip = 0;
-    chain_flip = 0;
-    void'($value$plusargs("way_sram_flip=%d", way_flip));
-    void'($value$plusargs("chain_sram_flip=%d", chain_flip));
-    if (way_flip != 1 || chain_flip != 1) fail("the parity test runs with +way_sram_flip=1 +chain_sram_flip=1");
-    start_run();
-
-    anchor = free_anchor(cfg_a);
-    a0 = page_in_bank_and_anchor(cfg_a, 12'h0a1, 0, anchor);
-    b = page_in_bank_and_anchor(cfg_a, 12'h0a1, 1, anchor);
-    do a1 = new_page(12'h0a2, 1); while (lookup_set(page_tag[a1]) == lookup_set(page_tag[b]));
-    void'(map_page(cfg_a, a0));
-    void'(map_page(cfg_a, b));
-    void'(map_page(cfg_a, a1));
-    image_changed();
-
-    // first install in each bank lands in way 0 and is stored corrupted
-    from = l2_log.size();
-    access(0, a0, TYPE_LOAD, RSP_MISS, RESULT_HIT, r);
-    if (r.attempts != 2) fail($sformatf("page installed into a corrupted way took %0d replays, expected a second walk", r.attempts));
-    if (l2_reads_of(anchor_line_address(cfg_a, anchor), from) != 2)
-      fail($sformatf("second walk after a corrupted chain-head word:%s", l2_text(from)));
-    access(1, a1, TYPE_LOAD, RSP_MISS, RESULT_HIT, r);
-    if (r.attempts != 2) fail($sformatf("page installed into a corrupted way took %0d replays, expected a second walk", r.attempts));
-    from = l2_log.size();
-    expect_access(0, b, TYPE_LOAD, RSP_MISS, RESULT_HIT);
-    if (l2_reads_of(anchor_line_address(cfg_a, anchor), from) != 0)
-      fail($sformatf("walk after the chain-head word was refilled:%s", l2_text(from)));
-    expect_access(1, a0, TYPE_LOAD, RSP_HIT, RESULT_HIT);
-    expect_access(0, a1, TYPE_LOAD, RSP_HIT, RESULT_HIT);
-
-    // four pages in one set fill ways 1 to 3 for the first time
-    do set_pages[0] = roomy_page(12'h0a3, 0); while (lookup_set(page_tag[set_pages[0]]) == lookup_set(page_tag[a0]));
-    for (int i = 1; i < 4; i++) set_pages[i] = page_in_set(set_pages[0], 4 * i);
-    for (int i = 0; i < 4; i++) begin
-      if (lookup_hash(page_tag[set_pages[i]]) != lookup_hash(page_tag[set_pages[0]])) fail("set construction broke");
-      void'(map_page(cfg_a, set_pages[i]));
-    end
-    image_changed();
-    for (int i = 0; i < 4; i++) begin
-      access(i % 2, set_pages[i], TYPE_LOAD, RSP_MISS, RESULT_HIT, r);
-      if (r.attempts != ((i == 0) ? 1 : 2))
-        fail($sformatf("install %0d of a set took %0d replays", i, r.attempts));
-    end
-    for (int i = 0; i < 4; i++) expect_access(1 - i % 2, set_pages[i], TYPE_FETCH, RSP_HIT, RESULT_HIT);
-    wait_counter_at_least(REG_PARITY_ERRORS, 6);
-
-    // traffic over many sets, every hit checked against the table
-    for (int i = 0; i < 48; i++) begin
-      pages.push_back(roomy_page(12'h0a4));
-      void'(map_page(cfg_a, pages[$]));
-    end
-    image_changed();
-    set_pools(pages, pages);
-    random_types = 4'b0111;
-    random_mode[0] = 1;
-    random_mode[1] = 1;
-    cycles(3000);
-    purge(PURGE_ALL);
-    cycles(1000);
-    random_mode[0] = 0;
-    random_mode[1] = 0;
-    wait_quiet();
-    wait_counter_at_least(REG_PARITY_ERRORS, 6);
-  endtask
-
-  // random traffic on every interface
-
-  task automatic test_random();
-    int pages [$];
-    int loop_pages [$];
-    logic [19:0] anchor;
-    entry_t e1;
-    logic [23:0] i1;
-    logic [31:0] data;
-    purge_t request;
-
-    start_run();
-    for (int i = 0; i < 160; i++) begin
-      pages.push_back(new_page(12'(12'h0b0 + rand_below(4))));
-      if (i < 130) void'(map_page(cfg_a, pages[$], 3'(rand_below(8) & (chance(70) ? 0 : 7)), chance(60), chance(40)));
-    end
-    anchor = free_anchor(cfg_a);
-    i1 = free_index(cfg_a);
-    e1 = new_entry(page_tag[anchor_page(cfg_a, 12'h0b5, anchor)], 3'b000, 1, 1);
-    e1.next = i1;
-    mem.write_entry(cfg_a, i1, e1);
-    mem.set_anchor(cfg_a, anchor, 1'b1, i1);
-    for (int i = 0; i < 4; i++) pages.push_back(anchor_page(cfg_a, 12'h0b5, anchor));
-    image_changed();
-
-    set_pools(pages, pages);
-    random_types = 4'b1111;
-    l2_ready_percent = 60;
-    l2_latency_min = 0;
-    l2_latency_max = 12;
-    l2_error_percent = 2;
-    offer_percent[0] = 80;
-    offer_percent[1] = 90;
-    random_mode[0] = 1;
-    random_mode[1] = 1;
-    for (int step = 0; step < 16; step++) begin
-      cycles(300 + rand_below(300));
-      request.kind = 2'(rand_below(4));
-      purge(request.kind, pages[rand_below(pages.size())], 12'(12'h0b0 + rand_below(4)), chance(50));
-      if (step % 4 == 1) ring_read(REG_PAGE_FAULTS, data);
-      if (step % 4 == 3) write_control(1, chance(70));
-    end
-    random_mode[0] = 0;
-    random_mode[1] = 0;
-    l2_error_percent = 0;
-    wait_quiet();
-    offer_percent[0] = 100;
-    offer_percent[1] = 100;
-  endtask
-
+  endclass
 
   initial begin : main
     error_count = 0;
     max_errors = 1;
     max_hit_latency = 0;
-    watchdog_cycles = 400000;
+    watchdog_cycles = 60000;
     page_count = 0;
     image_version = 0;
     rc_check_enabled = 1;
@@ -3388,7 +3653,7 @@ module jambolan_tlb_tb;
     ring_regs_reset();
     cfg_live.delete();
     cfg_live.push_back(regs_config());
-    l2_defaults();
+    tests::l2_defaults();
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     req_valid = 2'b00;
@@ -3409,22 +3674,22 @@ module jambolan_tlb_tb;
     $display("test %s", test_name);
 
     case (test_name)
-      "workload":   test_workload();
-      "pairs":      test_pairs();
-      "walks":      test_walks();
-      "errors":     test_errors();
-      "purges":     test_purges();
-      "tables":     test_tables();
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
-      "ring":       test_ring();
-      "parity":     test_parity();
-      "random":     test_random();
+      "workload":   tests::test_workload();
+      "pairs":      tests::test_pairs();
+      "walks":      tests::test_walks();
+      "errors":     tests::test_errors();
+      "purges":     tests::test_purges();
+      "tables":     tests::test_tables();
+      "core_reset": tests::test_core_reset();
+      "ring_reset": tests::test_ring_reset();
+      "ring":       tests::test_ring();
+      "parity":     tests::test_parity();
+      "random":     tests::test_random();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
     endcase
-    finish_run();
+    tests::finish_run();
   end
 
 endmodule
