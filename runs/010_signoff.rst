@@ -52,3 +52,14 @@ does not exist yet. The coverage run may have read a testbench file that was
 being edited in the work tree while it started; the CI run on a clean clone
 repeated bench and mutants with the committed files and gave the same
 figures for both.
+
+Testbench in a class
+--------------------
+
+The testbench's build dominated both runs: Verilator inlined every test
+into one initial process, whose C++ function took about 26 minutes to
+compile. With the tests moved into a class, the bench check of
+``signoff run ... --only lock,design,bench,mutants`` took 94 s, and the
+whole command 9 minutes. The new cases raised the mutants caught from 17 to
+19 of 30 over all modules and met the control-logic bar. Coverage and
+gate-level simulation were not run again with this testbench.

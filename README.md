@@ -39,13 +39,14 @@ listed under Status and in `signoff/pending`.
 | DRC and LVS | clean | both pass | sign-off run on run 009 |
 | cells (plan's estimate 48,000) | sign-off bar 96,000 | 45,046 synthesized, 50,744 placed and routed | runs 001 and 009 |
 | scan chains | 8, chains 0 to 6 within 5% | 7 of 1,171 to 1,172 and one of 352 on `ring_clk`, shift simulation passes | own check `scan_shift`, run 009 |
-| line and branch coverage | at least 90% | passes | sign-off run on run 009 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 17 of 30, 13 of 20 | sign-off run on run 009, and CI |
+| line and branch coverage | at least 90% | passes (with the testbench of 48177f9) | sign-off run on run 009 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 19 of 30 (short), control logic passes | sign-off check on commit 1701fc9 |
 
 Figures from runs 001 to 009 were made by the flow on the commits named in
 `runs/runs.csv`. The sign-off figures come from one whole run of the sign-off
 command on run 009's layout (made at commit 32ec74b) with the RTL and testbench of
-commit 48177f9. SRAM timing and power rest on the macros' typical-only views
+commit 48177f9; the bench and mutant figures come from the testbench of
+commit 1701fc9, which moved the tests into a class and added cases. SRAM timing and power rest on the macros' typical-only views
 and are estimates.
 
 ## Status
@@ -55,9 +56,9 @@ Closed:
 - The specification, interface, review table (DR-1 to DR-18) and integration
   notes, and two protocol models that pass with the fixes and fail without
   each of them.
-- The RTL at full size (four ways, ten macros), and the testbench of eleven
+- The RTL at full size (four ways, ten macros), and the testbench of twelve
   runs written from the specification, all passing in the simulator and in
-  the sign-off command's Verilator build.
+  the sign-off command's Verilator build (bench check 16 of 16).
 - Constraints by mode, synthesis, floorplan, macros, pins, power grid, scan,
   clock tree, routing and the GDS, each as a scripted, repeatable stage.
 - In the whole sign-off run on run 009: lock, design, bench, coverage,
@@ -70,8 +71,9 @@ Closed:
 
 Open (the first two stand in `signoff/pending` with their figures):
 
-- Mutants: 17 of 30 caught over all modules (bar 26) and 13 of 20 in
-  control logic (bar 14). The survivors need directed bench cases.
+- Mutants: 19 of 30 caught over all modules (bar 26); the control-logic bar
+  is met. The survivors, mostly in the NRU update and the valid-bit install,
+  need directed bench cases.
 - The netlist four-state check finds `scan_out[4]` unknown after reset,
   because chain 7 ends on a flip-flop without reset.
 - The router's own check leaves 3 M4 spacing markers at the 0.02 um gaps
@@ -79,8 +81,6 @@ Open (the first two stand in `signoff/pending` with their figures):
   count them. Closing the gaps moved global-route overflow elsewhere
   (run 009).
 - RTL freeze is not declared. Hold at FF has 8.5 ps of margin.
-- CI took 41.5 minutes on a loaded machine against an aim of 20, most of it in
-  building the testbench.
 
 ## Building and testing
 
@@ -88,10 +88,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command on the sources (`lock`, `design`, `bench`, `mutants`), the flow
 through detailed placement, equivalence of the placed netlist with the RTL,
 the early sign-off on the placed DEF, the floorplan and scan check, and the
-project's checks on their bad inputs. A run on a clean clone of commit
-48177f9 took 41.5 minutes on a loaded machine, most of it in building the
-testbench, whose initial process the simulator compiles as one long
-function.
+project's checks on their bad inputs. A run of `.ci/run` on a clean clone
+of commit 1701fc9 took 15 minutes and ended with 7 passed, 0 failed.
 
 | target | what it does |
 |---|---|
