@@ -53,7 +53,30 @@ proc clock_root {net} {
     return $root
 }
 
-# scan flip-flops and scan_out ports that a net reaches through buffers
+# whether a net carries scan_en, through buffers
+proc from_scan_en {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach port [$net getBTerms] {
+            if {[$port getName] eq "scan_en"} {
+                return 1
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+# scan flip-flops and scan_out ports that a net reaches through buffers and
+# through AND gates whose other input is scan_en
 proc scan_loads {net} {
     set found {}
     foreach port [$net getBTerms] {
@@ -70,7 +93,9 @@ proc scan_loads {net} {
         set pin [[$iterm getMTerm] getName]
         if {[string match SDF* $master] && $pin eq "SI"} {
             lappend found $inst
-        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]
+                  || ([regexp {^AND2x} $master] && $pin in {A B}
+                      && [from_scan_en [[$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]] getNet]])} {
             set out [[$inst findITerm Y] getNet]
             if {$out ne "NULL"} {
                 lappend found {*}[scan_loads $out]
@@ -165,7 +190,7 @@ foreach inst [$block getInsts] {
         if {$plain ne "NULL"} {
             set scan_growth [expr {$scan_growth + $area - [microns [$plain getWidth]] * [microns [$plain getHeight]]}]
         }
-    } elseif {[regexp {^(input|output|wire|max_|split|rebuffer|hold|place|clkbuf|clkload|cts|fanout|scan_out_buffer)|_scan_inv$} [$inst getName]]} {
+    } elseif {[regexp {^(input|output|wire|max_|split|rebuffer|hold|place|clkbuf|clkload|cts|fanout|scan_out_buffer|scan_out_gate)|_scan_inv$} [$inst getName]]} {
         set added_area [expr {$added_area + $area}]
     }
 }

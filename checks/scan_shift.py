@@ -17,6 +17,7 @@ INSTANCE = re.compile(rf"^({NAME})\s*({NAME})\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_")
+AND2 = re.compile(r"^AND2x\w*_ASAP7_75t_")
 SCAN_FLOP = re.compile(r"^SDF[HL]\w*_ASAP7_75t_")
 PLAIN_FLOP = re.compile(r"^(DFF|ASYNC_DFF)\w*_ASAP7_75t_")
 
@@ -71,13 +72,31 @@ def trace(cells, alias):
             net = alias[net]
         return net
 
+    # nets that carry scan_en, through buffers
+    buffered = defaultdict(list)
+    for name, (master, pins) in cells.items():
+        if BUFFER.match(master) and "A" in pins and "Y" in pins:
+            buffered[root(pins["A"])].append(root(pins["Y"]))
+    scan_enable = {root("scan_en")}
+    queue = deque(scan_enable)
+    while queue:
+        for net in buffered.get(queue.popleft(), []):
+            if net not in scan_enable:
+                scan_enable.add(net)
+                queue.append(net)
+
     # links along which a scan bit moves: net -> (cell, next net, flops, inversions)
+    # an AND gate with scan_en on one input passes the other while shifting
     links = defaultdict(list)
     for name, (master, pins) in cells.items():
         if SCAN_FLOP.match(master) and "SI" in pins and "QN" in pins:
             links[root(pins["SI"])].append((name, root(pins["QN"]), 1, 1))
         elif (BUFFER.match(master) or INVERTER.match(master)) and "A" in pins and "Y" in pins:
             links[root(pins["A"])].append((name, root(pins["Y"]), 0, 1 if INVERTER.match(master) else 0))
+        elif AND2.match(master) and {"A", "B", "Y"} <= set(pins):
+            for data, enable in (("A", "B"), ("B", "A")):
+                if root(pins[enable]) in scan_enable and root(pins[data]) not in scan_enable:
+                    links[root(pins[data])].append((name, root(pins["Y"]), 0, 0))
 
     chains = []
     for index in range(CHAINS):
@@ -91,7 +110,7 @@ def trace(cells, alias):
                     parent[link[1]] = (net, link)
                     queue.append(link[1])
         if end not in parent:
-            fail(f"scan_in[{index}] reaches scan_out[{index}] through no chain of scan flip-flops and buffers")
+            fail(f"scan_in[{index}] reaches scan_out[{index}] through no chain of scan flip-flops, buffers and scan_en gates")
         flops = []
         inversions = 0
         net = end

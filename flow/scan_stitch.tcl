@@ -121,6 +121,13 @@ if {$longest > 1.05 * $shortest} {
     error "scan_stitch: core chains of $shortest to $longest flip-flops are not within 5%"
 }
 
+# scan enable, which gates the scan outputs
+set scan_en_port [$block findBTerm scan_en]
+if {$scan_en_port eq "NULL" || [$scan_en_port getNet] eq "NULL"} {
+    error "scan_stitch: no scan_en port with a net"
+}
+set scan_en_net [$scan_en_port getNet]
+
 # stitching
 for {set index 0} {$index < [llength $chains]} {incr index} {
     set chain [lindex $chains $index]
@@ -144,7 +151,7 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
     }
 
     # the RTL ties the scan output low; the tie cell behind the port buffers
-    # is cut away, and a buffer from the last flip-flop drives its net
+    # is cut away, and a gate from the last flip-flop drives its net
     set load $scan_out
     set net [$scan_out getNet]
     while {$net ne "NULL"} {
@@ -179,12 +186,15 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
         set net [odb::dbNet_create $block "scan_out_chain_$index"]
         $load connect $net
     }
+    # the output is gated by scan_en: in functional mode it stays low, as
+    # in the RTL, whatever the chain's last flip-flop holds after reset
     set last [lindex $chain end]
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$index"]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation {*}[$last getLocation]
-    $buffer setPlacementStatus PLACED
+    set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_L] "scan_out_gate_$index"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_en_net
+    [$gate findITerm Y] connect $net
+    $gate setLocation {*}[$last getLocation]
+    $gate setPlacementStatus PLACED
 
     puts [format "scan_stitch: chain %d (%s) %d flip-flops, from %s to %s" $index \
         [expr {$index < $core_chains ? "clk" : "ring_clk"}] [llength $chain] [[lindex $chain 0] getName] [$last getName]]
