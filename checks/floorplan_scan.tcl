@@ -53,12 +53,13 @@ proc clock_root {net} {
     return $root
 }
 
-# whether a net carries scan_en, through buffers
+# whether a net carries scan_en, through buffers and pairs of inverters
 proc from_scan_en {net} {
+    set inverted 0
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         foreach port [$net getBTerms] {
             if {[$port getName] eq "scan_en"} {
-                return 1
+                return [expr {!$inverted}]
             }
         }
         set driver ""
@@ -67,7 +68,13 @@ proc from_scan_en {net} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[regexp {^(INV|CKINV)} $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![regexp {^(BUF|HB)} $master]} {
             return 0
         }
         set net [[$driver findITerm A] getNet]

@@ -72,18 +72,20 @@ def trace(cells, alias):
             net = alias[net]
         return net
 
-    # nets that carry scan_en, through buffers
-    buffered = defaultdict(list)
+    # nets that carry scan_en, through buffers and pairs of inverters
+    repeated = defaultdict(list)
     for name, (master, pins) in cells.items():
-        if BUFFER.match(master) and "A" in pins and "Y" in pins:
-            buffered[root(pins["A"])].append(root(pins["Y"]))
-    scan_enable = {root("scan_en")}
-    queue = deque(scan_enable)
+        if (BUFFER.match(master) or INVERTER.match(master)) and "A" in pins and "Y" in pins:
+            repeated[root(pins["A"])].append((root(pins["Y"]), 1 if INVERTER.match(master) else 0))
+    polarity = {root("scan_en"): 0}
+    queue = deque(polarity)
     while queue:
-        for net in buffered.get(queue.popleft(), []):
-            if net not in scan_enable:
-                scan_enable.add(net)
-                queue.append(net)
+        net = queue.popleft()
+        for out, inverted in repeated.get(net, []):
+            if out not in polarity:
+                polarity[out] = polarity[net] ^ inverted
+                queue.append(out)
+    scan_enable = {net for net, inverted in polarity.items() if not inverted}
 
     # links along which a scan bit moves: net -> (cell, next net, flops, inversions)
     # an AND gate with scan_en on one input passes the other while shifting

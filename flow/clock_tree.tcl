@@ -18,8 +18,16 @@ foreach clock_port {clk ring_clk} {
 }
 
 # scan enable tree
+# Repair can leave a scan output gate on the port net beside the tree's
+# first buffer, so the port gets a root buffer of its own.
 set scan_en_net [[$block findBTerm scan_en] getNet]
 set scan_en_loads [clock_net_loads $scan_en_net]
+if {[llength $scan_en_loads] > 1} {
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [$scan_en_net getName]] \
+        -buffer_name scan_en_root -net_name scan_en_root
+    puts "scan_en drove [llength $scan_en_loads] pins from its port: root buffer added"
+    set scan_en_loads [clock_net_loads $scan_en_net]
+}
 if {[llength $scan_en_loads] != 1 || ![is_repeater [[lindex $scan_en_loads 0] getInst]]} {
     error "scan_en drives [llength $scan_en_loads] pins from its port, not one buffer"
 }

@@ -151,7 +151,7 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
     }
 
     # the RTL ties the scan output low; the tie cell behind the port buffers
-    # is cut away, and a gate from the last flip-flop drives its net
+    # is cut away, and the last flip-flop drives its net through a gate
     set load $scan_out
     set net [$scan_out getNet]
     while {$net ne "NULL"} {
@@ -186,15 +186,24 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
         set net [odb::dbNet_create $block "scan_out_chain_$index"]
         $load connect $net
     }
-    # the output is gated by scan_en: in functional mode it stays low, as
-    # in the RTL, whatever the chain's last flip-flop holds after reset
+    # The output is gated by scan_en, so in functional mode it stays low as
+    # in the RTL, whatever the chain's last flip-flop holds after reset. Port
+    # buffering skips the gated net, which case analysis makes constant, so
+    # the stitch buffers the port itself and keeps buffer removal off it.
     set last [lindex $chain end]
     set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_L] "scan_out_gate_$index"]
+    set gated [odb::dbNet_create $block "scan_out_gated_$index"]
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $scan_en_net
-    [$gate findITerm Y] connect $net
-    $gate setLocation {*}[$last getLocation]
-    $gate setPlacementStatus PLACED
+    [$gate findITerm Y] connect $gated
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$index"]
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $net
+    $buffer setDoNotTouch 1
+    foreach inst [list $gate $buffer] {
+        $inst setLocation {*}[$last getLocation]
+        $inst setPlacementStatus PLACED
+    }
 
     puts [format "scan_stitch: chain %d (%s) %d flip-flops, from %s to %s" $index \
         [expr {$index < $core_chains ? "clk" : "ring_clk"}] [llength $chain] [[lindex $chain 0] getName] [$last getName]]
