@@ -602,7 +602,8 @@ clocked by ``clk`` and are balanced within 5% of each other, and chain 7 holds t
 ``ring_clk`` domain. Every scan flip-flop passes its data on through its inverting
 output, so a chain of *k* flip-flops delivers a shifted bit inverted when *k* is odd. The
 chain lengths are recorded by the stitching step. Before stitching, ``scan_out`` is tied
-low.
+low. After stitching, each ``scan_out`` is gated by ``scan_en`` and is 0 whenever
+``scan_en`` is 0.
 
 
 Where requests meet

@@ -249,6 +249,9 @@ the chain. There are eight chains. Chains 0 to 6 are in the ``clk`` domain and b
 within 5%, and chain 7 holds the ``ring_clk`` domain. No chain ends on the first stage of
 a synchronizer. Flip-flops are swapped to scan cells after the floorplan and stitched by
 location after the first global placement, and ``scan_en`` gets its own buffer tree.
+Each ``scan_out`` is driven by an AND gate of the chain's last flip-flop and ``scan_en``,
+so the outputs stay low outside shift as in the RTL. Without it, a chain ending on a
+flip-flop without reset leaves its output unknown after reset.
 
 
 Clock gating

@@ -28,7 +28,7 @@ ci:
 
 # sign-off of the sources
 ci-signoff:
-	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/signoff
+	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff
 
 # flow through detailed placement
 # global placement alone leaves the cells off their rows, so the placement
