@@ -1,4 +1,5 @@
 SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_ARGS ?=
 OWN_OUT = $(BUILD)/own_checks
 FINAL_NETLIST = $(RESULTS)/6_final.v
 OWN_CHECKS = floorplan_scan slvt_share strap_share gds_stack clock_tree scan_shift xprop_rtl xprop_netlist
@@ -6,8 +7,9 @@ OWN_CHECKS = floorplan_scan slvt_share strap_share gds_stack clock_tree scan_shi
 .PHONY: signoff own_checks $(addprefix own-,$(OWN_CHECKS))
 
 # whole flow, the sign-off command, then the project's own checks
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 signoff: gds
-	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) | tee $(BUILD)/signoff.log; \
+	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) | tee $(BUILD)/signoff.log; \
 	status=$$?; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
 	exit $$status

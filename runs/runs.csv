@@ -16,3 +16,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 009_rtl_fixes,2026-12-20,32ec74b,GDS,132.1,0,10.8,0,3,19580,
 009_abut_try (macros abutting, not kept),2026-12-20,32ec74b (work tree),global route (stopped on overflow),124.9,0,9.8,4 edges over adjusted capacity (M2 and M4; all with free tracks),not routed,19602,
 010_signoff (whole sign-off on run 009),2026-12-20,48177f9,sign-off,140.1 (sign-off SS),0,8.5 (sign-off FF),0,0 (sign-off drc),19580,50744
+011_scan_outputs,2026-12-20,67dc4dd,GDS,101.9,0,7.8,0,3,19599,
+011_gap_try (back-to-back SRAMs 0.074 um apart; not kept),2026-12-21,308eead (work tree),global route (stopped on overflow),114.3,0,0.9,2 edges over adjusted capacity (M4; all with free tracks),not routed,19544,
+011_signoff (whole sign-off on run 011),2026-12-21,1701fc9 (RTL and bench),sign-off (electrical failed),124.2 (sign-off SS),0,5.9 (sign-off FF),0,0 (sign-off drc),,
+012_scan_out_buffer,2026-12-21,308eead,GDS,82.9,0,10.6,0,3,19611,51706
