@@ -4,7 +4,7 @@ module jambolan_tlb_tb;
 
   import tlb_ref_model::*;
 
-  localparam int MAX_PAGES = 2048;
+  localparam int MAX_PAGES = 4096;
   localparam int TR_SLOTS = 8;
   localparam int IF_PORT = 0;
   localparam int OP_PORT = 1;
@@ -594,6 +594,133 @@ module jambolan_tlb_tb;
     return result.entry.tr;
   endfunction
 
+  // expected way contents, valid and nru bits of every set
+  int              shadow_page [2][256][WAYS];
+  bit              shadow_valid [2][256][WAYS];
+  bit              shadow_change [2][256][WAYS];
+  bit              shadow_corrupt [2][256][WAYS];
+  logic [WAYS-1:0] shadow_nru [2][256];
+  int              shadow_writes [2][WAYS];
+  // each way macro stores its shadow_flip-th write corrupted (+way_sram_flip)
+  int              shadow_flip;
+  // counts from the start of the run, because a test task that cleared it read
+  // it back as 0 after the increments in this simulator
+  int              shadow_parity;
+  int              fill_pages [512][5];
+
+  function automatic logic [WAYS-1:0] nru_marked(logic [WAYS-1:0] current, int way);
+    logic [WAYS-1:0] marked;
+    marked = current;
+    marked[way] = 1'b1;
+    if (&marked) begin
+      marked = '0;
+      marked[way] = 1'b1;
+    end
+    return marked;
+  endfunction
+
+  function automatic void shadow_reset();
+    for (int b = 0; b < 2; b++) begin
+      for (int s = 0; s < 256; s++) begin
+        shadow_nru[b][s] = '0;
+        for (int w = 0; w < WAYS; w++) begin
+          shadow_page[b][s][w] = -1;
+          shadow_valid[b][s][w] = 0;
+          shadow_change[b][s][w] = 0;
+          shadow_corrupt[b][s][w] = 0;
+        end
+      end
+    end
+  endfunction
+
+  // bank and set of a page, worked out once
+  logic [8:0]      shadow_hash [MAX_PAGES];
+  bit              shadow_hashed [MAX_PAGES];
+
+  function automatic void shadow_place(int p, output int b, output int s);
+    if (!shadow_hashed[p]) begin
+      shadow_hash[p] = lookup_hash(page_tag[p]);
+      shadow_hashed[p] = 1;
+    end
+    b = int'(shadow_hash[p][0]);
+    s = int'(shadow_hash[p][8:1]);
+  endfunction
+
+  function automatic int shadow_way(int p);
+    int b;
+    int s;
+    shadow_place(p, b, s);
+    for (int w = 0; w < WAYS; w++) if (shadow_valid[b][s][w] && shadow_page[b][s][w] == p) return w;
+    return -1;
+  endfunction
+
+  // same tag in place, else the lowest invalid way, else the lowest way with nru clear
+  function automatic int shadow_victim(int p);
+    int b;
+    int s;
+    int w;
+    shadow_place(p, b, s);
+    w = shadow_way(p);
+    if (w >= 0) return w;
+    for (int v = 0; v < WAYS; v++) if (!shadow_valid[b][s][v]) return v;
+    for (int v = 0; v < WAYS; v++) if (!shadow_nru[b][s][v]) return v;
+    return 0;
+  endfunction
+
+  function automatic void shadow_install(int p, bit change);
+    int b;
+    int s;
+    int w;
+    shadow_place(p, b, s);
+    w = shadow_victim(p);
+    shadow_writes[b][w]++;
+    shadow_page[b][s][w] = p;
+    shadow_valid[b][s][w] = 1;
+    shadow_change[b][s][w] = change;
+    shadow_corrupt[b][s][w] = shadow_writes[b][w] == shadow_flip;
+    shadow_nru[b][s] = nru_marked(shadow_nru[b][s], w);
+  endfunction
+
+  function automatic void shadow_purge(int p);
+    int b;
+    int s;
+    shadow_place(p, b, s);
+    for (int w = 0; w < WAYS; w++) if (shadow_page[b][s][w] == p) shadow_valid[b][s][w] = 0;
+  endfunction
+
+  // one lookup and its replays until it hits, returning the first status
+  function automatic int shadow_lookup(int p, logic [1:0] kind, output int walks);
+    int b;
+    int s;
+    int w;
+    int first;
+    int status;
+    walk_result_t result;
+    shadow_place(p, b, s);
+    walks = 0;
+    first = -1;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      w = shadow_way(p);
+      status = RSP_MISS;
+      if (w >= 0) begin
+        shadow_nru[b][s] = nru_marked(shadow_nru[b][s], w);
+        if (shadow_corrupt[b][s][w]) begin
+          shadow_valid[b][s][w] = 0;
+          shadow_parity++;
+        end else if (!(kind == TYPE_STORE && !shadow_change[b][s][w])) begin
+          status = RSP_HIT;
+        end
+      end
+      if (first < 0) first = status;
+      if (status == RSP_HIT) return first;
+      walks++;
+      result = walk(cfg_live[$], mem, page_tag[p]);
+      shadow_install(p, result.entry.c || kind == TYPE_STORE);
+    end
+    fail($sformatf("page %0d does not settle in the shadow of its set", p));
+    return first;
+  endfunction
+
   // l2 memory model state
   bit           l2_busy;
   bit           l2_offering;
@@ -808,8 +935,11 @@ module jambolan_tlb_tb;
     for (int port = 0; port < 2; port++) begin
       if (s0[port] != null && s0_grant[port] == 0 && ready[port])
         fail($sformatf("port %0d ready while its request waits for a bank", port));
-      if (!ready[port] && (s0[port] == null || s0_grant[port] == 1) && owed_total == 0 && !purge_outstanding && !ring_purge_pending())
-        fail($sformatf("port %0d not ready with nothing to hold it", port));
+      // the page scan of ring_purge_pending runs only when the rest holds, because
+      // this simulator evaluates it every cycle otherwise
+      if (!ready[port] && (s0[port] == null || s0_grant[port] == 1) && owed_total == 0 && !purge_outstanding) begin
+        if (!ring_purge_pending()) fail($sformatf("port %0d not ready with nothing to hold it", port));
+      end
       taken[port] = offer[port] != null && ready[port];
     end
 
@@ -3540,6 +3670,350 @@ module jambolan_tlb_tb;
       wait_counter(REG_PARITY_ERRORS, 0);
     endtask
 
+    // set tests against the shadow
+
+    // a page of one bank and lookup set whose anchor has no chain yet
+    static function automatic int page_at(config_t cfg, logic [11:0] asid, int bank, int set);
+      logic [63:0] tag;
+      logic [8:0]  target;
+      logic [31:0] word;
+      target = {set[7:0], bank[0]};
+      for (int attempt = 0; attempt < 1000; attempt++) begin
+        tag = {asid, rand32()[19:0], rand32()};
+        tag[8:0] = tag[8:0] ^ lookup_hash(tag) ^ target;
+        if (page_of_tag.exists(tag)) continue;
+        word = mem.get_anchor(cfg, anchor_index(cfg, tag));
+        if (word[31]) continue;
+        return add_page(tag);
+      end
+      fail("no page with a free anchor in that set");
+      return 0;
+    endfunction
+
+    // a page walks exactly when it misses, and each walk reads its entry once
+    static function automatic void check_outcome(lookup_request r, int walks, int from);
+      int reads;
+      reads = l2_reads_of(entry_of(cfg_live[$], r.page), from);
+      if (r.attempts != walks)
+        fail($sformatf("page %0d (bank %0d set %0d): %0d replays, the shadow of its set expects %0d",
+                       r.page, lookup_bank(page_tag[r.page]), lookup_set(page_tag[r.page]), r.attempts, walks));
+      if (reads != walks)
+        fail($sformatf("page %0d (bank %0d set %0d): %0d reads of its entry, the shadow of its set expects %0d walks",
+                       r.page, lookup_bank(page_tag[r.page]), lookup_set(page_tag[r.page]), reads, walks));
+    endfunction
+
+    static task automatic set_access(int port, int page, logic [1:0] kind);
+      lookup_request r;
+      int walks;
+      int first;
+      int from;
+      first = shadow_lookup(page, kind, walks);
+      from = l2_log.size();
+      r = make_request(port, page, kind, 1, first, RESULT_HIT);
+      issue(r);
+      wait_request(r);
+      check_outcome(r, walks, from);
+    endtask
+
+    // a miss on another set of the bank lands between the store and its walk, so
+    // the walker must read the set itself rather than rely on the read register
+    static task automatic store_beside(int page, int other_page);
+      lookup_request store;
+      lookup_request other;
+      int walks;
+      int first;
+      int from;
+      first = shadow_lookup(page, TYPE_STORE, walks);
+      from = l2_log.size();
+      store = make_request(IF_PORT, page, TYPE_STORE, 1, first, RESULT_HIT);
+      other = make_request(OP_PORT, other_page, TYPE_LOAD, 0, RSP_MISS, RESULT_PAGE_FAULT);
+      other.not_before = core_edge + 2;
+      issue(store);
+      issue(other);
+      wait_request(store);
+      wait_request(other);
+      check_outcome(store, walks, from);
+    endtask
+
+    // every listed set runs the same steps (page slots), one lookup at a time per
+    // set and at most eight misses in flight, so that no miss gets RETRY
+    static task automatic run_set_steps(int sets [$], string steps);
+      int cursor [512];
+      bit busy [512];
+      bit next_hits [512];
+      int slot_of_step [32];
+      int count;
+      lookup_request slot [16];
+      int slot_set [16];
+      int slot_walks [16];
+      int slot_from [16];
+      int next_set;
+      int misses;
+      int idle_hits;
+      int idle_misses;
+      int remaining;
+      int s;
+      int p;
+      int walks;
+      int first;
+      bit found;
+
+      count = sets.size();
+      for (int k = 0; k < steps.len(); k++) slot_of_step[k] = int'(steps[k]) - 48;
+      idle_hits = 0;
+      idle_misses = 0;
+      for (int i = 0; i < count; i++) begin
+        cursor[i] = 0;
+        busy[i] = 0;
+        next_hits[i] = shadow_way(fill_pages[sets[i]][slot_of_step[0]]) >= 0;
+        if (next_hits[i]) idle_hits++;
+        else idle_misses++;
+      end
+      for (int i = 0; i < 16; i++) slot[i] = null;
+      next_set = 0;
+      misses = 0;
+      remaining = count * steps.len();
+      while (remaining > 0) begin
+        for (int i = 0; i < 16; i++) begin
+          if (slot[i] != null && slot[i].finished) begin
+            check_outcome(slot[i], slot_walks[i], slot_from[i]);
+            if (slot_walks[i] > 0) misses--;
+            s = slot_set[i];
+            busy[s] = 0;
+            if (cursor[s] < steps.len()) begin
+              next_hits[s] = shadow_way(fill_pages[sets[s]][slot_of_step[cursor[s]]]) >= 0;
+              if (next_hits[s]) idle_hits++;
+              else idle_misses++;
+            end
+            slot[i] = null;
+            remaining--;
+          end
+        end
+
+        for (int i = 0; i < 16; i++) begin
+          if (slot[i] != null) continue;
+          if (idle_hits == 0 && (idle_misses == 0 || misses >= 8)) break;
+          found = 0;
+          for (int tries = 0; tries < count && !found; tries++) begin
+            s = (next_set + tries) % count;
+            if (busy[s] || cursor[s] >= steps.len()) continue;
+            if (!next_hits[s] && misses >= 8) continue;
+            found = 1;
+            next_set = (s + 1) % count;
+          end
+          if (!found) begin
+            fail("set steps: the idle counts disagree with the sets");
+            break;
+          end
+          p = fill_pages[sets[s]][slot_of_step[cursor[s]]];
+          if (next_hits[s]) idle_hits--;
+          else idle_misses--;
+          first = shadow_lookup(p, TYPE_LOAD, walks);
+          if (walks > 0) misses++;
+          cursor[s]++;
+          busy[s] = 1;
+          slot_set[i] = s;
+          slot_walks[i] = walks;
+          slot_from[i] = l2_log.size();
+          slot[i] = make_request(i % 2, p, TYPE_LOAD, 1, first, RESULT_HIT);
+          issue(slot[i]);
+        end
+        @(posedge clk);
+      end
+    endtask
+
+    // every set of both banks filled, emptied by a core reset and refilled
+    static task automatic set_fill();
+      config_t cfg;
+      int sets [$];
+      int sample [$];
+      int offset;
+
+      cfg = table_config(32'h0011_0000, 16, 32'h0020_0000, 16);
+      cfg.cache_enable = 1'b0;
+      core_reset(6);
+      shadow_reset();
+      write_config(cfg);
+      wait_config_loaded();
+      l2_ready_percent = 100;
+      l2_latency_min = 0;
+      l2_latency_max = 0;
+      offset = rand_below(16);
+      for (int e = 0; e < 512; e++) begin
+        for (int k = 0; k < 5; k++) begin
+          fill_pages[e][k] = page_at(cfg, 12'h0e1, e / 256, e % 256);
+          void'(map_page(cfg, fill_pages[e][k]));
+        end
+        sets.push_back(e);
+        if (e % 16 == offset) sample.push_back(e);
+      end
+      image_changed();
+
+      // victims by nru: way 1, then way 3
+      run_set_steps(sets, "012301204120");
+      core_reset(6);
+      shadow_reset();
+      wait_config_loaded();
+
+      // an install into way 0 leaves the old word of way 3 invalid
+      run_set_steps(sets, "31");
+
+      // nru bits cleared by the reset, in one set in sixteen
+      run_set_steps(sample, "021341");
+    endtask
+
+    // a corrupted word in each way of a full set in each bank, way 3 and way 0 first
+    static task automatic parity_ways(int way_flip);
+      int target_set [2];
+      int p [2][5];
+      int blank [2];
+
+      target_set[0] = rand_below(256);
+      target_set[1] = rand_below(256);
+      void'($value$plusargs("bank0_set=%d", target_set[0]));
+      void'($value$plusargs("bank1_set=%d", target_set[1]));
+      note($sformatf("parity sets: bank 0 set %0d, bank 1 set %0d", target_set[0], target_set[1]));
+      shadow_reset();
+      shadow_flip = way_flip;
+      for (int b = 0; b < 2; b++) begin
+        for (int i = 0; i < 5; i++) begin
+          p[b][i] = page_at(cfg_a, 12'h0d1, b, target_set[b]);
+          void'(map_page(cfg_a, p[b][i], 3'b000, 1, i == 4));
+        end
+      end
+      for (int b = 0; b < 2; b++) blank[b] = page_at(cfg_a, 12'h0d2, b, (target_set[b] + 128) % 256);
+      image_changed();
+
+      // the fill is the first write of each way and a store's rewrite in place the second
+      for (int b = 0; b < 2; b++) begin
+        for (int i = 0; i < 4; i++) set_access(i % 2, p[b][i], TYPE_LOAD);
+        for (int i = 0; i < 4; i++) set_access(1 - i % 2, p[b][i], TYPE_LOAD);
+
+        // way 3 corrupted, only way 3 cleared
+        store_beside(p[b][3], blank[b]);
+        for (int i = 0; i < 3; i++) set_access(i % 2, p[b][i], TYPE_LOAD);
+
+        // bank 1 leaves way 3 invalid, so a parity clear of way 0 must not revive it
+        if (b == 1) begin
+          purge(PURGE_PAGE, p[b][3]);
+          shadow_purge(p[b][3]);
+        end
+
+        // way 0 corrupted, only way 0 cleared
+        store_beside(p[b][0], blank[b]);
+        for (int i = 1; i < 4; i++) set_access(i % 2, p[b][i], TYPE_LOAD);
+
+        // ways 1 and 2 as well, so that no later write is corrupted
+        for (int k = 1; k < 3; k++) begin
+          store_beside(p[b][k], blank[b]);
+          for (int i = 0; i < 4; i++) set_access(i % 2, p[b][i], TYPE_LOAD);
+        end
+
+        set_access(0, p[b][4], TYPE_LOAD);
+        for (int i = 0; i < 5; i++) set_access(1, p[b][i], TYPE_LOAD);
+      end
+      wait_counter(REG_PARITY_ERRORS, shadow_parity);
+      for (int b = 0; b < 2; b++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          if (shadow_writes[b][w] < way_flip) fail($sformatf("way %0d of bank %0d has not passed its corrupted write", w, b));
+        end
+      end
+    endtask
+
+    // loads of pages that each miss once, at most eight at a time
+    static task automatic walk_pages(int pages [$]);
+      lookup_request slot [8];
+      int next;
+      int done;
+      int p;
+      for (int i = 0; i < 8; i++) slot[i] = null;
+      next = 0;
+      done = 0;
+      while (done < pages.size()) begin
+        for (int i = 0; i < 8; i++) begin
+          if (slot[i] != null && slot[i].finished) begin
+            if (slot[i].attempts != 1) fail($sformatf("page %0d walked %0d times", slot[i].page, slot[i].attempts));
+            slot[i] = null;
+            done++;
+          end
+          if (slot[i] == null && next < pages.size()) begin
+            p = pages[next];
+            slot[i] = make_request(i % 2, p, TYPE_LOAD, 1, RSP_MISS, RESULT_HIT);
+            issue(slot[i]);
+            next++;
+          end
+        end
+        @(posedge clk);
+      end
+    endtask
+
+    static function automatic int reads_between(logic [39:0] low, logic [39:0] high, int from);
+      int n;
+      n = 0;
+      for (int i = from; i < l2_log.size(); i++)
+        if (l2_log[i].cmd == L2_READ && l2_log[i].address >= low && l2_log[i].address < high) n++;
+      return n;
+    endfunction
+
+    // two anchors on every chain-head cache set, walked once from memory and
+    // then from their cached heads
+    static task automatic chain_heads();
+      config_t cfg;
+      int deep [$];
+      int head [$];
+      int from;
+      int reads;
+      logic [39:0] anchors_low;
+      logic [39:0] anchors_high;
+
+      cfg = table_config(32'h0031_0000, 8, 32'h0032_0000, 12);
+      core_reset(6);
+      write_config(cfg);
+      wait_config_loaded();
+      l2_ready_percent = 100;
+      l2_latency_min = 0;
+      l2_latency_max = 0;
+      for (int i = 0; i < 256; i++) begin
+        deep.push_back(anchor_page(cfg, 12'h0e5, 20'(i)));
+        void'(map_page(cfg, deep[$]));
+        head.push_back(anchor_page(cfg, 12'h0e5, 20'(i)));
+        void'(map_page(cfg, head[$]));
+      end
+      image_changed();
+      anchors_low = anchor_line_address(cfg, 20'd0);
+      anchors_high = anchor_line_address(cfg, 20'd256);
+
+      // each chain from memory: anchor line, head entry, deep entry
+      from = l2_log.size();
+      walk_pages(deep);
+      if (l2_log.size() - from != 3 * 256) fail($sformatf("256 walks from memory made %0d l2 requests, expected %0d", l2_log.size() - from, 3 * 256));
+
+      // each chain from its cached head: the head entry alone
+      from = l2_log.size();
+      walk_pages(head);
+      reads = reads_between(anchors_low, anchors_high, from);
+      if (reads != 0) fail($sformatf("walks from cached heads read %0d anchor lines", reads));
+      foreach (head[i]) begin
+        reads = l2_reads_of(entry_of(cfg, head[i]), from);
+        if (reads != 1) fail($sformatf("walk of anchor %0d from its cached head read the head entry %0d times", i, reads));
+      end
+      if (l2_log.size() - from != 256) fail($sformatf("256 walks from cached heads made %0d l2 requests", l2_log.size() - from));
+    endtask
+
+    // the parity case needs the second write of each way macro corrupted, and
+    // comes first because the other parts make many writes
+    static task automatic test_sets();
+      int way_flip;
+      way_flip = 0;
+      void'($value$plusargs("way_sram_flip=%d", way_flip));
+      if (way_flip != 2) fail("the set tests run with +way_sram_flip=2");
+      watchdog_cycles = 130000;
+      start_run();
+      parity_ways(way_flip);
+      chain_heads();
+      set_fill();
+    endtask
+
     // random traffic on every interface
 
     static task automatic test_random();
@@ -3685,6 +4159,7 @@ module jambolan_tlb_tb;
       "ring":       tests::test_ring();
       "parity":     tests::test_parity();
       "random":     tests::test_random();
+      "sets":       tests::test_sets();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
