@@ -280,14 +280,15 @@ macro area                     11,958.1 um2
 cell area, estimate            5,600 um2 (planned, about 48,000 cells)
 core area from the estimate    (5,600 + 11,958) / 0.52 = 33,766 um2
 outline from the estimate      225 x 150 um (W = sqrt(1.5 x A), H = W / 1.5)
-cell area, synthesized         6,045 um2, 45,046 cells (run 001)
-core, as built                 229.39 x 152.82 um, 1.5:1 east to west (run 002)
-die, as built                  233.48 x 157.06 um (run 002)
-starting utilization           52% (run 002)
+cell area, synthesized         6,003 um2, 44,761 cells (RTL freeze, run 012)
+core, as built                 229.12 x 152.55 um, 1.502:1 east to west (run 012)
+die, as built                  233.22 x 156.89 um (run 012)
+starting utilization           52.1% (run 012)
 =============================  ===================================================
 
-The synthesized cell area is above the estimate, so the core is 4.4 um wider and 2.8 um
-taller than planned.
+The synthesized cell area is above the estimate, so the core is 4.1 um wider and 2.6 um
+taller than planned. Runs 002 to 010 were built from earlier RTL with a core of
+229.39 x 152.82 um.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -536,6 +537,25 @@ time by which its capture flip-flop's clock arrives after the mean, plus 8 ps, a
 corner. The hold repair adds it near the pins.
 
 Flat timing across a hierarchy does not apply, because the block is one flat level.
+
+
+RTL freeze
+----------
+
+The RTL is frozen. Its last change is commit b42650a, and the freeze was declared once
+the testbench met the coverage and mutant bars on it (commit 5594b33). The outline and
+area below are those that the freeze fixes. A later change to the RTL needs a reason from
+a report, a review or a failing test.
+
+=============================  ===================================================
+item                           value
+=============================  ===================================================
+RTL                            commit b42650a, ``WAYS`` = 4, ten SRAM macros
+synthesized area               17,961.2 um2 with the macros (6,003.1 um2 of cells),
+                               44,761 cells
+core                           229.12 x 152.55 um
+die                            233.22 x 156.89 um
+=============================  ===================================================
 
 
 Checks of the project's own
