@@ -134,8 +134,9 @@ Scan shift (scan_shift)
 -----------------------
 
 The script traces each chain from ``scan_in[i]`` to ``scan_out[i]`` through the SI and
-QN pins of the scan flip-flops and through buffers and inverters, and takes the length
-and the inversion of each chain from that trace. Every SDFH inverts, so the chain
+QN pins of the scan flip-flops, through buffers and inverters, and through an AND gate
+whose other input carries ``scan_en`` through buffers and an even number of inverters, as
+at each scan output. It takes the length and the inversion of each chain from that trace. Every SDFH inverts, so the chain
 inverts when the number of flip-flops and inverters is odd. A chain that can't be
 traced, a flip-flop on two chains or a scan flip-flop on none fails the run. Plain
 flip-flops are counted and printed.
@@ -165,6 +166,8 @@ clock_tree    ``clock_tree_skew.def``, .sdc   one register and an SRAM behind te
                                               three registers at the clock pin
 xprop         ``xprop_unreset_flop.v``        ``pg_ack`` from a flip-flop that no reset reaches
 scan_shift    ``scan_shift_se_tied.v``        SE of one flip-flop of chain 5 tied low
+scan_shift    gate case, made from the above    chain 6 ends on an AND gate with ``scan_en``
+                                              behind one inverter (two in the control run)
 ============  ==============================  ==================================================
 
 

@@ -62,6 +62,21 @@ expect_pass scan_shift_control env WORK="$work/scan_shift_control" python3 check
 expect_fail scan_shift '^scan_shift 8 chains, 23 flip-flops, .* FAIL$' \
     env WORK="$work/scan_shift" python3 checks/scan_shift.py "$cases/scan_shift_se_tied.v"
 
+# chain 6 ends on an AND gate with scan_en behind two inverters, as the stitch
+# and repair build it, which must shift; behind one inverter the gate is shut
+# while shifting and the chain can't be traced
+gate_with() {
+    sed -e 's/\.SE(1'"'"'b0)/.SE(scan_en)/' \
+        -e "s/^  BUFx2_ASAP7_75t_L chain6_out .*/$1\n  AND2x2_ASAP7_75t_L chain6_gate (.A(chain6_q1), .B(gate_enable), .Y(scan_out[6]));/" \
+        -e 's/^  wire gated_clk;/  wire gated_clk, enable_n, gate_enable;/' "$cases/scan_shift_se_tied.v"
+}
+gate_with '  INVx1_ASAP7_75t_L enable_inv0 (.A(scan_en), .Y(enable_n));\n  INVx1_ASAP7_75t_L enable_inv1 (.A(enable_n), .Y(gate_enable));' \
+    > "$work/scan_shift_gate_even.v"
+gate_with '  INVx1_ASAP7_75t_L enable_inv0 (.A(scan_en), .Y(gate_enable));' > "$work/scan_shift_gate_odd.v"
+expect_pass scan_shift_gate_control env WORK="$work/scan_shift_gate_control" python3 checks/scan_shift.py "$work/scan_shift_gate_even.v"
+expect_fail scan_shift_gate '^scan_shift FAIL \(chains not traced\)$' \
+    env WORK="$work/scan_shift_gate" python3 checks/scan_shift.py "$work/scan_shift_gate_odd.v"
+
 if [ $failures -ne 0 ]; then
     echo "check cases FAIL ($failures not as expected)"
     exit 1
