@@ -166,7 +166,7 @@ clock_tree    ``clock_tree_skew.def``, .sdc   one register and an SRAM behind te
                                               three registers at the clock pin
 xprop         ``xprop_unreset_flop.v``        ``pg_ack`` from a flip-flop that no reset reaches
 scan_shift    ``scan_shift_se_tied.v``        SE of one flip-flop of chain 5 tied low
-scan_shift    gate case, made from the above    chain 6 ends on an AND gate with ``scan_en``
+scan_shift    made from the case above        chain 6 ends on an AND gate with ``scan_en``
                                               behind one inverter (two in the control run)
 ============  ==============================  ==================================================
 
