@@ -94,3 +94,9 @@ min = 1.4
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
 max = 6
+
+# outline fixed at RTL freeze: 52% starting utilization, 1.5:1,
+# die 233.22 x 156.89 um
+[[goal]]
+figure = "die_area_um2"
+max = 36600
