@@ -215,3 +215,6 @@ $(ROUTED_PICTURE_BUILD): $(FINAL_GDS) $(PROJECT_DIR)/flow/picture.tcl
 
 $(ROUTED_PICTURE): $(ROUTED_PICTURE_BUILD)
 	cp $< $@
+
+# hand-off views
+include $(PROJECT_DIR)/mk/views.mk

@@ -32,16 +32,17 @@ def read_lef(path):
         body = re.sub(r'PROPERTY\s+\w+\s+"[^"]*"\s*;', "", block.group(1))
         direction = re.search(r"^\s*DIRECTION\s+(\w+)", body, re.M)
         pitch = re.search(r"^\s*PITCH\s+([\d.]+)", body, re.M)
+        width = re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", body, re.M)
         spacing = re.search(r"^\s*SPACING\s+([\d.]+)\s*;", body, re.M)
-        if not (direction and pitch and spacing):
-            fail(f"{path}: direction, pitch or spacing of {layer} not found")
+        if not (direction and pitch and width and spacing):
+            fail(f"{path}: direction, pitch, width or spacing of {layer} not found")
         # wide straps need the spacing of their width from the table
         table = []
         if "SPACINGTABLE" in body:
             rows = re.findall(r"WIDTH\s+([\d.]+)\s+([\d.]+)", body.split("SPACINGTABLE")[1])
             table = [(float(width), float(space)) for width, space in rows]
         rules[layer] = {"horizontal": direction.group(1) == "HORIZONTAL", "pitch": float(pitch.group(1)),
-                        "spacing": float(spacing.group(1)), "table": table}
+                        "width": float(width.group(1)), "spacing": float(spacing.group(1)), "table": table}
     return rules
 
 
@@ -134,7 +135,169 @@ def read_def(path):
                     shapes[layer].append((min(xs), min(ys), max(xs), max(ys)))
             else:
                 index += 1
-    return core, shapes
+    return core, shapes, text, dbu
+
+
+# signal wires on M6 and M7 with their width and spacing, None without a NETS section
+def read_wires(text, dbu, rules):
+    start = re.search(r"^\s*NETS\s+\d+\s*;", text, re.M)
+    if not start:
+        return None
+    end = text.find("END NETS", start.end())
+    if end < 0:
+        fail("the NETS section has no end")
+    rules_by_name = {}
+    section = re.search(r"^\s*NONDEFAULTRULES\s+\d+\s*;(.*?)^\s*END\s+NONDEFAULTRULES", text, re.S | re.M)
+    for rule in (section.group(1).split(";") if section else []):
+        words = tokens_of(rule)
+        if len(words) > 1 and words[0] == "-":
+            layers = {}
+            for at, word in enumerate(words):
+                if word == "LAYER" and words[at + 1] in LAYERS:
+                    pairs = dict(zip(words[at + 2:at + 6:2], words[at + 3:at + 7:2]))
+                    layers[words[at + 1]] = (float(pairs["WIDTH"]) / dbu, float(pairs.get("SPACING", 0)) / dbu)
+            rules_by_name[words[1]] = layers
+
+    wires = []
+    for net in text[start.end():end].split(";"):
+        if " M6 " not in net and " M7 " not in net:
+            continue
+        words = tokens_of(net)
+        rule = {}
+        if "NONDEFAULTRULE" in words:
+            name = words[words.index("NONDEFAULTRULE") + 1]
+            if name not in rules_by_name:
+                fail(f"net {words[1]} names the undefined rule {name}")
+            rule = rules_by_name[name]
+        index = 0
+        while index < len(words):
+            if words[index] not in ("ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW"):
+                index += 1
+                continue
+            layer = words[index + 1]
+            index += 2
+            taper = False
+            if index < len(words) and words[index] == "TAPER":
+                taper, index = True, index + 1
+            points = []
+            via = False
+            while index < len(words) and words[index] not in ("NEW", "+"):
+                word = words[index]
+                if word == "(":
+                    if via:
+                        fail(f"net {words[1]} goes on after a via on {layer}")
+                    close = words.index(")", index)
+                    x, y = words[index + 1], words[index + 2]
+                    x = points[-1][0] if x == "*" else float(x) / dbu
+                    y = points[-1][1] if y == "*" else float(y) / dbu
+                    points.append((x, y))
+                    index = close + 1
+                elif word in ("RECT", "VIRTUAL"):
+                    # a patch or a virtual jump holds no wire along a track
+                    index = words.index(")", index) + 1
+                elif word == "MASK":
+                    index += 2
+                elif re.match(r"^[A-Za-z_]\w*$", word) and word not in ("TAPERRULE", "STYLE"):
+                    via, index = True, index + 1
+                else:
+                    fail(f"net {words[1]}: '{word}' in its wiring on {layer} is not understood")
+            if layer not in LAYERS:
+                continue
+            width, space = rules[layer]["width"], None
+            if layer in rule and not taper:
+                width, space = rule[layer]
+            if not space:
+                space = spacing_for(rules[layer], width)
+            for (x1, y1), (x2, y2) in zip(points, points[1:]):
+                if x1 != x2 and y1 != y2:
+                    fail(f"net {words[1]} has a diagonal wire on {layer}")
+                if (x1, y1) != (x2, y2):
+                    wires.append((layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2), width, space))
+    return wires
+
+
+# tracks of one layer under signal wires, on average and at the worst cut,
+# and under straps and wires together
+def signal_use(wires, core, rule, straps):
+    horizontal = rule["horizontal"]
+    low, high = (core[1], core[3]) if horizontal else (core[0], core[2])
+    start, end = (core[0], core[2]) if horizontal else (core[1], core[3])
+    capacity = math.floor((high - low) / rule["pitch"] + 1e-9)
+
+    # wires along the tracks, merged on each centre line
+    lines = {}
+    jogs = 0
+    jog_length = 0.0
+    for _, x1, y1, x2, y2, width, space in wires:
+        along = (x1, x2) if horizontal else (y1, y2)
+        across = (y1 + y2) / 2 if horizontal else (x1 + x2) / 2
+        if along[0] == along[1]:
+            jogs += 1
+            jog_length += abs((y2 - y1) if horizontal else (x2 - x1))
+            continue
+        if not low <= across <= high:
+            continue
+        a, b = max(along[0], start), min(along[1], end)
+        if b > a:
+            tracks = math.ceil((width + space) / rule["pitch"] - 1e-9)
+            lines.setdefault((across, tracks), []).append((a, b))
+    events = {}
+    used = 0.0
+    count = 0
+    for (across, tracks), spans in lines.items():
+        spans.sort()
+        merged = []
+        for a, b in spans:
+            if merged and a <= merged[-1][1]:
+                merged[-1][1] = max(merged[-1][1], b)
+            else:
+                merged.append([a, b])
+        for a, b in merged:
+            used += tracks * (b - a)
+            count += 1
+            events[a] = events.get(a, 0) + tracks
+            events[b] = events.get(b, 0) - tracks
+    mean = 100.0 * used / (capacity * (end - start))
+
+    # tracks taken along the layer, piece by piece
+    positions = sorted(events)
+    pieces = []
+    level = 0
+    for left, right in zip(positions, positions[1:]):
+        level += events[left]
+        pieces.append((left, right, level))
+
+    # straps beside the wires, on the strap check's cuts
+    spans = []
+    for x1, y1, x2, y2 in straps:
+        along = (x1, x2) if horizontal else (y1, y2)
+        across = (max(y1, low), min(y2, high)) if horizontal else (max(x1, low), min(x2, high))
+        if across[1] > across[0] and along[1] > start and along[0] < end:
+            spans.append((max(along[0], start), min(along[1], end), across))
+    edges = sorted({start, end} | {span[0] for span in spans} | {span[1] for span in spans}
+                   | {piece[0] for piece in pieces} | {piece[1] for piece in pieces})
+    worst_signal = (0, start)
+    worst_both = (0, 0, start)
+    piece = 0
+    for left, right in zip(edges, edges[1:]):
+        cut = (left + right) / 2
+        while piece < len(pieces) and pieces[piece][1] <= cut:
+            piece += 1
+        signal = pieces[piece][2] if piece < len(pieces) and pieces[piece][0] <= cut else 0
+        intervals = sorted(span[2] for span in spans if span[0] <= cut < span[1])
+        merged = []
+        for a, b in intervals:
+            if merged and a <= merged[-1][1]:
+                merged[-1][1] = max(merged[-1][1], b)
+            else:
+                merged.append([a, b])
+        strap = sum(math.ceil((b - a + spacing_for(rule, b - a)) / rule["pitch"] - 1e-9) for a, b in merged)
+        if signal > worst_signal[0]:
+            worst_signal = (signal, cut)
+        if signal + strap > worst_both[0] + worst_both[1]:
+            worst_both = (strap, signal, cut)
+    return {"wires": count, "jogs": jogs, "jog_length": jog_length, "capacity": capacity, "mean": mean,
+            "worst": worst_signal, "both": worst_both}
 
 
 def worst_cut(shapes, core, rule):
@@ -175,9 +338,13 @@ def main():
 
     rules = read_lef(args.lef)
     try:
-        core, shapes = read_def(args.def_file)
+        core, shapes, text, dbu = read_def(args.def_file)
     except (ValueError, IndexError) as error:
         fail(f"special wiring of {args.def_file} not understood ({error})")
+    try:
+        wires = read_wires(text, dbu, rules)
+    except (ValueError, IndexError, KeyError) as error:
+        fail(f"signal wiring of {args.def_file} not understood ({error})")
     print(f"core ({core[0]:.3f} {core[1]:.3f}) ({core[2]:.3f} {core[3]:.3f}) um")
     print(f"{'layer':6} {'pitch um':>9} {'straps':>7} {'tracks':>7} {'capacity':>9} {'share':>7}")
 
@@ -193,10 +360,27 @@ def main():
         print(f"{layer:6} {rule['pitch']:9.3f} {straps:7d} {tracks:7d} {capacity:9d} {shares[layer]:6.1f}%"
               f"  (cut at {'x' if rule['horizontal'] else 'y'} = {cut:.3f} um)")
 
+    # signal wires beside the straps, reported without a limit
+    if wires is None:
+        print("strap_share: the DEF has no NETS section, so the signal wires are not measured")
+    else:
+        print("signal wires on the same tracks (no limit in the specification)")
+        print(f"{'layer':6} {'wires':>7} {'mean':>7} {'worst cut':>10} {'straps and wires there':>23}")
+        for layer in LAYERS:
+            rule = rules[layer]
+            use = signal_use([wire for wire in wires if wire[0] == layer], core, rule, shapes[layer])
+            axis = "x" if rule["horizontal"] else "y"
+            strap, signal, cut = use["both"]
+            print(f"{layer:6} {use['wires']:7d} {use['mean']:6.1f}% {100.0 * use['worst'][0] / use['capacity']:9.1f}%"
+                  f" {100.0 * (strap + signal) / use['capacity']:22.1f}%"
+                  f"  (worst cut at {axis} = {use['worst'][1]:.3f} um, both at {axis} = {cut:.3f} um,"
+                  f" {use['jogs']} jogs of {use['jog_length']:.1f} um left out)")
+
     worst = max(shares, key=shares.get)
-    verdict = "PASS" if shares[worst] <= LIMIT_PERCENT else "FAIL"
+    verdict = "PASS" if shares[worst] <= LIMIT_PERCENT and wires is not None else "FAIL"
     figures = ", ".join(f"{layer} {shares[layer]:.1f}%" for layer in LAYERS)
-    print(f"strap_share {shares[worst]:.1f}% ({figures}, limit {LIMIT_PERCENT:g}%) {verdict}")
+    reason = " (signal wires not measured)" if shares[worst] <= LIMIT_PERCENT and wires is None else ""
+    print(f"strap_share {shares[worst]:.1f}% ({figures}, limit {LIMIT_PERCENT:g}%) {verdict}{reason}")
     sys.exit(verdict != "PASS")
 
 

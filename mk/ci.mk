@@ -73,3 +73,17 @@ ci-check_cases:
 	sed '0,/ AND2x2_ASAP7_75t_L /s// OR2x2_ASAP7_75t_L /' $(CI_DIR)/equivalence/in/placed.v > $(CASES_DIR)/swapped_gate.v
 	! cmp -s $(CI_DIR)/equivalence/in/placed.v $(CASES_DIR)/swapped_gate.v
 	$(EQUIV_CMD) $(CASES_DIR)/swapped_gate.v $(STAGES) $(CASES_DIR)/equivalence; test $$? -eq 1
+	cd $(PROJECT_DIR) && ! python3 checks/lef_stack.py tests/cases/lef_stack_m8.lef > $(CASES_DIR)/lef_stack.log 2>&1
+	grep '^FAIL stack: 1 shapes on M8$$' $(CASES_DIR)/lef_stack.log
+	grep '^FAIL access: pin data_in on M4 lies under 1 blockages$$' $(CASES_DIR)/lef_stack.log
+	grep '^lef_stack 1 shapes above M7, 1 pin shapes blocked FAIL$$' $(CASES_DIR)/lef_stack.log
+	cd $(PROJECT_DIR) && python3 checks/strap_share.py tests/cases/strap_share_signals.def > $(CASES_DIR)/strap_share_signals_control.log 2>&1
+	grep '^M6 *4 *2\.6% *3\.2% *16\.0%' $(CASES_DIR)/strap_share_signals_control.log
+	cd $(PROJECT_DIR) && sed '/^NETS/,/^END NETS/d' tests/cases/strap_share_signals.def > $(CASES_DIR)/strap_share_no_nets.def
+	cd $(PROJECT_DIR) && ! python3 checks/strap_share.py $(CASES_DIR)/strap_share_no_nets.def > $(CASES_DIR)/strap_share_signals.log 2>&1
+	grep '^strap_share 12\.8% (M6 12\.8%, M7 6\.4%, limit 30%) FAIL (signal wires not measured)$$' $(CASES_DIR)/strap_share_signals.log
+	cd $(PROJECT_DIR) && sed -e 's/"760,860"/"660,760"/' -e 's/"780,880"/"680,780"/' tests/cases/model_budget_over.lib > $(CASES_DIR)/model_budget_within.lib
+	cd $(PROJECT_DIR) && python3 checks/model_budget.py $(CASES_DIR)/model_budget_within.lib > $(CASES_DIR)/model_budget_control.log 2>&1
+	cd $(PROJECT_DIR) && ! python3 checks/model_budget.py tests/cases/model_budget_over.lib > $(CASES_DIR)/model_budget.log 2>&1
+	grep '^model_budget_case l2_ .* -44\.5 ps FAIL$$' $(CASES_DIR)/model_budget.log
+	grep '^model_budget 1 models: 1 groups over their share, 0 groups missing, 0 arcs outside the budgets FAIL$$' $(CASES_DIR)/model_budget.log

@@ -87,3 +87,15 @@ names = [
     "l2_rsp_data[249]", "l2_rsp_data[250]", "l2_rsp_data[251]", "l2_rsp_data[252]",
     "l2_rsp_data[253]", "l2_rsp_data[254]"]
 reason = "bits that neither an inverted-table entry nor any anchor word of a beat defines"
+
+[[rebuilt]]
+committed = "views/jambolan_tlb.lef"
+built = "build/views/jambolan_tlb.lef"
+
+[[rebuilt]]
+committed = "views/jambolan_tlb_ss.lib"
+built = "build/views/jambolan_tlb_ss.lib"
+
+[[rebuilt]]
+committed = "views/jambolan_tlb_ff.lib"
+built = "build/views/jambolan_tlb_ff.lib"

@@ -50,6 +50,25 @@ expect_fail strap_share '^strap_share 35\.3% \(M6 35\.3%, M7 19\.2%, limit 30%\)
 expect_fail gds_stack '^gds_stack 1 shapes above M7 in gds_stack_case FAIL$' \
     "$python" checks/gds_stack.py "$work/gds_stack_m8.gds"
 
+expect_fail lef_stack '^lef_stack 1 shapes above M7, 1 pin shapes blocked FAIL$' \
+    python3 checks/lef_stack.py "$cases/lef_stack_m8.lef"
+
+# the signal wires of a DEF are measured beside its straps, and a DEF
+# without them can't be measured
+expect_pass strap_share_signals_control python3 checks/strap_share.py "$cases/strap_share_signals.def"
+grep -q '^M6 *4 *2\.6% *3\.2% *16\.0%' "$work/strap_share_signals_control.log" \
+    || { echo "MISS  strap_share_signals_control: M6 signal figures not 4 wires, 2.6%, 3.2%, 16.0%"; failures=$((failures + 1)); }
+sed '/^NETS/,/^END NETS/d' "$cases/strap_share_signals.def" > "$work/strap_share_no_nets.def"
+expect_fail strap_share_signals '^strap_share 12\.8% \(M6 12\.8%, M7 6\.4%, limit 30%\) FAIL \(signal wires not measured\)$' \
+    python3 checks/strap_share.py "$work/strap_share_no_nets.def"
+
+# l2_req_valid is over its share; with both rows of its rising table 100 ps
+# lower the same model must pass
+sed -e 's/"760,860"/"660,760"/' -e 's/"780,880"/"680,780"/' "$cases/model_budget_over.lib" > "$work/model_budget_within.lib"
+expect_pass model_budget_control python3 checks/model_budget.py "$work/model_budget_within.lib"
+expect_fail model_budget '^model_budget 1 models: 1 groups over their share, 0 groups missing, 0 arcs outside the budgets FAIL$' \
+    python3 checks/model_budget.py "$cases/model_budget_over.lib"
+
 expect_fail clock_tree '^clock_tree latency .* skew [0-9.]+ ps \(slow clk, limit 80\) FAIL$' \
     env WORK="$work/clock_tree" checks/clock_tree.sh "$cases/clock_tree_skew.def" "$cases/clock_tree_skew.sdc"
 
