@@ -2572,6 +2572,72 @@ module jambolan_tlb_tb;
       expect_access(1, pages[9], TYPE_LOAD, RSP_MISS, RESULT_HIT);
     endtask
 
+    // entries 0 to 2 and then 3 are taken again while older entries wait, and
+    // every walk still follows the order of the misses
+    static task automatic walk_queue_reuse();
+      int pages [$];
+      lookup_request list [$];
+      bit used [64];
+      logic [19:0] anchor;
+      int from;
+
+      purge(PURGE_ALL);
+      foreach (used[i]) used[i] = 0;
+      for (int i = 0; i < 10; i++) begin
+        do anchor = 20'(rand_below(64)); while (used[anchor]);
+        used[anchor] = 1;
+        pages.push_back(page_in_bank_and_anchor(cfg_a, 12'h03e, i % 2, anchor));
+        void'(map_page(cfg_a, pages[$]));
+      end
+      image_changed();
+      l2_ready_percent = 100;
+      l2_latency_min = 1;
+      l2_latency_max = 1;
+      for (int i = 0; i < 10; i++) list.push_back(make_request(i % 2, pages[i], TYPE_LOAD, 0, RSP_MISS, RESULT_DONE));
+      from = l2_log.size();
+
+      // entry 0 walks and is held while entries 1 to 4 fill
+      l2_hold_armed = 1;
+      l2_hold_any = 1;
+      issue(list[0]);
+      while (!l2_holding) @(posedge clk);
+      for (int i = 1; i < 5; i++) begin
+        issue(list[i]);
+        while (!list[i].first_seen) @(posedge clk);
+      end
+
+      // entries 0 to 2 taken again while the walk of entry 3 is held
+      l2_hold_armed = 1;
+      l2_hold_any = 0;
+      l2_hold_address = entry_of(cfg_a, pages[3]);
+      l2_holding = 0;
+      for (int i = 0; i < 3; i++) begin
+        wait_request(list[i]);
+        issue(list[5 + i]);
+        while (!list[5 + i].first_seen) @(posedge clk);
+      end
+      while (!l2_holding) @(posedge clk);
+
+      // entry 5, then entry 3 once it is free, while the walk of entry 4 is held
+      issue(list[8]);
+      while (!list[8].first_seen) @(posedge clk);
+      l2_hold_armed = 1;
+      l2_hold_address = entry_of(cfg_a, pages[4]);
+      l2_holding = 0;
+      wait_request(list[3]);
+      issue(list[9]);
+      while (!list[9].first_seen) @(posedge clk);
+      while (!l2_holding) @(posedge clk);
+      l2_holding = 0;
+      wait_all(list);
+      l2_defaults();
+
+      for (int i = 0; i < 9; i++) begin
+        if (first_read_of(entry_of(cfg_a, pages[i]), from) > first_read_of(entry_of(cfg_a, pages[i + 1]), from))
+          fail($sformatf("miss %0d of the queue reuse was walked after miss %0d:%s", i, i + 1, l2_text(from)));
+      end
+    endtask
+
     // replacement follows the NRU bits; hits on ways 0, 1, 2, 0, 1 leave
     // only way 3 clear, whatever the bits were before
     static task automatic walk_replacement();
@@ -2690,6 +2756,7 @@ module jambolan_tlb_tb;
       walk_protection();
       walk_install_window();
       walk_queue_full();
+      walk_queue_reuse();
     endtask
 
     // walk errors and the error counters
@@ -3073,8 +3140,10 @@ module jambolan_tlb_tb;
     static task automatic purge_during_walk();
       int p;
       int offset;
+      int from;
       entry_t moved;
       lookup_request r;
+      logic [40:0] expected [$];
       l2_ready_percent = 100;
       l2_latency_min = 2;
       l2_latency_max = 2;
@@ -3083,6 +3152,7 @@ module jambolan_tlb_tb;
         p = roomy_page(12'h05d);
         void'(map_page(cfg_a, p, 3'b000, offset % 3 == 0, 1));
         image_changed();
+        from = l2_log.size();
         r = make_request(offset % 2, p, TYPE_LOAD, 0, RSP_MISS, -1);
         issue(r);
         while (!r.responded) @(posedge clk);
@@ -3094,6 +3164,11 @@ module jambolan_tlb_tb;
         access(1 - offset % 2, p, TYPE_LOAD, -1, RESULT_HIT, r);
         if (r.response_tr != moved.tr)
           fail($sformatf("page moved and purged during its walk translates to rpn %h, the table gives %h", r.response_tr.rpn, moved.tr.rpn));
+
+        // after the start cycle only the repeat (or the next walk) sends, from the anchor
+        while (from < l2_log.size() && l2_log[from].edge_number < purge_accept_edge + 2) from++;
+        expected = {read_of(anchor_line_of(cfg_a, p)), read_of(entry_of(cfg_a, p))};
+        expect_l2(from, expected, $sformatf("walk with a purge %0d cycles after its miss", offset));
       end
       l2_defaults();
     endtask
@@ -3234,6 +3309,7 @@ module jambolan_tlb_tb;
       ring_result_t result;
       config_t target;
       int start;
+      logic [31:0] held;
 
       start_run();
       for (int i = 0; i < 64; i++) begin
@@ -3334,6 +3410,27 @@ module jambolan_tlb_tb;
       core_reset(5);
       while (purge_queue.size() > 0 || purge_offering || purge_outstanding) @(posedge clk);
       if (purges_accepted - start != 2) fail("purges lost around the core reset");
+
+      // a counter keeps its last snapshot through a core reset, for resets spread
+      // over the snapshot transfer, and reads 0 after it
+      for (int k = 0; k < 8; k++) begin
+        x = anchor_page(cfg_live[$], 12'h074, free_anchor(cfg_live[$]));
+        image_changed();
+        ring_read(REG_PAGE_FAULTS, data);
+        expect_access(k % 2, x, TYPE_LOAD, RSP_MISS, RESULT_PAGE_FAULT);
+        wait_counter(REG_PAGE_FAULTS, int'(data[15:0]) + 1);
+        cycles(k * 4);
+        fork
+          core_reset(300);
+        join_none
+        cycles(40);
+        ring_read(REG_PAGE_FAULTS, held);
+        if (rst_n !== 1'b0) fail("the counter read outlasted the core reset");
+        if (held[15:0] != data[15:0] + 16'd1)
+          fail($sformatf("page fault counter reads %0d during a core reset, its last snapshot was %0d", held[15:0], data[15:0] + 16'd1));
+        while (rst_n !== 1'b1) @(posedge clk);
+        wait_counter(REG_PAGE_FAULTS, 0);
+      end
     endtask
 
     // ring domain reset
@@ -3822,50 +3919,53 @@ module jambolan_tlb_tb;
       end
     endtask
 
-    // every set of both banks filled, emptied by a core reset and refilled
-    static task automatic set_fill();
-      config_t cfg;
-      int sets [$];
-      int sample [$];
-      int offset;
+    // a hit on way 0 and, gap cycles after it, a miss in the same set, one set at
+    // a time, so that the walk reads the nru bits a fixed number of cycles after
+    // the hit has marked them
+    static task automatic timed_victims(int sets [$], int hit_slot, int miss_slot, int gap);
+      lookup_request hit;
+      lookup_request miss;
+      int hit_first;
+      int hit_walks;
+      int miss_first;
+      int miss_walks;
+      int from;
+      int timed;
+      longint start;
 
-      cfg = table_config(32'h0011_0000, 16, 32'h0020_0000, 16);
-      cfg.cache_enable = 1'b0;
-      core_reset(6);
-      shadow_reset();
-      write_config(cfg);
-      wait_config_loaded();
-      l2_ready_percent = 100;
-      l2_latency_min = 0;
-      l2_latency_max = 0;
-      offset = rand_below(16);
-      for (int e = 0; e < 512; e++) begin
-        for (int k = 0; k < 5; k++) begin
-          fill_pages[e][k] = page_at(cfg, 12'h0e1, e / 256, e % 256);
-          void'(map_page(cfg, fill_pages[e][k]));
-        end
-        sets.push_back(e);
-        if (e % 16 == offset) sample.push_back(e);
+      // counted ahead, because this simulator loses a local count kept across waits
+      timed = 0;
+      foreach (sets[i]) if (shadow_way(fill_pages[sets[i]][hit_slot]) == 0) timed++;
+      note($sformatf("victims %0d cycles after a hit on way 0 in %0d sets", gap, timed));
+
+      foreach (sets[i]) begin
+        if (shadow_way(fill_pages[sets[i]][hit_slot]) != 0) continue;
+        hit_first = shadow_lookup(fill_pages[sets[i]][hit_slot], TYPE_LOAD, hit_walks);
+        miss_first = shadow_lookup(fill_pages[sets[i]][miss_slot], TYPE_LOAD, miss_walks);
+        from = l2_log.size();
+        start = core_edge + 2;
+        hit = make_request(IF_PORT, fill_pages[sets[i]][hit_slot], TYPE_LOAD, 1, hit_first, RESULT_HIT);
+        miss = make_request(IF_PORT, fill_pages[sets[i]][miss_slot], TYPE_LOAD, 1, miss_first, RESULT_HIT);
+        hit.not_before = start;
+        miss.not_before = start + gap;
+        issue(hit);
+        issue(miss);
+        while (!miss.first_seen) @(posedge clk);
+        if (miss.accept_edge - hit.accept_edge != gap)
+          fail($sformatf("set %0d: miss accepted %0d cycles after the hit, expected %0d",
+                         sets[i], miss.accept_edge - hit.accept_edge, gap));
+        wait_request(miss);
+        check_outcome(hit, hit_walks, from);
+        check_outcome(miss, miss_walks, from);
       end
-      image_changed();
-
-      // victims by nru: way 1, then way 3
-      run_set_steps(sets, "012301204120");
-      core_reset(6);
-      shadow_reset();
-      wait_config_loaded();
-
-      // an install into way 0 leaves the old word of way 3 invalid
-      run_set_steps(sets, "31");
-
-      // nru bits cleared by the reset, in one set in sixteen
-      run_set_steps(sample, "021341");
     endtask
 
-    // a corrupted word in each way of a full set in each bank, way 3 and way 0 first
-    static task automatic parity_ways(int way_flip);
+    // every set of both banks filled, with a corrupted word in each way of one
+    // set in each bank, then emptied by a core reset and refilled
+    static task automatic set_fill(int way_flip);
+      config_t cfg;
+      int sets [$];
       int target_set [2];
-      int p [2][5];
       int blank [2];
 
       target_set[0] = rand_below(256);
@@ -3873,20 +3973,70 @@ module jambolan_tlb_tb;
       void'($value$plusargs("bank0_set=%d", target_set[0]));
       void'($value$plusargs("bank1_set=%d", target_set[1]));
       note($sformatf("parity sets: bank 0 set %0d, bank 1 set %0d", target_set[0], target_set[1]));
+
+      cfg = table_config(32'h0011_0000, 16, 32'h0020_0000, 16);
+      cfg.cache_enable = 1'b0;
+      core_reset(6);
       shadow_reset();
       shadow_flip = way_flip;
-      for (int b = 0; b < 2; b++) begin
-        for (int i = 0; i < 5; i++) begin
-          p[b][i] = page_at(cfg_a, 12'h0d1, b, target_set[b]);
-          void'(map_page(cfg_a, p[b][i], 3'b000, 1, i == 4));
+      write_config(cfg);
+      wait_config_loaded();
+      l2_ready_percent = 100;
+      l2_latency_min = 0;
+      l2_latency_max = 0;
+      for (int e = 0; e < 512; e++) begin
+        for (int k = 0; k < 5; k++) begin
+          fill_pages[e][k] = page_at(cfg, 12'h0e1, e / 256, e % 256);
+          // stores in the parity sets find the change bit clear and rewrite their way
+          if (e % 256 == target_set[e / 256]) void'(map_page(cfg, fill_pages[e][k], 3'b000, 1, k == 4));
+          else void'(map_page(cfg, fill_pages[e][k]));
         end
+        sets.push_back(e);
       end
-      for (int b = 0; b < 2; b++) blank[b] = page_at(cfg_a, 12'h0d2, b, (target_set[b] + 128) % 256);
+      for (int b = 0; b < 2; b++) blank[b] = page_at(cfg, 12'h0e2, b, (target_set[b] + 128) % 256);
       image_changed();
 
-      // the fill is the first write of each way and a store's rewrite in place the second
+      // one write of each way macro for every set
+      run_set_steps(sets, "0123");
+      parity_ways(way_flip, target_set[0], target_set[1], blank[0], blank[1]);
+
+      // no way of any other set lost its valid bit to the parity clears
+      run_set_steps(sets, "0123");
+
+      // victims read an odd and an even number of cycles after a hit on way 0,
+      // when only way 3 has its nru bit clear
+      run_set_steps(sets, "1012");
+      timed_victims(sets, 0, 4, 1);
+      run_set_steps(sets, "12012");
+      timed_victims(sets, 0, 3, 2);
+
+      // victims by nru: way 1, then way 3
+      run_set_steps(sets, "01204120");
+      core_reset(6);
+      shadow_reset();
+      wait_config_loaded();
+
+      // an install into way 0 leaves the old word of way 3 invalid
+      run_set_steps(sets, "31");
+
+      // nru bits cleared by the reset
+      run_set_steps(sets, "021341");
+    endtask
+
+    // a corrupted word in each way of a full set in each bank, way 3 and way 0 first
+    static task automatic parity_ways(int way_flip, int set0, int set1, int blank0, int blank1);
+      int p [2][5];
+      int blank [2];
+
+      blank[0] = blank0;
+      blank[1] = blank1;
+      for (int i = 0; i < 5; i++) begin
+        p[0][i] = fill_pages[set0][i];
+        p[1][i] = fill_pages[256 + set1][i];
+      end
+
+      // the store's rewrite in place is the corrupted write of its way
       for (int b = 0; b < 2; b++) begin
-        for (int i = 0; i < 4; i++) set_access(i % 2, p[b][i], TYPE_LOAD);
         for (int i = 0; i < 4; i++) set_access(1 - i % 2, p[b][i], TYPE_LOAD);
 
         // way 3 corrupted, only way 3 cleared
@@ -4000,18 +4150,17 @@ module jambolan_tlb_tb;
       if (l2_log.size() - from != 256) fail($sformatf("256 walks from cached heads made %0d l2 requests", l2_log.size() - from));
     endtask
 
-    // the parity case needs the second write of each way macro corrupted, and
-    // comes first because the other parts make many writes
+    // the fill writes each way macro once for every set of its bank, so the
+    // stores in the parity sets make write 257, the corrupted one
     static task automatic test_sets();
       int way_flip;
       way_flip = 0;
       void'($value$plusargs("way_sram_flip=%d", way_flip));
-      if (way_flip != 2) fail("the set tests run with +way_sram_flip=2");
-      watchdog_cycles = 130000;
+      if (way_flip != 257) fail("the set tests run with +way_sram_flip=257");
+      watchdog_cycles = 250000;
       start_run();
-      parity_ways(way_flip);
+      set_fill(way_flip);
       chain_heads();
-      set_fill();
     endtask
 
     // random traffic on every interface
