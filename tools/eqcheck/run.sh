@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: tools/eqcheck/run.sh PLACED_DEF|NETLIST STAGES_DIR [WORK_DIR]
+# usage: tools/eqcheck/run.sh DEF|NETLIST STAGES_DIR [WORK_DIR]
 set -euo pipefail
 
 project=$(cd "$(dirname "$0")/../.." && pwd -P)
@@ -17,7 +17,7 @@ fi
 
 # the checker refuses paths through links, and inputs in its own folder
 work=$(cd "${3:-$project/build/equiv}" && pwd -P)
-rm -rf "$work/in"
+rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log" "$work/job.yaml"
 mkdir -p "$work/in"
 cd "$work"
 
@@ -53,7 +53,7 @@ lib_args=()
 for lib in "${libs[@]}"; do
     lib_args+=(--lib "$lib")
 done
-gatesyn ref --top $top "${lib_args[@]}" --remove-port scan_out -o in/ref.v \
+gatesyn ref --top $top "${lib_args[@]}" --remove-port scan_out -o in/ref.v --json in/ref.json \
     $(for file in $rtl; do echo "$project/$file"; done) > in/ref.log 2>&1 \
     || { tail -20 in/ref.log; exit 4; }
 
