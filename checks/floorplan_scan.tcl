@@ -24,6 +24,13 @@ proc setting {text name} {
     return $value
 }
 
+proc setting_words {text name} {
+    if {![regexp -line "^\\s*(?:export\\s+)?$name\\s*\\??=\\s*(.*?)\\s*$" $text -> value]} {
+        return ""
+    }
+    return [join $value " "]
+}
+
 # clock root of a net, through buffers, inverters and clock gates
 proc clock_root {net} {
     global clock_roots
@@ -164,16 +171,26 @@ foreach port [$block getBTerms] {
 judge stack/shapes [expr {$high_shapes == 0}] "$high_shapes supply or pin shapes above M7"
 
 # outline
+# die and core as frozen at RTL freeze
+set die [$block getDieArea]
+set die_box [format "%.3f %.3f %.3f %.3f" [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
+set core_box [format "%.3f %.3f %.3f %.3f" [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+judge outline/die [expr {$die_box eq "0.000 0.000 233.221 156.890"}] \
+    [format "die %s um, %.0f um2 (0 0 233.221 156.890, at most 36600 um2)" $die_box \
+        [expr {[microns [$die dx]] * [microns [$die dy]]}]]
+judge outline/core [expr {$core_box eq "2.052 2.160 231.174 154.710"}] \
+    "core $core_box um (2.052 2.160 231.174 154.710)"
 set ratio [expr {$core_width / $core_height}]
-judge outline/aspect [expr {abs($ratio - 1.5) <= 0.015}] \
-    [format "core %.2f x %.2f um, %.3f:1 east-west (1.5:1 within 1%%)" $core_width $core_height $ratio]
-judge outline/flow_settings [expr {[setting $config CORE_UTILIZATION] == 52 && abs([setting $config CORE_ASPECT_RATIO] - 1 / 1.5) < 0.001}] \
-    "CORE_UTILIZATION [setting $config CORE_UTILIZATION] (52), CORE_ASPECT_RATIO [setting $config CORE_ASPECT_RATIO] (0.667)"
+judge outline/aspect [expr {abs($ratio - 1.502) <= 0.015}] \
+    [format "core %.2f x %.2f um, %.3f:1 east-west (1.502:1 within 1%%)" $core_width $core_height $ratio]
+judge outline/flow_settings [expr {[setting_words $config DIE_AREA] eq "0 0 233.221 156.890"
+                                   && [setting_words $config CORE_AREA] eq "2.052 2.160 231.174 154.710"}] \
+    "DIE_AREA '[setting_words $config DIE_AREA]', CORE_AREA '[setting_words $config CORE_AREA]'"
 
 # starting utilization
 # synthesized cells and macros over the core: the scan swap's growth of each
 # flip-flop and the cells that placement and repair add are taken off, and
-# one point either side of 52% covers the rounding of the core to rows and sites
+# one point either side of 52.1%, the figure at RTL freeze, covers the rounding
 set cell_area 0.0
 set macro_area 0.0
 set scan_growth 0.0
@@ -204,8 +221,8 @@ foreach inst [$block getInsts] {
 set core_area [expr {$core_width * $core_height}]
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
 set starting [expr {100 * ($cell_area - $scan_growth - $added_area + $macro_area) / $core_area}]
-judge utilization [expr {abs($starting - 52) <= 1.0}] [format \
-    "starting %.1f%% (52 within 1 point), placed %.1f%%: cells %.0f um2 (scan growth %.0f, added by the flow %.0f), macros %.0f um2, core %.0f um2" \
+judge utilization [expr {abs($starting - 52.1) <= 1.0}] [format \
+    "starting %.1f%% (52.1 within 1 point), placed %.1f%%: cells %.0f um2 (scan growth %.0f, added by the flow %.0f), macros %.0f um2, core %.0f um2" \
     $starting $utilization $cell_area $scan_growth $added_area $macro_area $core_area]
 
 # macro keep-outs
@@ -270,6 +287,22 @@ if {$count > 0} {
             [format "pins face each other (%s), clock south of read data (%s), channel %.2f um (about 12)" \
             [expr {$facing ? "yes" : "no"}] [expr {$upright ? "yes" : "no"}] $channel]
     }
+
+    # back-to-back gaps: M4 wide-metal spacing between the obstructions, on the site grid
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set gaps {}
+    set bad_gaps {}
+    for {set i 2} {$i < $count} {incr i 2} {
+        set west_box [[lindex $ways $i-1] getBBox]
+        set east_box [[lindex $ways $i] getBBox]
+        set gap [microns [expr {[$east_box xMin] - [$west_box xMax]}]]
+        lappend gaps [format %.3f $gap]
+        if {$gap < 0.072 || ([$east_box xMin] - [$core xMin]) % $site_width != 0} {
+            lappend bad_gaps [format %.3f $gap]
+        }
+    }
+    judge ways/back_to_back [expr {[llength $gaps] == $count / 2 - 1 && ![llength $bad_gaps]}] \
+        "gaps $gaps um (at least 0.072, macros on sites)"
 }
 
 # chain-head SRAMs

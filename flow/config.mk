@@ -31,9 +31,10 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
     DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFLQN*_ASAP7* DFFASRHQN*_ASAP7* DHLx* DLLx*
 
 # floorplan
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.667
-export CORE_MARGIN = 2
+# The outline is that of RTL freeze, where 52% utilization and a 1.5:1 core
+# gave these boxes (on the site and row grid), so that no netlist change moves it.
+export DIE_AREA = 0 0 233.221 156.890
+export CORE_AREA = 2.052 2.160 231.174 154.710
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export SCAN_SWAP_TCL = $(FLOW_DIR)/scan_swap.tcl
 
