@@ -267,9 +267,12 @@ Floorplan
 ---------
 
 The core area is the cell area plus the macro area, divided by the starting utilization
-of 0.52, on a 1.5:1 rectangle with the long side east to west. It is fixed at RTL freeze.
-It was first sized from an estimate. The flow computes it from the synthesized netlist
-with the same formula and rounds it to the site and row grid.
+of 0.52, on a 1.5:1 rectangle with the long side east to west. It was first sized from an
+estimate and then computed by the flow from the synthesized netlist with the same formula,
+rounded to the site and row grid. At RTL freeze that gave the boxes below, and the flow now
+sets them as fixed numbers (die 0 0 233.221 156.890 um, core 2.052 2.160 231.174 154.710 um),
+so that a later netlist change can't move the outline. The floorplan check holds both boxes,
+the 1.502:1 aspect ratio and a starting utilization of 52.1% within one point.
 
 =============================  ===================================================
 quantity                       value
@@ -306,10 +309,35 @@ inside it because the macros snap to the placement sites, and it starts 43.8 um 
 west edge, which leaves the southwest corner to the clock root, the reset synchronizers
 and the scan ports.
 
-Pairs stand back to back with a 0.02 um gap, which is closer than the M4 spacing of the
-two macros' obstructions. The router leaves one M4 spacing violation in each of the three
-gaps (run 007). They go away only if the macros of each pair abut or stand at least one
-site apart, which is a change of the floorplan fixed at RTL freeze.
+Pairs stand back to back. The SRAM abstract obstructs M1 to M4 over the whole macro, to its
+edges, so two obstructions face each other across the gap, and M4 needs 0.072 um between
+metal wider than 0.024 um. The macro is 16.72 um wide, which is not a whole number of
+0.054 um sites, so a pair placed from its neighbour's edge and snapped down to the site grid
+lands 0.02 um plus a whole number of sites away. The gap is therefore the first such value
+that holds the spacing:
+
+===========================  ==================================================
+quantity                     value
+===========================  ==================================================
+M4 spacing, wide metal       0.072 um
+macro width                  16.72 um = 309 sites + 0.034 um
+gaps on the site grid        0.02, 0.074, 0.128, ... um
+back-to-back gap             0.074 um
+===========================  ==================================================
+
+The 0.02 um gap left one M4 spacing marker in each of the three gaps (runs 007 to 012).
+The gap holds no routing track (a wire needs 0.072 um of spacing to each side) and no
+placement site, because the rows end 1 um from each macro, so it needs no blockage of its
+own. Abutting is not on the site grid.
+
+When the gap was first widened to 0.074 um (run 011), global routing overflowed by one
+track on two M4 edges 8 to 11 um above the row, at the mouth of bank 0's second pin
+channel. About 400 nets leave each channel northward and turn east or west there, while
+the placer filled the mouths to the same 60% as the rest of the die. Global placement
+therefore sees a partial blockage of 40% density over each channel mouth, 12 um tall from
+1 um above the row and 3 um wider than the channel on each side. The blockages are removed
+after global placement, because the detailed placer counts the taps under them as
+misplaced.
 
 The two chain-head SRAMs are stacked against the north edge just west of the walker,
 mirrored about the y axis (MY) so that their pins face east to it. The east edge above
@@ -357,7 +385,7 @@ pin channel, as built                 12.93 um (run 004). In the wider core, 12 
                                       181.9 um row starting 47.5 um from the west edge, so the
                                       channels were widened to bring the row to the planned length.
                                       The floorplan check holds them to 11.5 to 13.0 um.
-macro row length                      8 x 16.72 + 4 channels x 12.93 + 3 gaps x 0.02 = 185.5 um
+macro row length                      8 x 16.72 + 4 channels x 12.93 + 3 gaps x 0.074 = 185.7 um
 row start from the west edge          229.39 um of core less the row, 43.8 um (run 004)
 height above the row                  152.82 - 1.08 - 84 = 67.7 um
 west pin pitch                        300 pins on about 150 um, 0.5 um

@@ -1,3 +1,15 @@
+# channel mouth blockages
+# They shape global placement only. The detailed placer would count the taps
+# and edge cells under them as misplaced, so they go before it.
+set block [ord::get_db_block]
+set mouths [lmap blockage [$block getBlockages] {
+    expr {[$blockage getMaxDensity] > 0 ? $blockage : [continue]}
+}]
+foreach blockage $mouths {
+    odb::dbBlockage_destroy $blockage
+}
+puts "channel mouth blockages removed: [llength $mouths]"
+
 # timing after global placement
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
     > $::env(REPORTS_DIR)/3_3_place_gp_paths.rpt
@@ -19,7 +31,6 @@ check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
 # macros fixed inside the core and apart
-set block [ord::get_db_block]
 set core [$block getCoreArea]
 set macros {}
 foreach inst [$block getInsts] {

@@ -19,6 +19,7 @@ set track_pitch [expr {[lindex $m4_y 1] - [lindex $m4_y 0]}]
 set ::macro_grid [list $core_lly $row_height $track_origin $track_pitch]
 
 set way_channel [expr {round(12.9 * $dbu)}]
+set back_gap [expr {round(0.072 * $dbu)}]
 set head_channel [expr {round(8.0 * $dbu)}]
 set walker_share 0.25
 set halo [expr {round(1.0 * $dbu)}]
@@ -83,7 +84,7 @@ foreach {east west} [lreverse $ways] {
     place_on_tracks $east $x $core_lly MX 1
     set x [snap_down [expr {$x - $way_channel - $way_width}] $core_llx $site_width]
     place_on_tracks $west $x $core_lly R180 1
-    set x [expr {$x - $way_width}]
+    set x [expr {$x - $back_gap - $way_width}]
 }
 set row_start [[[lindex $ways 0] getBBox] xMin]
 if {$row_start < $core_llx} {
@@ -94,6 +95,35 @@ puts [format "way SRAM row: %d macros from x %.3f to %.3f um" [llength $ways] \
 
 foreach inst $ways {
     keep_out $inst $halo
+}
+
+# back-to-back gaps
+# The obstructions of both macros fill M1 to M4 to their edges, so the gaps
+# must hold the wide-metal spacing. They hold no track and, with the rows cut
+# around the macros, no site.
+set ordered [lsort -integer -index 0 [lmap inst $ways {list [[$inst getBBox] xMin] $inst}]]
+for {set i 1} {$i < [llength $ordered]} {incr i} {
+    set left [lindex $ordered $i-1 1]
+    set right [lindex $ordered $i 1]
+    set gap [expr {[[$right getBBox] xMin] - [[$left getBBox] xMax]}]
+    if {$gap < $back_gap} {
+        error [format "[$left getName] and [$right getName] stand %.3f um apart" [expr {double($gap) / $dbu}]]
+    }
+}
+
+# pin channel mouths
+# About 400 nets leave each channel northward and turn at its mouth, so the
+# cells there are held to a lower density to leave the turns their tracks.
+set mouth_height [expr {round(12.0 * $dbu)}]
+set mouth_overhang [expr {round(3.0 * $dbu)}]
+set row_top [[[lindex $ways 0] getBBox] yMax]
+for {set i 1} {$i < [llength $ordered]} {incr i 2} {
+    set west_edge [[[lindex $ordered $i-1 1] getBBox] xMax]
+    set east_edge [[[lindex $ordered $i 1] getBBox] xMin]
+    create_blockage -region [list \
+        [expr {double($west_edge - $mouth_overhang) / $dbu}] [expr {double($row_top + $halo) / $dbu}] \
+        [expr {double($east_edge + $mouth_overhang) / $dbu}] [expr {double($row_top + $halo + $mouth_height) / $dbu}]] \
+        -max_density 40
 }
 
 # chain-head SRAMs
