@@ -4,7 +4,7 @@ OWN_OUT = $(BUILD)/own_checks
 FINAL_NETLIST = $(RESULTS)/6_final.v
 OWN_CHECKS = floorplan_scan slvt_share strap_share gds_stack clock_tree scan_shift xprop_rtl xprop_netlist
 
-.PHONY: signoff own_checks $(addprefix own-,$(OWN_CHECKS))
+.PHONY: signoff own_checks drop_map $(addprefix own-,$(OWN_CHECKS))
 
 # whole flow, the sign-off command, then the project's own checks
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
@@ -12,7 +12,12 @@ signoff: gds
 	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) | tee $(BUILD)/signoff.log; \
 	status=$$?; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
+	$(MAKE) --no-print-directory drop_map || status=1; \
 	exit $$status
+
+# static drop of both rails with the feed points, from the sign-off run's solution
+drop_map:
+	cd $(PROJECT_DIR) && python3 checks/drop_map.py $(SIGNOFF_OUT)/ir signoff/power_sources.toml $(BUILD)/drop_map.png
 
 own_checks: gds
 	@mkdir -p $(OWN_OUT)
