@@ -2,13 +2,14 @@ SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_ARGS ?=
 OWN_OUT = $(BUILD)/own_checks
 FINAL_NETLIST = $(RESULTS)/6_final.v
-OWN_CHECKS = floorplan_scan slvt_share strap_share gds_stack clock_tree scan_shift xprop_rtl xprop_netlist
+OWN_CHECKS = floorplan_scan slvt_share strap_share gds_stack lef_stack clock_tree scan_shift xprop_rtl xprop_netlist \
+    equiv_final model_budget
 
 .PHONY: signoff own_checks drop_map $(addprefix own-,$(OWN_CHECKS))
 
-# whole flow, the sign-off command, then the project's own checks
+# whole flow and views, the sign-off command, then the project's own checks
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
-signoff: gds
+signoff: gds views
 	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) | tee $(BUILD)/signoff.log; \
 	status=$$?; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
@@ -19,7 +20,7 @@ signoff: gds
 drop_map:
 	cd $(PROJECT_DIR) && python3 checks/drop_map.py $(SIGNOFF_OUT)/ir signoff/power_sources.toml $(BUILD)/drop_map.png
 
-own_checks: gds
+own_checks: gds views
 	@mkdir -p $(OWN_OUT)
 	@passed=0; failed=0; \
 	for check in $(OWN_CHECKS); do \
@@ -54,6 +55,9 @@ own-scan_shift:
 
 own-xprop_rtl:
 	cd $(PROJECT_DIR) && checks/xprop.sh 1
+
+own-equiv_final:
+	$(MAKE) --no-print-directory equiv_final
 
 own-xprop_netlist:
 	cd $(PROJECT_DIR) && NETLIST_FILES=$(FINAL_NETLIST) WORK=$(OWN_OUT)/xprop_netlist checks/xprop.sh 1
