@@ -65,7 +65,7 @@
       "+test=ring",
       "+test=parity +way_sram_flip=1 +chain_sram_flip=1",
       "+test=random +seed=1",
-      "+test=sets +way_sram_flip=257 +bank0_set=179 +bank1_set=81"
+      "+test=sets +way_sram_flip=385 +way_sram_flip_from=257 +way_sram_flip_to=320 +bank0_set=179 +bank1_set=81"
     ]
   },
   "spec": "doc/interface.rst",

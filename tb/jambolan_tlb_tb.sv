@@ -601,8 +601,11 @@ module jambolan_tlb_tb;
   bit              shadow_corrupt [2][256][WAYS];
   logic [WAYS-1:0] shadow_nru [2][256];
   int              shadow_writes [2][WAYS];
-  // each way macro stores its shadow_flip-th write corrupted (+way_sram_flip)
+  // each way macro stores its shadow_flip-th write corrupted (+way_sram_flip),
+  // and every write from shadow_flip_from to shadow_flip_to (+way_sram_flip_from)
   int              shadow_flip;
+  int              shadow_flip_from;
+  int              shadow_flip_to;
   // counts from the start of the run, because a test task that cleared it read
   // it back as 0 after the increments in this simulator
   int              shadow_parity;
@@ -654,6 +657,16 @@ module jambolan_tlb_tb;
     return -1;
   endfunction
 
+  // a load of the page hits without a walk
+  function automatic bit shadow_hits(int p);
+    int b;
+    int s;
+    int w;
+    shadow_place(p, b, s);
+    w = shadow_way(p);
+    return w >= 0 && !shadow_corrupt[b][s][w];
+  endfunction
+
   // same tag in place, else the lowest invalid way, else the lowest way with nru clear
   function automatic int shadow_victim(int p);
     int b;
@@ -677,7 +690,8 @@ module jambolan_tlb_tb;
     shadow_page[b][s][w] = p;
     shadow_valid[b][s][w] = 1;
     shadow_change[b][s][w] = change;
-    shadow_corrupt[b][s][w] = shadow_writes[b][w] == shadow_flip;
+    shadow_corrupt[b][s][w] = shadow_writes[b][w] == shadow_flip ||
+                              (shadow_flip_from > 0 && shadow_writes[b][w] >= shadow_flip_from && shadow_writes[b][w] <= shadow_flip_to);
     shadow_nru[b][s] = nru_marked(shadow_nru[b][s], w);
   endfunction
 
@@ -3862,7 +3876,7 @@ module jambolan_tlb_tb;
       for (int i = 0; i < count; i++) begin
         cursor[i] = 0;
         busy[i] = 0;
-        next_hits[i] = shadow_way(fill_pages[sets[i]][slot_of_step[0]]) >= 0;
+        next_hits[i] = shadow_hits(fill_pages[sets[i]][slot_of_step[0]]);
         if (next_hits[i]) idle_hits++;
         else idle_misses++;
       end
@@ -3878,7 +3892,7 @@ module jambolan_tlb_tb;
             s = slot_set[i];
             busy[s] = 0;
             if (cursor[s] < steps.len()) begin
-              next_hits[s] = shadow_way(fill_pages[sets[s]][slot_of_step[cursor[s]]]) >= 0;
+              next_hits[s] = shadow_hits(fill_pages[sets[s]][slot_of_step[cursor[s]]]);
               if (next_hits[s]) idle_hits++;
               else idle_misses++;
             end
@@ -3960,9 +3974,150 @@ module jambolan_tlb_tb;
       end
     endtask
 
-    // every set of both banks filled, with a corrupted word in each way of one
-    // set in each bank, then emptied by a core reset and refilled
-    static task automatic set_fill(int way_flip);
+    // loads that miss once each and are not replayed, at most eight at a time,
+    // so that no lookup reads back the word that the walk installs
+    static task automatic install_unread(int pages [$]);
+      lookup_request slot [8];
+      int slot_from [8];
+      int next;
+      int done;
+      int p;
+      int reads;
+      walk_result_t result;
+      for (int i = 0; i < 8; i++) slot[i] = null;
+      next = 0;
+      done = 0;
+      while (done < pages.size()) begin
+        for (int i = 0; i < 8; i++) begin
+          if (slot[i] != null && slot[i].finished) begin
+            reads = l2_reads_of(entry_of(cfg_live[$], slot[i].page), slot_from[i]);
+            if (slot[i].attempts != 0 || reads != 1)
+              fail($sformatf("page %0d: %0d replays and %0d reads of its entry for one unreplayed miss", slot[i].page, slot[i].attempts, reads));
+            slot[i] = null;
+            done++;
+          end
+          if (slot[i] == null && next < pages.size()) begin
+            p = pages[next];
+            if (shadow_way(p) >= 0) fail($sformatf("page %0d is still in its set", p));
+            result = walk(cfg_live[$], mem, page_tag[p]);
+            shadow_install(p, result.entry.c);
+            slot_from[i] = l2_log.size();
+            slot[i] = make_request(i % 2, p, TYPE_LOAD, 0, RSP_MISS, RESULT_DONE);
+            issue(slot[i]);
+            next++;
+          end
+        end
+        @(posedge clk);
+      end
+    endtask
+
+    // the lookup that takes the parity error and a second lookup of the page on
+    // the other port gap cycles later, one page at a time. The second selects
+    // its valid bits after the clear and before the install, so it must miss
+    // without a second parity error and join the same walk.
+    static task automatic parity_pairs(int pages [$], int gap);
+      lookup_request first_lookup;
+      lookup_request second_lookup;
+      int first_status;
+      int walks;
+      int second_walks;
+      int from;
+      longint start;
+
+      foreach (pages[i]) begin
+        first_status = shadow_lookup(pages[i], TYPE_LOAD, walks);
+        void'(shadow_lookup(pages[i], TYPE_LOAD, second_walks));
+        if (first_status != RSP_MISS || walks != 1 || second_walks != 0)
+          fail($sformatf("page %0d: the shadow of its set expects no parity error", pages[i]));
+        from = l2_log.size();
+        start = core_edge + 2;
+        first_lookup = make_request(IF_PORT, pages[i], TYPE_LOAD, 1, RSP_MISS, RESULT_HIT);
+        second_lookup = make_request(OP_PORT, pages[i], TYPE_LOAD, 1, RSP_MISS, RESULT_HIT);
+        first_lookup.not_before = start;
+        second_lookup.not_before = start + gap;
+        issue(first_lookup);
+        issue(second_lookup);
+        while (!second_lookup.first_seen) @(posedge clk);
+        if (second_lookup.accept_edge - first_lookup.accept_edge != gap)
+          fail($sformatf("page %0d: second lookup accepted %0d cycles after the first, expected %0d",
+                         pages[i], second_lookup.accept_edge - first_lookup.accept_edge, gap));
+        wait_request(first_lookup);
+        wait_request(second_lookup);
+        check_outcome(first_lookup, 1, from);
+        if (second_lookup.attempts != 1)
+          fail($sformatf("page %0d: the lookup after the parity clear took %0d replays, expected 1", pages[i], second_lookup.attempts));
+      end
+    endtask
+
+    // a corrupted word in way s % 4 of every set s of both banks. The page of
+    // that way is purged and walked again while the macros corrupt their writes,
+    // then looked up twice, and the other three ways after it.
+    static task automatic parity_every_set(int flip_from, int flip_to);
+      int unread [$];
+      int way_sets [WAYS][$];
+      string steps [WAYS];
+      int b;
+      int s;
+
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          if (shadow_writes[bank][w] != flip_from - 1)
+            fail($sformatf("way %0d of bank %0d is at write %0d before the corrupted ones, expected %0d",
+                           w, bank, shadow_writes[bank][w], flip_from - 1));
+        end
+      end
+
+      // one way of every set purged and written corrupted
+      for (int e = 0; e < 512; e++) begin
+        unread.push_back(fill_pages[e][e % WAYS]);
+        way_sets[e % WAYS].push_back(e);
+        purge(PURGE_PAGE, unread[$], 12'h0, 0);
+        shadow_purge(unread[$]);
+      end
+      wait_quiet();
+      install_unread(unread);
+
+      foreach (unread[i]) begin
+        shadow_place(unread[i], b, s);
+        if (shadow_way(unread[i]) != i % WAYS || !shadow_corrupt[b][s][i % WAYS])
+          fail($sformatf("bank %0d set %0d: way %0d does not hold a corrupted word", b, s, i % WAYS));
+      end
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          if (shadow_writes[bank][w] != flip_to)
+            fail($sformatf("way %0d of bank %0d is at write %0d after the corrupted ones, expected %0d",
+                           w, bank, shadow_writes[bank][w], flip_to));
+        end
+      end
+      wait_counter(REG_PARITY_ERRORS, shadow_parity);
+
+      // parity clear in every set, with walks made slow so that the second
+      // lookup comes well before the install
+      l2_latency_min = 8;
+      l2_latency_max = 8;
+      parity_pairs(unread, 6);
+      l2_latency_min = 0;
+      l2_latency_max = 0;
+      wait_counter(REG_PARITY_ERRORS, shadow_parity);
+
+      // other ways still hit. Each string ends with the nru bits as the fill
+      // left them (way 3 alone set), so the victim steps that follow see the
+      // same state in every set.
+      steps[0] = "12013";
+      steps[1] = "02013";
+      steps[2] = "01023";
+      steps[3] = "012013";
+      for (int w = 0; w < WAYS; w++) run_set_steps(way_sets[w], steps[w]);
+      for (int e = 0; e < 512; e++) begin
+        if (shadow_nru[e / 256][e % 256] != 4'b1000)
+          fail($sformatf("bank %0d set %0d: nru bits %b after the parity steps", e / 256, e % 256, shadow_nru[e / 256][e % 256]));
+      end
+    endtask
+
+    // every set of both banks filled, with a corrupted word in one way of every
+    // set and in each way of one set in each bank, then emptied by a core reset
+    // and refilled
+    static task automatic set_fill(int way_flip, int flip_from, int flip_to);
       config_t cfg;
       int sets [$];
       int target_set [2];
@@ -3979,6 +4134,8 @@ module jambolan_tlb_tb;
       core_reset(6);
       shadow_reset();
       shadow_flip = way_flip;
+      shadow_flip_from = flip_from;
+      shadow_flip_to = flip_to;
       write_config(cfg);
       wait_config_loaded();
       l2_ready_percent = 100;
@@ -3998,6 +4155,7 @@ module jambolan_tlb_tb;
 
       // one write of each way macro for every set
       run_set_steps(sets, "0123");
+      parity_every_set(flip_from, flip_to);
       parity_ways(way_flip, target_set[0], target_set[1], blank[0], blank[1]);
 
       // no way of any other set lost its valid bit to the parity clears
@@ -4150,16 +4308,25 @@ module jambolan_tlb_tb;
       if (l2_log.size() - from != 256) fail($sformatf("256 walks from cached heads made %0d l2 requests", l2_log.size() - from));
     endtask
 
-    // the fill writes each way macro once for every set of its bank, so the
-    // stores in the parity sets make write 257, the corrupted one
+    // the fill writes each way macro once for every set of its bank (256
+    // writes), the walks into one way of every set take the next 64 and their
+    // repeats after the parity clears another 64, so the stores in the parity
+    // sets make write 385
     static task automatic test_sets();
       int way_flip;
+      int flip_from;
+      int flip_to;
       way_flip = 0;
+      flip_from = 0;
+      flip_to = 0;
       void'($value$plusargs("way_sram_flip=%d", way_flip));
-      if (way_flip != 257) fail("the set tests run with +way_sram_flip=257");
+      void'($value$plusargs("way_sram_flip_from=%d", flip_from));
+      void'($value$plusargs("way_sram_flip_to=%d", flip_to));
+      if (way_flip != 385 || flip_from != 257 || flip_to != 320)
+        fail("the set tests run with +way_sram_flip=385 +way_sram_flip_from=257 +way_sram_flip_to=320");
       watchdog_cycles = 250000;
       start_run();
-      set_fill(way_flip);
+      set_fill(way_flip, flip_from, flip_to);
       chain_heads();
     endtask
 
