@@ -508,14 +508,34 @@ item                               value
 way SRAM power                     8 x 4 mW = 32 mW (estimate)
 chain-head SRAM power              2 x 1.5 mW = 3 mW (estimate)
 macro power                        35 mW
-cell power                         to be filled from the workload run's activity
+total power, workload run          77.2 mW at TT (sign-off, run 013)
 static IR drop limit, each rail    3% of 0.7 V = 21 mV, all at this level
 static IR drop, estimate           VDD 13.1 mV, VSS 16.6 mV (run 003)
-static IR drop, sign-off           not yet run
+static IR drop, sign-off           VDD 12.6 mV (1.80%), VSS 20.4 mV (2.92%) (run 013)
 =================================  =================================================
 
 The estimate of run 003 is the placement tool's, at the slow corner with the flow's
 default activity (71 mW with the SRAMs), and is not a sign-off figure.
+
+The grid is drawn alike for both rails, but the feed is not. The 40 um array of each
+rail starts 20 um (VDD) and 40 um (VSS) from the die's lower-left corner, so in a die of
+233.2 x 156.9 um VDD has 6 x 4 = 24 feed points and VSS only 5 x 3 = 15. The VSS
+column at x = 240 um and row at y = 160 um fall outside the die, which leaves no VSS
+feed north of y = 120 um or east of x = 198 um. Both worst points lie at the chain-head
+SRAMs on the north edge, the densest load there. The worst VSS point, (140.8, 142.2) um,
+is 29 um from its nearest VSS feed (121.4, 120.0), while the worst VDD point,
+(165.5, 142.6) um, is 15 um from the VDD feed at (180.3, 140.0). The drop map of
+run 013 shows the same pattern over the whole die: VSS rises toward the north edge and
+the east edge, where the VDD array still has its last row and column.
+
+.. figure:: drop_map.png
+
+   Static drop map of run 013 (VDD west, VSS east, 1 um bins, full scale 21 mV, white
+   squares are feed points). Drawn by ``checks/drop_map.py`` from the sign-off solution.
+
+The asymmetry is therefore a property of the assumed feed, not of the grid, and the grid
+is left as it is. With the chip's own bump array the figures change, which is why
+*Integration notes* state the feed as a condition. The VSS figure has 0.6 mV of margin.
 
 
 Technology
