@@ -303,10 +303,10 @@ edge, with read data at one end and clock and address at the other. Neighbouring
 face each other across a shared pin channel and are mirrored about the x axis, so that
 clock and address pins are at the south end and read-data pins at the north end, next to
 the logic. The western macro of each pair is placed R180 and the eastern one MX. Bank 0
-is the western four and bank 1 the eastern four. The row runs from x = 45.90 um to
-231.42 um on the die (run 004). It ends flush with the east edge of the core, 0.02 um
-inside it because the macros snap to the placement sites, and it starts 43.8 um from the
-west edge, which leaves the southwest corner to the clock root, the reset synchronizers
+is the western four and bank 1 the eastern four. The row runs from x = 45.468 um to
+231.154 um on the die (run 013). It ends flush with the east edge of the core, 0.02 um
+inside it because the macros snap to the placement sites, and it starts 43.4 um from the
+core's west edge, which leaves the southwest corner to the clock root, the reset synchronizers
 and the scan ports.
 
 Pairs stand back to back. The SRAM abstract obstructs M1 to M4 over the whole macro, to its
@@ -386,7 +386,7 @@ pin channel, as built                 12.93 um (run 004). In the wider core, 12 
                                       channels were widened to bring the row to the planned length.
                                       The floorplan check holds them to 11.5 to 13.0 um.
 macro row length                      8 x 16.72 + 4 channels x 12.93 + 3 gaps x 0.074 = 185.7 um
-row start from the west edge          229.39 um of core less the row, 43.8 um (run 004)
+row start from the west edge          229.12 um of core less the row, 43.4 um (run 013)
 height above the row                  152.82 - 1.08 - 84 = 67.7 um
 west pin pitch                        300 pins on about 150 um, 0.5 um
 east pin pitch                        305 pins on every fourth M4 track (0.192 um) need 58.6 um of the
