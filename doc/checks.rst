@@ -1,12 +1,13 @@
 Project checks
 ==============
 
-Six targets of ``jambolan_tlb`` are not measured by the sign-off command, so short
+Several targets of ``jambolan_tlb`` are not measured by the sign-off command, so short
 scripts in ``checks/`` measure them on the files that the flow writes. Every script
-prints its figures and ends with one line that gives the main figure, the limit and
-PASS or FAIL. It exits with 1 on a miss, and also when it can't read its input, its
+prints its figures and ends with one summary line, which gives PASS or FAIL or the count
+of failed items. It exits with 1 on a miss, and also when it can't read its input, its
 tool fails or a figure is missing. The limits are those of *Jambolan-TLB
-specification*.
+specification*. ``make signoff`` runs each check after the sign-off command as ``make
+own-NAME``, writes its log to ``build/own_checks/`` and fails when one of them fails.
 
 ==============  ===================================  =======================  ======================================================
 check           reads                                limit                    command
@@ -19,16 +20,27 @@ strap_share     DEF, technology LEF                  straps at most 30% of    ``
                                                      the M6 and M7 tracks
 gds_stack       GDS, the platform's KLayout          no shape above M7        ``$PYTHON_EXE checks/gds_stack.py GDS [--lyt LYT]``
                 technology file
+lef_stack       LEF abstract of the block            no shape above M7, no    ``checks/lef_stack.py LEF``
+                                                     pin under a blockage
 clock_tree      DEF after clock tree synthesis,      insertion delay at most  ``checks/clock_tree.sh DEF SDC [SPEF...]``
                 SDC, Liberty of each corner, SPEF    350 ps, skew at most
                                                      80 ps
 scan_shift      netlist with stitched chains         every chain shifts       ``checks/scan_shift.py NETLIST [--seed N]``
+floorplan_scan  placed DEF, the platform's LEFs,     outline, utilization,    ``DEF=... PLATFORM_DIR=... FLOW_CONFIG=flow/config.mk``
+                ``flow/config.mk``                   macros, pins and         ``openroad -exit checks/floorplan_scan.tcl``
+                                                     chains as planned
+model_budget    Liberty models of the block,         every port group within  ``checks/model_budget.py LIBERTY... [--slew PS]``
+                ``design.json``                      its share of the period  ``[--load FF]``
+equiv_final     final DEF, synthesis stages          a full proof against     ``make equiv_final``
+                                                     the RTL
 ==============  ===================================  =======================  ======================================================
 
 The commands run from the project's root. clock_tree needs the platform copy in
 ``build/platform/asap7`` (``make platform``), and the others read the kit's files under
 ``$FLOW_HOME`` where they need them. The simulations go through
 ``tools/checks_sim.sh``, and working files are written under ``build/checks/``.
+``checks/drop_map.py`` draws the static drop of both rails after the sign-off. It is a
+picture and judges nothing.
 
 
 Control outputs after reset (xprop)
@@ -99,6 +111,28 @@ across the layer divided by the pitch, rounded down. The share of a layer is tha
 its worst cut, and the last line gives the larger of the two layers. A DEF without
 straps on M6 or M7 in the core fails.
 
+Signal wires
+~~~~~~~~~~~~
+
+The script also reads the DEF's signal wiring on M6 and M7 and reports the tracks it
+takes beside the straps. The specification sets no limit on it, so it does not enter the
+verdict, but a DEF without a NETS section fails with "signal wires not measured", and so
+does wiring that the script can't parse. A wire has the default width of its layer and
+the spacing that the LEF gives for that width, or the width and spacing of its net's
+non-default rule where it is not a taper. It takes ceil((*w* + *s*) / *p*) tracks, and
+wires on one centre line are merged. Patches and virtual jumps are skipped, and wires
+across the preferred direction are counted as jogs and left out. Three figures are
+printed for each layer:
+
+==========================  =============================================================
+figure                      meaning
+==========================  =============================================================
+mean                        track length under wires over the capacity times the core's
+                            length along the layer
+worst cut                   the most tracks under wires on one cut across the layer
+straps and wires there      straps and wires together on the cut where their sum is largest
+==========================  =============================================================
+
 
 Stack (gds_stack)
 -----------------
@@ -108,6 +142,18 @@ platform's KLayout technology file (75, 80, 85, 90 and 95). That map has no pad 
 so its number, 96, is taken from the *ASAP7 design rule manual*, table 2.3.1. A shape
 of any datatype on these layers, in any cell, fails the run, and so does a missing or
 unreadable file or one without cells.
+
+
+Abstract stack (lef_stack)
+--------------------------
+
+The script reads every statement of the LEF abstract and prints each macro's size, its
+pins by use and layer, the number of its signal pins that do not touch the block's edge
+and the layers it blocks. A shape on V7, M8, V8, M9, V9 or Pad, in a pin or a blockage, fails the run.
+So does a pin shape that overlaps a blockage on its own layer, because the chip's router
+could not reach it. A statement the script does not know, a block that is not closed, a
+pin without a shape or a file without a macro stops the run with "not checked". Signal
+pins off the edge and metals without a blockage are printed but not judged.
 
 
 Clock tree (clock_tree)
@@ -149,35 +195,194 @@ cycles before, inverted where the chain inverts. The functional inputs are left 
 since a shift selects SI alone.
 
 
+Floorplan and scan (floorplan_scan)
+-----------------------------------
+
+The script reads the placed DEF and ``flow/config.mk`` and prints one PASS or FAIL line
+for each item below. The last line counts them, and any failed item makes it exit
+with 1. A missing DEF stops it with an error.
+
+================  ==========================================================================
+item              holds when
+================  ==========================================================================
+stack             the technology has no routing layer above M7, ``MAX_ROUTING_LAYER`` is
+                  M7, and no supply or pin shape lies above M7
+outline           the die box is exactly 0 0 233.221 156.890 um and the core box exactly
+                  2.052 2.160 231.174 154.710 um, the boxes of RTL freeze, the core's
+                  aspect ratio is 1.502:1 within 1%, and ``DIE_AREA`` and ``CORE_AREA``
+                  in ``flow/config.mk`` give the same boxes
+utilization       the starting utilization is 52.1% within one point
+keep-outs         every macro has a halo of at least 1 um, with no standard cell inside it
+way SRAM row      an even number of way SRAMs on the south edge, flush with the core's
+                  east edge, bank 0 west of bank 1, each pair facing across a channel of
+                  11.5 to 13.0 um with its clock pins south of its read data
+back-to-back      every gap between neighbouring pairs is at least 0.072 um, the M4
+gaps              spacing of wide metal, and the eastern SRAM of each gap sits on the
+                  placement site grid
+chain-head SRAMs  two, within 2 um of the north edge, pins facing east, in the east half
+pin sides         each port on its planned edge, the scan ports west of the macro row and
+                  ``clk`` and ``rst_n`` within 25 um of the southwest corner
+scan              no flip-flop without scan, eight chains traced from ``scan_in``, each in
+                  one clock domain (chain 7 on ``ring_clk``), none ending on a
+                  synchronizer's first stage, every scan flip-flop on a chain, and chains
+                  0 to 6 within 5% of each other
+================  ==========================================================================
+
+The outline is compared as printed to 1 nm, so any change of either box fails. The die
+area is printed beside the die box (the specification's goal is at most 36,600 um2) but
+is not judged on its own. The starting utilization is the area of the cells and macros
+over the core, less what the flow added after synthesis: the growth of each flip-flop
+swapped to its scan cell and the cells that placement, repair, the clock tree and the
+scan outputs insert, found by their instance names. Taps, fill and decaps are left out.
+The gaps are taken between the eastern SRAM of one pair and the western SRAM of the
+next, so a row of eight way SRAMs has three.
+
+
+Port budgets of the models (model_budget)
+-----------------------------------------
+
+The script reads each Liberty model of the block and the clock periods of
+``design.json``. It checks that the block's own part of each port path fits in the share
+of the period that the port budget leaves to it:
+
+=========  ============  =====
+group      clock         share
+=========  ============  =====
+``if_``    ``clk``       65%
+``op_``    ``clk``       65%
+``l2_``    ``clk``       50%
+``pg_``    ``clk``       55%
+``ring_``  ``ring_clk``  60%
+=========  ============  =====
+
+The reference is the model's clock tree path of the group's clock pin. An input counts
+its setup arc plus the latest clock tree path, and an output its clock-to-output arc less
+the earliest one. Both are pessimistic for a reference anywhere between the two paths,
+as the mean register arrival that the budgets count from is. Every table is read at one
+slew on every transition axis (80 ps, ``--slew``) and outputs at 5 fF (``--load``) plus
+their own pin capacitance, because the model counts the wire to the pin into that
+capacitance. Hold, recovery, removal and pulse-width arcs are
+ignored. The worst figure of each group is compared with its share of the period.
+
+A group over its share fails the run, and so does a group without any arc against its
+clock, a combinational arc from one pin to another, an arc against the other clock or an
+arc of a type the budgets do not cover. A model without the clock tree paths, with an
+unknown unit, with more than one cell or with a statement the parser does not know
+stops the run with "not checked". The scan ports, ``rst_n`` and the clock pins belong to
+no group and are not checked.
+
+
+Final equivalence (equiv_final)
+-------------------------------
+
+``make equiv_final`` proves the netlist of the final DEF, which the GDS and the sign-off
+command read, equal to the RTL. The netlist is written from the DEF without taps, fill
+and decaps, and the run stops if one of them touches a signal net. The reference is
+synthesized from the RTL of ``design.json`` with ``scan_out`` removed, and ``scan_out``
+is taken out of the layout netlist too. ``scan_en`` is held at 0 and both clocks are
+declared. Registers are not paired one to one, the SRAMs and clock gates are compared at
+their pins, glitches on clocks and resets are not searched for, and the synthesis stages
+guide the proof. The step runs under a time-out of 30 minutes.
+
+A verdict script reads the report. It passes only on a full proof: an equivalent
+verdict with exit 0, every compare point compared, none open, one-sided or skipped, no
+difference, and as many compare points in the report as in the reference. A time-out,
+any other exit or a missing report fails the step, and no point then counts as proven.
+The script also lists the compare points that ``u_walker.tag_parity`` reaches (the eight
+``wd_in[127]`` pins of the way SRAMs) and states whether they were proven, because the
+sign-off command's RTL check leaves that register to random cycles. The last line gives
+the proven and unproven counts and PASS or FAIL. The tools that run the step are named in
+*Tools*, section Equivalence.
+
+
+Static drop map (drop_map)
+--------------------------
+
+``make drop_map`` runs ``checks/drop_map.py`` on the voltages of every grid node of VDD
+and VSS that the sign-off's static IR analysis writes, with the feed points of
+``signoff/power_sources.toml``. It writes ``build/drop_map.png``, with VDD in the west
+panel and VSS in the east panel, north up. Each 1 um bin shows the largest drop of its
+nodes, on a scale from dark blue at no drop to red at 3% of 0.7 V (21 mV), and white
+above it. A bin without a node is grey, and every feed point is a white square. The
+script prints the worst drop of each rail, where it lies and the number of feed points.
+It judges nothing, but a missing voltage file or a rail without feed points stops it
+with an error, and ``make signoff`` then fails. The picture of run 013 is the figure
+*Static drop map* of *Integration notes*.
+
+
 Test cases
 ----------
 
-``tests/run_check_cases.sh`` runs every check on a bad input in ``tests/cases/`` and
-passes only when each check fails with the expected last line. For scan_shift it also
-runs the same chains with SE restored, which must pass.
+``tests/run_check_cases.sh`` runs the checks on bad inputs in ``tests/cases/`` and
+passes only when each check fails with the expected last line. For some it also runs a
+control that must pass. The script is run by hand. The CI's check-cases step (``make
+ci``) runs the floorplan, placed-flow, equivalence, lef_stack, signal-wire and
+model_budget cases itself.
 
-============  ==============================  ==================================================
-check         case                            defect
-============  ==============================  ==================================================
-slvt_share    ``slvt_share_40pct.v``          4 of 10 standard cells are SLVT (40.0%)
-strap_share   ``strap_share_35pct.def``       M6 straps take 55 of 156 tracks (35.3%)
-gds_stack     ``gds_stack_m8.py``             writes a GDS with one strap on M8 (layer 80)
-clock_tree    ``clock_tree_skew.def``, .sdc   one register and an SRAM behind ten buffers,
-                                              three registers at the clock pin
-xprop         ``xprop_unreset_flop.v``        ``pg_ack`` from a flip-flop that no reset reaches
-scan_shift    ``scan_shift_se_tied.v``        SE of one flip-flop of chain 5 tied low
-scan_shift    made from the case above        chain 6 ends on an AND gate with ``scan_en``
-                                              behind one inverter (two in the control run)
-============  ==============================  ==================================================
+==============  ==============================  ==================================================
+check           case                            defect
+==============  ==============================  ==================================================
+slvt_share      ``slvt_share_40pct.v``          4 of 10 standard cells are SLVT (40.0%)
+strap_share     ``strap_share_35pct.def``       M6 straps take 55 of 156 tracks (35.3%)
+strap_share     ``strap_share_signals.def``     the NETS section removed, so the signal wires
+                less its NETS section           can't be measured (the full file passes, with
+                                                4 wires on M6)
+gds_stack       ``gds_stack_m8.py``             writes a GDS with one strap on M8 (layer 80)
+lef_stack       ``lef_stack_m8.lef``            a blockage on M8, and pin ``data_in`` under an
+                                                M4 blockage
+clock_tree      ``clock_tree_skew.def``, .sdc   one register and an SRAM behind ten buffers,
+                                                three registers at the clock pin
+xprop           ``xprop_unreset_flop.v``        ``pg_ack`` from a flip-flop that no reset reaches
+scan_shift      ``scan_shift_se_tied.v``        SE of one flip-flop of chain 5 tied low
+scan_shift      made from the case above        chain 6 ends on an AND gate with ``scan_en``
+                                                behind one inverter (two in the control run)
+floorplan_scan  ``floorplan_bad.def``           an 80 x 40 um die, a plain flip-flop, chain 0
+                                                ending on a synchronizer's first stage and
+                                                ``clk`` on the north edge
+model_budget    ``model_budget_over.lib``       ``l2_req_valid`` 44.5 ps over the ``l2_``
+                                                share (100 ps lower, the same model passes)
+equivalence     the placed netlist with its     one gate changed, so the proof must fail
+                first ``AND2x2`` made an
+                ``OR2x2``
+==============  ==============================  ==================================================
+
+The floorplan case has no way SRAMs, so it does not reach the way SRAM row, the pair
+and the back-to-back gap items, and no case fails the gap item. The equivalence case
+runs the proof on the placed netlist and checks its exit code, not the verdict script.
 
 
-Status
-------
+Results of run 013
+------------------
 
-xprop has been run on the RTL and on a synthesized netlist, which has no scan chains
-yet. slvt_share has been run on a synthesized netlist, and strap_share on a placed DEF
-with the power grid. clock_tree has been run on the placed design, where no tree is
-built yet and the run fails as expected, and on a small routed test design outside the
-repository. scan_shift has been run only on the chains of ``tests/cases``, because no
-stitched netlist exists yet, and gds_stack only on a GDS of that test design and on the
-kit's cell library, because the block has no GDS yet.
+The sign-off of run 013 ran eight own checks, all of which passed. Its configuration
+did not yet hold lef_stack, model_budget, equiv_final or the signal-wire figures of
+strap_share. ``make equiv_final`` was run on the same final DEF afterwards, and
+lef_stack, model_budget, strap_share and scan_shift through their ``make own-``
+targets on the same layout and views. The last column says which run gives the
+figure.
+
+==============  =======================================================  ====================
+check           result                                                   run by
+==============  =======================================================  ====================
+floorplan_scan  26 items passed: die and core boxes of RTL freeze,       ``make signoff``
+                1.502:1, starting utilization 52.1%, back-to-back gaps
+                0.074 um, chains of 1,172 and 352 flip-flops
+slvt_share      0.7%, 379 SLVT cells of 50,811                           ``make signoff``
+strap_share     24.9% (M6 24.8%, M7 24.9%), signal wires on average      both
+                17.3% of M6 and 5.5% of M7, straps and wires 52.8% of
+                M6 at the busiest cut
+gds_stack       no shape above M7                                        ``make signoff``
+lef_stack       no shape above M7, no pin under a blockage               ``make own-``
+clock_tree      insertion 281.9 ps and skew 64.8 ps, both of ``clk`` at  ``make signoff``
+                SS
+scan_shift      8 chains, 8,556 flip-flops, no mismatch                  both
+xprop           no unknown control output, on the RTL and on the final   ``make signoff``
+                netlist
+model_budget    no group over its share, least margin 150.4 ps (``l2_``  ``make own-``
+                at SS)
+equiv_final     1,483 of 1,483 compare points proven, the eight of       ``make equiv_final``
+                ``u_walker.tag_parity`` included
+==============  =======================================================  ====================
+
+Only ``make own-strap_share`` measured the signal wires. The drop map that ``make
+signoff`` drew for run 013 gives a worst drop of 12.6 mV on VDD and 20.4 mV on VSS.

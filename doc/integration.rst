@@ -3,28 +3,84 @@ Integration notes
 
 ``jambolan_tlb`` is placed once per core, between the core's load pipeline on its west
 side, the L2 on its east side and the purge network and register ring on its north side.
-It is one flat hard block on a seven-metal ASAP7 stack, with a die of 233.48 x 157.06 um
-(run 002). The ports, encodings and protocols are specified in *Jambolan-TLB interface*,
-and the floorplan and clocking in *Jambolan-TLB specification*.
+It is one flat hard block on a seven-metal ASAP7 stack, M1 to M7, with nothing drawn above
+M7. The die is 233.221 x 156.890 um and the core 2.052 2.160 231.174 154.710 um, both
+fixed since RTL freeze. The ports, encodings and protocols are specified in
+*Jambolan-TLB interface*, and the floorplan and clocking in *Jambolan-TLB
+specification*. The figures in these notes come from the run 013 layout unless another
+run is named.
 
 
-Views
------
+Pins
+----
 
-The Makefile builds the hand-off views from the routed database.
+Every signal pin lies on the die's edge, on M4 at the east and west edges and on M5 at
+the north and south edges. Each is 0.024 um wide and reaches 0.084 um into the die. The
+pins of the final DEF and of the abstract agree pin for pin (run 013):
 
-==========  ==============================================================
-view        contents
-==========  ==============================================================
-GDS         the routed block merged with the standard-cell and macro
-            layouts, no shape above M7
-LEF         abstract with pins, blockages on M1 to M7 and the supply pins
-Liberty     timing model for each sign-off corner (SS for setup, SS and FF
-            for hold)
-netlist     the routed Verilog netlist
-SPEF        parasitics for each corner
-SDC         one file for each mode, ``func`` and ``shift``
-==========  ==============================================================
+================  ======  =====  ====  ============================================
+group             edge    layer  pins  pin centres along the edge
+================  ======  =====  ====  ============================================
+``op_``           west    M4     150   y = 10.236 to 78.204 um
+``if_``           west    M4     150   y = 78.684 to 154.620 um
+``l2_``           east    M4     305   y = 89.340 to 154.764 um, above the macro row
+``pg_``           north   M5     70    x = 58.812 to 127.884 um
+``ring_clk``      north   M5     1     x = 179.052 um
+``ring_``         north   M5     20    x = 181.452 to 226.668 um
+``ring_rst_n``    north   M5     1     x = 229.020 um
+``clk``           south   M5     1     x = 3.036 um
+``rst_n``         south   M5     1     x = 5.100 um
+``scan_``         south   M5     17    x = 7.212 to 40.428 um
+================  ======  =====  ====  ============================================
+
+That is 605 pins on M4 and 111 on M5. Within ``ring_``, the ten ``ring_in_`` pins take
+x = 181.452 to 202.860 um and the ten ``ring_out_`` pins x = 205.212 to 226.668 um.
+Within ``scan_``, ``scan_en`` is at x = 7.212 um, ``scan_in`` at 9.276 to 23.820 um and
+``scan_out`` at 25.884 to 40.428 um, all west of the way SRAM row, which starts at
+x = 45.468 um.
+
+The supply pins are the grid's M7 straps, 44 of VDD and 45 of VSS, each 0.544 um wide
+and running from y = 2.151 to 154.719 um. There is a strap of each rail every 5.12 um,
+with VSS 2.56 um west of VDD (first centres at x = 3.664 um for VSS and 6.224 um for
+VDD).
+
+
+Clocks
+------
+
+``clk`` enters at the southwest corner, on the south edge at x = 3.036 um. A trunk on M6
+and M7 runs from the pin to the centre of the sinks. The clock pins of the eight way SRAMs
+hang on a branch along the south edge that is balanced with the registers, and those of
+the two chain-head SRAMs are sinks of the tree itself. ``ring_clk`` enters on the north
+edge at x = 179.052 um. The two clocks are asynchronous to each other, and every
+crossing between them is inside the block.
+
+The chip must budget the block's own tree as insertion delay. The specification limits
+it to 350 ps at every corner with at most 80 ps of skew, SRAM clock pins included. Run
+013 gives:
+
+============  ======  ===================  =======  ===========  ==============  ===================
+clock         corner  sinks                skew     mean, model  mean, sign-off  model's tree paths
+============  ======  ===================  =======  ===========  ==============  ===================
+``clk``       SS      217.2 to 281.9 ps    64.8 ps  238.1 ps     245.0 ps        240.4 to 278.9 ps
+``clk``       FF      141.9 to 184.1 ps    42.2 ps  154.4 ps     158.0 ps        157.5 to 182.8 ps
+``ring_clk``  SS      90.7 to 116.2 ps     25.5 ps  85.7 ps      102.4 ps        98.5 to 112.3 ps
+``ring_clk``  FF      53.3 to 67.6 ps      14.3 ps  53.4 ps      60.9 ps         60.1 to 67.9 ps
+============  ======  ===================  =======  ===========  ==============  ===================
+
+The sinks and the skew are those of the project's clock tree check on the routed design
+with the flow's extraction (8,214 sinks of ``clk`` with the ten SRAM clock pins, 352 of
+``ring_clk``). It drives each clock pin through the block's assumed
+``BUFx4_ASAP7_75t_L`` and counts the early and late derates into the skew. The mean
+arrival at the registers is given twice. The header of each Liberty model gives it for
+an ideal edge at the pin, and the sign-off command for the pin driven through
+``BUFx4_ASAP7_75t_L``. The model's tree paths are its earliest and latest clock tree
+paths, read at 80 ps of slew at the clock pin as ``checks/model_budget.py`` prints them.
+
+The port budgets count from the mean arrival, so the chip balances its clock spine
+against it, at the slew of its own clock driver. With the assumed driver, the latest
+sink of ``clk`` lies 36.9 ps after the mean at SS, and the sign-off found every port
+register of ``clk`` within 16.6 ps of it.
 
 
 Port budgets
@@ -50,15 +106,118 @@ driven by ``BUFx4_ASAP7_75t_L`` and every output to drive 5 fF. A longer wire or
 load on the chip side must be budgeted there.
 
 
-Clocks
-------
+Modes and constraints
+---------------------
 
-``clk`` enters at the southwest corner from the core's clock spine and ``ring_clk`` on
-the north edge. The block's own tree has an insertion delay of at most 350 ps at every
-corner and a skew of at most 80 ps, SRAM clock pins included. The measured figures are
-given in *Jambolan-TLB specification*, section Clock tree. The chip balances its spine
-against the insertion delay in the Liberty model. ``ring_clk`` is asynchronous to
-``clk``, and all crossings between them are inside the block.
+=========  ===========================  ==========  ============  ==========================
+mode       SDC                          ``clk``     ``ring_clk``  ``scan_en``
+=========  ===========================  ==========  ============  ==========================
+``func``   ``jambolan_tlb_func.sdc``    1.111 ns    10 ns         held at 0 by case analysis
+``shift``  ``jambolan_tlb_shift.sdc``   10 ns       10 ns         held at 1 by case analysis
+=========  ===========================  ==========  ============  ==========================
+
+Both modes have 33 ps of setup and 8 ps of hold uncertainty, 5% on-chip derates on cells
+and nets and 10% on the SRAMs. There is no generated clock and no clock group. Every path
+between ``clk`` and ``ring_clk``, and every path from ``rst_n`` and ``ring_rst_n``, is
+bounded by ``set_max_delay -ignore_clock_latency`` of one ``clk`` period and has no hold
+check, because each ends in a two-flop synchronizer or in data held stable by the
+register crossing's handshake. The chip must keep these exceptions when it reads the
+block flat.
+
+
+Views
+-----
+
+``make views`` builds the views from the routed database into ``build/views/``, with
+the rules in ``mk/views.mk``. Each script runs in a router session of its own.
+
+=======================  ===============================  ========  ===============================
+view                     file                             corner    made by
+=======================  ===============================  ========  ===============================
+GDS                      ``jambolan_tlb.gds``             any       copy of the flow's merged GDS
+abstract                 ``jambolan_tlb.lef``             any       ``flow/views_abstract.tcl``
+netlists                 ``jambolan_tlb.v``,              any       ``flow/views_abstract.tcl``
+                         ``jambolan_tlb_physical.v``
+timing models            ``jambolan_tlb_ss.lib``,         SS, FF    ``flow/views.tcl``, one session
+                         ``jambolan_tlb_ff.lib``                    for each corner
+parasitics               ``jambolan_tlb_ss.spef``,        SS, FF    copy of the flow's extraction
+                         ``jambolan_tlb_ff.spef``
+constraints              ``jambolan_tlb_func.sdc``,       any       ``flow/views_sdc.tcl``
+                         ``jambolan_tlb_shift.sdc``
+=======================  ===============================  ========  ===============================
+
+The netlist without a suffix leaves out taps, fill and decaps, and the physical one
+keeps them. The abstract blocks every metal from M1 to M7 over the whole die but for the
+pin shapes and the spacing their width needs, so the supply straps stay open for the
+chip's feed. The LEF and the two Liberty models are committed in the repository. Their
+contents are described in *Hand-off views*.
+
+The timing models are written in mode ``func`` from ``constraints/func.sdc`` without its
+``set_driving_cell`` lines, because a driving cell on ``clk`` would be counted into every
+arc and the chip drives the clock pin itself. Each corner is written in a session that
+loads that corner's libraries alone, so the fast model can't take the slow corner's
+clock-to-output delays. The arcs include the on-chip derates, and the chip must not
+derate them again. The platform's extraction rules describe one process corner, so the
+two SPEF files are the same extraction.
+
+The SRAM macros have typical-only timing and power views, which serve both corners. Every
+arc through an SRAM is therefore an estimate, and so is every power and IR-drop figure.
+The router leaves out path exceptions with ``-to`` when it writes a model, so arcs
+between ``clk`` and ``ring_clk`` can be tighter than the block's sign-off.
+
+The model counts the wire from each output's driver to its pin as the pin's
+capacitance and does not carry the wire's full delay, so its output arcs are early. On
+the run 012 layout they were 16 to 36 ps earlier at SS and 9 to 21 ps earlier at FF than
+the block's own timing on the same extraction, and most on ``op_req_ready`` and
+``if_req_ready``. The input setup arcs agreed within 1 ps. This comparison has not been
+repeated on run 013.
+
+The SDC files of the views are written before the clock tree, so their clocks are ideal
+and every port delay counts from its clock's edge at the block's pin. The block's own
+constraints count from the mean register arrival through a register's clock pin, which
+the chip can't see. With the clock propagated, add the mean arrival from the Liberty
+header to every input delay and take it from every output delay. The clock table above
+gives it as the model's mean.
+
+The project's checks on the views and on the final layout give (run 013):
+
+========================================  ============================================
+check                                     result
+========================================  ============================================
+GDS stack (``make own-gds_stack``)        no shape on V7, M8, V8, M9, V9 or the pad
+                                          layer
+abstract stack (``make own-lef_stack``)   no shape above M7, no pin under a blockage,
+                                          716 signal pins all on the edge
+strap share (``make own-strap_share``)    M6 24.8%, M7 24.9% of the tracks, limit 30%
+========================================  ============================================
+
+``make own-strap_share`` also measures the signal wires on the same tracks, for which the
+specification sets no limit:
+
+=====  ======  ==================  ==================  ==========================
+layer  wires   mean track share    worst cut           straps and wires there
+=====  ======  ==================  ==================  ==========================
+M6     12,028  17.3%               28.0%               52.8%
+M7     3,793   5.5%                13.1%               37.9%
+=====  ======  ==================  ==================  ==========================
+
+``make own-model_budget`` reads both models and checks every port group against the
+share of the period that the budget leaves to the block, from the model's latest clock
+tree path for input setup and its earliest for output delay. Tables are read at 80 ps
+of input slew and at 5 fF plus the pin's capacitance (run 013):
+
+=========  ======  =======  ============  ============  =========================
+group      share   limit    margin, SS    margin, FF    closest port at SS
+=========  ======  =======  ============  ============  =========================
+``if_``    65%     722 ps   247.8 ps      478.5 ps      ``if_req_ready``
+``op_``    65%     722 ps   211.8 ps      456.8 ps      ``op_req_ready``
+``l2_``    50%     556 ps   150.4 ps      340.4 ps      ``l2_rsp_data[15]``
+``pg_``    55%     611 ps   195.9 ps      390.2 ps      ``pg_req_ready``
+``ring_``  60%     6000 ps  5442.5 ps     5696.1 ps     ``ring_in_valid``
+=========  ======  =======  ============  ============  =========================
+
+The output margins rest on the early output arcs described above. The scan ports and
+``rst_n`` are in no group.
 
 
 Resets
@@ -86,6 +245,12 @@ disabled once the reset-value word loads, and software must write ``control`` ag
 Register ring
 -------------
 
+The block is one node of the register ring. The previous node's output byte, valid and
+start drive ``ring_in_data``, ``ring_in_valid`` and ``ring_in_start``, and
+``ring_out_data``, ``ring_out_valid`` and ``ring_out_start`` drive the next node, all on
+``ring_clk``. The input pins lie west of the output pins on the north edge, between the
+``ring_clk`` pin and the ``ring_rst_n`` pin.
+
 The node forwards every byte one ``ring_clk`` cycle later. A frame is 7 bytes with the
 start signal on byte 0 and a check byte, the XOR of bytes 1 to 5, in byte 6. Each node
 decrements the hop count in byte 0, and the node that receives a hop count of 0 is
@@ -100,43 +265,127 @@ passing through it is lost. The hop count is not covered by the check byte, and 
 that needs protection against a corrupted hop count must provide it outside the block.
 
 
+Scan
+----
+
+Scan shift is entered with ``scan_en`` at 1 and both clocks at 100 MHz. There are eight
+chains from ``scan_in[n]`` to ``scan_out[n]``. Every scan flip-flop passes data on
+through its inverting output, so a chain inverts the shifted bits when it holds an odd
+number of flip-flops and inverters. Each ``scan_out`` is gated by ``scan_en`` and is 0
+whenever ``scan_en`` is 0. The chains of run 013, as ``make own-scan_shift`` traces them
+through the final netlist, are:
+
+=========  ============  ==============  ==========
+chains     clock         flip-flops      inverting
+=========  ============  ==============  ==========
+0 to 6     ``clk``       1,172 each      no
+7          ``ring_clk``  352             no
+=========  ============  ==============  ==========
+
+That is 8,556 scan flip-flops and no plain flip-flop. The same check shifted random bits
+through all eight chains in simulation with no mismatch (run 013).
+
+
 Power
 -----
 
-The grid's straps take 27.5% of the M6 and M7 tracks (run 003), under the limit of 30%.
-The block's IR-drop result rests on this condition on the chip's supply plan:
+The block's IR-drop figures rest on this condition on the chip's supply plan:
 
    The supply is fed onto the block's M7 straps at a 40 um array for each rail, with
    VDD and VSS offset by 20 um.
 
 The array is taken to start at the die's lower-left corner, with the first VDD site at
-(20, 20) um and the first VSS site at (40, 40) um, and each site is moved onto the
-nearest M7 strap of its rail. ``signoff/power_sources.py`` writes these feed points for
-the IR-drop analysis. They must be generated again whenever the outline or the M7 grid
-changes. A bump array that starts elsewhere, a coarser feed or a feed on another layer
-invalidates the block's IR-drop figure.
+(20, 20) um and the first VSS site at (40, 40) um. ``signoff/power_sources.py`` writes
+every site that falls inside the die and moves it onto the nearest M7 strap of its rail,
+which lies within 2.56 um because a strap of each rail runs every 5.12 um. That gives 24
+VDD points (six columns by four rows) and 15 VSS points (five columns by three rows).
+The feed points must be generated again whenever the outline or the M7 grid changes. A bump array that starts elsewhere, a
+coarser feed or a feed on another layer invalidates the block's IR-drop figures.
 
-The block takes the whole limit of 3% static drop per rail (21 mV at 0.7 V) between the
-feed points and its cells. The drops of the levels add, so the drop of the chip's grid
-above the feed points must be budgeted separately by the chip. Macro power is counted as
-35 mW (eight 4 mW way SRAMs and two 1.5 mW chain-head SRAMs, estimates).
+The specification allows 3% static drop per rail at this level (21 mV at 0.7 V), between
+the feed points and the cells. The drops of the levels add, so the chip's own drop down
+to the feed points comes on top of the block's. The sign-off's static analysis, with
+ideal supplies at the feed points and the 77.2 mW of the workload run at TT, gives
+(run 013):
+
+====  ===========  ==============  ==================  =============================
+rail  worst drop   share of 0.7 V  share of the 3%     worst point
+====  ===========  ==============  ==================  =============================
+VDD   12.6 mV      1.80%           60%                 (165.5, 142.6) um, chain-head
+                                                       way 1
+VSS   20.4 mV      2.92%           97%                 (140.8, 142.2) um, chain-head
+                                                       way 0
+====  ===========  ==============  ==================  =============================
+
+The SRAMs take 60.6 mW of the 77.2 mW. That is what their typical-only Liberty views
+give plus the sign-off configuration's estimates of 4 mW for each way SRAM and 1.5 mW
+for each chain-head SRAM, so the power and the drop are estimates.
+
+VSS drops more than VDD because fewer VSS feed points lie inside the die. The next VSS
+column (x = 240 um) and row (y = 160 um) of the array fall outside it, so no VSS point
+lies north of y = 120 um or east of x = 198.224 um. The north strip of 36.9 um and the
+east strip of 35.0 um are fed through the mesh alone, while the outermost VDD points are
+at y = 140 um and x = 221.264 um. The worst point of each rail lies in one of the two
+chain-head SRAMs near the north edge, which draw their current at their own supply pins
+(figure *Static drop map*).
+
+.. figure:: drop_map.png
+
+   Static drop map
+
+   Static drop of VDD (west panel) and VSS (east panel) of run 013 in 1 um bins, north
+   up, from no drop (dark blue) to the 21 mV limit (red). Grey bins hold no grid node
+   (the SRAMs), and the squares are the feed points.
 
 
 Metal stack
 -----------
 
-The stack has seven metals and the GDS has no shape above M7. M6 and M7 are shared
-between the block's power straps and its signals, including the read-data return path
-above the macro row, so the chip has no routing tracks over the block. Pins are on the
-block's edges only.
+The stack has seven metals and the GDS has no shape above M7. M6 and M7 carry both
+the block's power straps and its signals, including the read-data return path
+above the macro row. Straps take 24.8% of the M6 tracks and 24.9% of the M7 tracks, and
+at the busiest cut straps and signal wires together take 52.8% of M6 (run 013), so the
+chip has no routing tracks over the block. Pins are on the block's edges only.
 
 
-Scan
-----
+Limits and open items
+---------------------
 
-Scan shift is entered with ``scan_en`` at 1 and both clocks at 100 MHz. There are eight
-chains from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6 are on ``clk`` and chain 7 is
-on ``ring_clk``. Every scan flip-flop passes data on through its inverting output, so the
-test program must invert the expected bits of a chain with an odd length. The chain
-lengths are recorded by the stitching step. The scan ports are on the south edge at its
-west end, next to ``clk`` and ``rst_n``.
+The sign-off of run 013 found worst slacks of +97.6 ps setup at SS and +10.2 ps hold at
+FF in ``func``, and +4.43 ns setup in ``shift``. It passed 28 checks and failed one, the
+record check, because the routed wire length of 446,692 um is 6.0% below the 475,398 um
+recorded from run 012 and the check allows 2%. The record still holds the figures of run
+012. The items below are open or limit what the figures mean.
+
+* Hold at FF has 10.2 ps of margin, on a scan path inside ``u_config_sync``.
+* The SRAM macros have typical-only views. Every timing arc through an SRAM, the SRAM
+  hold margins, the power and the IR drop are estimates.
+* The SRAMs are black boxes in sign-off DRC and LVS, taken as their LEF pins, and the kit
+  has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no
+  device was extracted. The DRC deck ran on 77 of the die's 384 windows.
+* The back-to-back way SRAMs are 0.074 um apart, which holds the 0.072 um M4 spacing
+  between their obstructions, and the router's own check ends without a marker (run
+  013). Against a real SRAM layout this rests on the abstract's obstructions.
+* VSS uses 97% of the 3% static drop allowed at this level, and the chip's own drop adds
+  to it.
+* The models' output arcs are early (16 to 36 ps at SS on run 012), and the comparison
+  has not been repeated on run 013.
+* The equality of the views' SDC files with the block's own constraints at every
+  endpoint was shown on run 012 and has not been repeated on run 013.
+* The committed abstract and models equal the views built from run 013, but the
+  sign-off's rebuilt check has not yet run on them.
+* The models leave out path exceptions with ``-to``, so arcs between ``clk`` and
+  ``ring_clk`` can be tighter than signed off. One extraction serves both corners.
+* The sign-off's comparison with the RTL holds ``scan_en`` at 0, leaves out the scan
+  outputs and rests one register, ``u_walker.tag_parity``, on 64 random runs of 20,000
+  cycles. ``make equiv_final`` proved all 1,483 compare points of the run 013 final
+  netlist against the RTL, that register's eight included, also with ``scan_en`` at 0
+  and without the scan outputs.
+* In the run 013 sign-off, which ran the testbench of that run's commit, five
+  control-logic mutants survived (15 of 20 caught, at least 70% required): the
+  purge-accept term of the walker's stale flag, two mutants of the NRU reset of bank 1,
+  the miss queue's age matrix and the counter snapshot's load.
+* The sign-off allows twelve bench runs, so the random test runs at one seed.
+* A purge takes effect one cycle after its handshake, so a stale walk may send one more
+  read, and a repeated walk does not resample the store flag (both in *Jambolan-TLB
+  interface*).

@@ -339,7 +339,7 @@ therefore sees a partial blockage of 40% density over each channel mouth, 12 um 
 after global placement, because the detailed placer counts the taps under them as
 misplaced.
 
-The two chain-head SRAMs are stacked against the north edge just west of the walker,
+The two chain-head SRAMs stand side by side against the north edge just west of the walker,
 mirrored about the y axis (MY) so that their pins face east to it. The east edge above
 the row is kept for the L2 pins and registers.
 
