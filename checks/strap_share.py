@@ -284,20 +284,26 @@ def signal_use(wires, core, rule, straps):
         while piece < len(pieces) and pieces[piece][1] <= cut:
             piece += 1
         signal = pieces[piece][2] if piece < len(pieces) and pieces[piece][0] <= cut else 0
-        intervals = sorted(span[2] for span in spans if span[0] <= cut < span[1])
-        merged = []
-        for a, b in intervals:
-            if merged and a <= merged[-1][1]:
-                merged[-1][1] = max(merged[-1][1], b)
-            else:
-                merged.append([a, b])
-        strap = sum(math.ceil((b - a + spacing_for(rule, b - a)) / rule["pitch"] - 1e-9) for a, b in merged)
+        strap, _ = strap_tracks(spans, cut, rule)
         if signal > worst_signal[0]:
             worst_signal = (signal, cut)
         if signal + strap > worst_both[0] + worst_both[1]:
             worst_both = (strap, signal, cut)
     return {"wires": count, "jogs": jogs, "jog_length": jog_length, "capacity": capacity, "mean": mean,
             "worst": worst_signal, "both": worst_both}
+
+
+def strap_tracks(spans, cut, rule):
+    # straps that cross the cut, merged where they touch, with their spacing
+    intervals = sorted(span[2] for span in spans if span[0] <= cut < span[1])
+    merged = []
+    for a, b in intervals:
+        if merged and a <= merged[-1][1]:
+            merged[-1][1] = max(merged[-1][1], b)
+        else:
+            merged.append([a, b])
+    tracks = sum(math.ceil((b - a + spacing_for(rule, b - a)) / rule["pitch"] - 1e-9) for a, b in merged)
+    return tracks, len(merged)
 
 
 def worst_cut(shapes, core, rule):
@@ -317,16 +323,9 @@ def worst_cut(shapes, core, rule):
     worst = (0, 0, start)
     for left, right in zip(edges, edges[1:]):
         cut = (left + right) / 2
-        intervals = sorted(span[2] for span in spans if span[0] <= cut < span[1])
-        merged = []
-        for a, b in intervals:
-            if merged and a <= merged[-1][1]:
-                merged[-1][1] = max(merged[-1][1], b)
-            else:
-                merged.append([a, b])
-        tracks = sum(math.ceil((b - a + spacing_for(rule, b - a)) / rule["pitch"] - 1e-9) for a, b in merged)
+        tracks, straps = strap_tracks(spans, cut, rule)
         if tracks > worst[0]:
-            worst = (tracks, len(merged), cut)
+            worst = (tracks, straps, cut)
     return worst, capacity
 
 

@@ -1869,6 +1869,20 @@ module jambolan_tlb_tb;
       return r;
     endfunction
 
+    // two lookups accepted exactly gap cycles apart
+    static task automatic issue_spaced(lookup_request first, lookup_request second, int gap, string what);
+      longint start;
+      start = core_edge + 2;
+      first.not_before = start;
+      second.not_before = start + gap;
+      issue(first);
+      issue(second);
+      while (!second.first_seen) @(posedge clk);
+      if (second.accept_edge - first.accept_edge != gap)
+        fail($sformatf("%s accepted %0d cycles after the first, expected %0d",
+                       what, second.accept_edge - first.accept_edge, gap));
+    endtask
+
     static task automatic issue(lookup_request r);
       queue_push(r);
     endtask
@@ -3945,7 +3959,6 @@ module jambolan_tlb_tb;
       int miss_walks;
       int from;
       int timed;
-      longint start;
 
       // counted ahead, because this simulator loses a local count kept across waits
       timed = 0;
@@ -3957,17 +3970,9 @@ module jambolan_tlb_tb;
         hit_first = shadow_lookup(fill_pages[sets[i]][hit_slot], TYPE_LOAD, hit_walks);
         miss_first = shadow_lookup(fill_pages[sets[i]][miss_slot], TYPE_LOAD, miss_walks);
         from = l2_log.size();
-        start = core_edge + 2;
         hit = make_request(IF_PORT, fill_pages[sets[i]][hit_slot], TYPE_LOAD, 1, hit_first, RESULT_HIT);
         miss = make_request(IF_PORT, fill_pages[sets[i]][miss_slot], TYPE_LOAD, 1, miss_first, RESULT_HIT);
-        hit.not_before = start;
-        miss.not_before = start + gap;
-        issue(hit);
-        issue(miss);
-        while (!miss.first_seen) @(posedge clk);
-        if (miss.accept_edge - hit.accept_edge != gap)
-          fail($sformatf("set %0d: miss accepted %0d cycles after the hit, expected %0d",
-                         sets[i], miss.accept_edge - hit.accept_edge, gap));
+        issue_spaced(hit, miss, gap, $sformatf("set %0d: miss", sets[i]));
         wait_request(miss);
         check_outcome(hit, hit_walks, from);
         check_outcome(miss, miss_walks, from);
@@ -4022,7 +4027,6 @@ module jambolan_tlb_tb;
       int walks;
       int second_walks;
       int from;
-      longint start;
 
       foreach (pages[i]) begin
         first_status = shadow_lookup(pages[i], TYPE_LOAD, walks);
@@ -4030,17 +4034,9 @@ module jambolan_tlb_tb;
         if (first_status != RSP_MISS || walks != 1 || second_walks != 0)
           fail($sformatf("page %0d: the shadow of its set expects no parity error", pages[i]));
         from = l2_log.size();
-        start = core_edge + 2;
         first_lookup = make_request(IF_PORT, pages[i], TYPE_LOAD, 1, RSP_MISS, RESULT_HIT);
         second_lookup = make_request(OP_PORT, pages[i], TYPE_LOAD, 1, RSP_MISS, RESULT_HIT);
-        first_lookup.not_before = start;
-        second_lookup.not_before = start + gap;
-        issue(first_lookup);
-        issue(second_lookup);
-        while (!second_lookup.first_seen) @(posedge clk);
-        if (second_lookup.accept_edge - first_lookup.accept_edge != gap)
-          fail($sformatf("page %0d: second lookup accepted %0d cycles after the first, expected %0d",
-                         pages[i], second_lookup.accept_edge - first_lookup.accept_edge, gap));
+        issue_spaced(first_lookup, second_lookup, gap, $sformatf("page %0d: second lookup", pages[i]));
         wait_request(first_lookup);
         wait_request(second_lookup);
         check_outcome(first_lookup, 1, from);
