@@ -58,6 +58,16 @@ def tokens_of(text):
     return re.findall(r"[()]|[^\s()]+", text)
 
 
+def read_point(words, index, points, dbu):
+    # a DEF point at words[index], where * repeats the last coordinate
+    close = words.index(")", index)
+    x, y = words[index + 1], words[index + 2]
+    x = points[-1][0] if x == "*" else float(x) / dbu
+    y = points[-1][1] if y == "*" else float(y) / dbu
+    points.append((x, y))
+    return close + 1
+
+
 def read_def(path):
     try:
         text = open(path).read()
@@ -96,12 +106,7 @@ def read_def(path):
                     if words[index] == "+" and words[index + 1] in ("SHAPE", "STYLE", "MASK"):
                         index += 3
                     elif words[index] == "(":
-                        close = words.index(")", index)
-                        x, y = words[index + 1], words[index + 2]
-                        x = points[-1][0] if x == "*" else float(x) / dbu
-                        y = points[-1][1] if y == "*" else float(y) / dbu
-                        points.append((x, y))
-                        index = close + 1
+                        index = read_point(words, index, points, dbu)
                     elif words[index] in ("NEW", "+") or words[index].startswith("-"):
                         break
                     elif words[index] == "DO":
@@ -186,12 +191,7 @@ def read_wires(text, dbu, rules):
                 if word == "(":
                     if via:
                         fail(f"net {words[1]} goes on after a via on {layer}")
-                    close = words.index(")", index)
-                    x, y = words[index + 1], words[index + 2]
-                    x = points[-1][0] if x == "*" else float(x) / dbu
-                    y = points[-1][1] if y == "*" else float(y) / dbu
-                    points.append((x, y))
-                    index = close + 1
+                    index = read_point(words, index, points, dbu)
                 elif word in ("RECT", "VIRTUAL"):
                     # a patch or a virtual jump holds no wire along a track
                     index = words.index(")", index) + 1
