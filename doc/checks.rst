@@ -351,15 +351,12 @@ and the back-to-back gap items, and no case fails the gap item. The equivalence 
 runs the proof on the placed netlist and checks its exit code, not the verdict script.
 
 
-Results of run 013
+Results of run 014
 ------------------
 
-The sign-off of run 013 ran eight own checks, all of which passed. Its configuration
-did not yet hold lef_stack, model_budget, equiv_final or the signal-wire figures of
-strap_share. ``make equiv_final`` was run on the same final DEF afterwards, and
-lef_stack, model_budget, strap_share and scan_shift through their ``make own-``
-targets on the same layout and views. The last column says which run gives the
-figure.
+``make signoff`` on the clean-checkout builds of release 1.0 ran all eleven own checks,
+and all passed, in the recorded run and in the release run. The layout equals that of
+run 013. The last column says which run gives the figure.
 
 ==============  =======================================================  ====================
 check           result                                                   run by
@@ -368,21 +365,21 @@ floorplan_scan  26 items passed: die and core boxes of RTL freeze,       ``make 
                 1.502:1, starting utilization 52.1%, back-to-back gaps
                 0.074 um, chains of 1,172 and 352 flip-flops
 slvt_share      0.7%, 379 SLVT cells of 50,811                           ``make signoff``
-strap_share     24.9% (M6 24.8%, M7 24.9%), signal wires on average      both
+strap_share     24.9% (M6 24.8%, M7 24.9%), signal wires on average      ``make signoff``
                 17.3% of M6 and 5.5% of M7, straps and wires 52.8% of
                 M6 at the busiest cut
 gds_stack       no shape above M7                                        ``make signoff``
-lef_stack       no shape above M7, no pin under a blockage               ``make own-``
+lef_stack       no shape above M7, no pin under a blockage               ``make signoff``
 clock_tree      insertion 281.9 ps and skew 64.8 ps, both of ``clk`` at  ``make signoff``
                 SS
-scan_shift      8 chains, 8,556 flip-flops, no mismatch                  both
+scan_shift      8 chains, 8,556 flip-flops, no mismatch                  ``make signoff``
 xprop           no unknown control output, on the RTL and on the final   ``make signoff``
                 netlist
-model_budget    no group over its share, least margin 150.4 ps (``l2_``  ``make own-``
+model_budget    no group over its share, least margin 150.4 ps (``l2_``  ``make signoff``
                 at SS)
-equiv_final     1,483 of 1,483 compare points proven, the eight of       ``make equiv_final``
+equiv_final     1,483 of 1,483 compare points proven, the eight of       ``make signoff``
                 ``u_walker.tag_parity`` included
 ==============  =======================================================  ====================
 
-Only ``make own-strap_share`` measured the signal wires. The drop map that ``make
-signoff`` drew for run 013 gives a worst drop of 12.6 mV on VDD and 20.4 mV on VSS.
+The drop map that ``make signoff`` drew for run 014 equals that of run 013 and gives a
+worst drop of 12.6 mV on VDD and 20.4 mV on VSS.

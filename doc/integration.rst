@@ -7,8 +7,8 @@ It is one flat hard block on a seven-metal ASAP7 stack, M1 to M7, with nothing d
 M7. The die is 233.221 x 156.890 um and the core 2.052 2.160 231.174 154.710 um, both
 fixed since RTL freeze. The ports, encodings and protocols are specified in
 *Jambolan-TLB interface*, and the floorplan and clocking in *Jambolan-TLB
-specification*. The figures in these notes come from the run 013 layout unless another
-run is named.
+specification*. The figures in these notes come from the run 013 layout, which release
+1.0 (run 014) rebuilt byte for byte, unless another run is named.
 
 
 Pins
@@ -351,11 +351,11 @@ chip has no routing tracks over the block. Pins are on the block's edges only.
 Limits and open items
 ---------------------
 
-The sign-off of run 013 found worst slacks of +97.6 ps setup at SS and +10.2 ps hold at
-FF in ``func``, and +4.43 ns setup in ``shift``. It passed 28 checks and failed one, the
-record check, because the routed wire length of 446,692 um is 6.0% below the 475,398 um
-recorded from run 012 and the check allows 2%. The record still holds the figures of run
-012. The items below are open or limit what the figures mean.
+Release 1.0 was signed off on this layout (run 014): SIGNOFF PASS under the release
+bars with 30 checks passed and nothing pending, and all eleven own checks passing. The
+worst slacks are +97.6 ps setup at SS and +10.2 ps hold at FF in ``func``, and +4.43 ns
+setup in ``shift``. The layout of run 014 equals that of run 013 byte for byte. The
+items below are open or limit what the figures mean.
 
 * Hold at FF has 10.2 ps of margin, on a scan path inside ``u_config_sync``.
 * The SRAM macros have typical-only views. Every timing arc through an SRAM, the SRAM
@@ -369,11 +369,11 @@ recorded from run 012 and the check allows 2%. The record still holds the figure
 * VSS uses 97% of the 3% static drop allowed at this level, and the chip's own drop adds
   to it.
 * The models' output arcs are early (16 to 36 ps at SS on run 012), and the comparison
-  has not been repeated on run 013.
+  has not been repeated on runs 013 and 014.
 * The equality of the views' SDC files with the block's own constraints at every
-  endpoint was shown on run 012 and has not been repeated on run 013.
-* The committed abstract and models equal the views built from run 013, but the
-  sign-off's rebuilt check has not yet run on them.
+  endpoint was shown on run 012 and has not been repeated on runs 013 and 014.
+* The committed abstract and models equal the views built from run 014, which the
+  sign-off's rebuilt check confirmed.
 * The models leave out path exceptions with ``-to``, so arcs between ``clk`` and
   ``ring_clk`` can be tighter than signed off. One extraction serves both corners.
 * The sign-off's comparison with the RTL holds ``scan_en`` at 0, leaves out the scan
@@ -381,10 +381,10 @@ recorded from run 012 and the check allows 2%. The record still holds the figure
   cycles. ``make equiv_final`` proved all 1,483 compare points of the run 013 final
   netlist against the RTL, that register's eight included, also with ``scan_en`` at 0
   and without the scan outputs.
-* In the run 013 sign-off, which ran the testbench of that run's commit, five
-  control-logic mutants survived (15 of 20 caught, at least 70% required): the
-  purge-accept term of the walker's stale flag, two mutants of the NRU reset of bank 1,
-  the miss queue's age matrix and the counter snapshot's load.
+* Every drawn mutant is caught (30 of 30, and 20 of 20 in control logic, run 014). A
+  fault planted on the path of ``u_walker.tag_parity`` itself ended undecided after 12
+  minutes rather than refuted, so ``make equiv_final`` fails on such a fault as not
+  proven, without naming the difference.
 * The sign-off allows twelve bench runs, so the random test runs at one seed.
 * A purge takes effect one cycle after its handshake, so a stale walk may send one more
   read, and a repeated walk does not resample the store flag (both in *Jambolan-TLB

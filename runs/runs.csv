@@ -22,3 +22,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 012_scan_out_buffer,2026-12-21,308eead,GDS,82.9,0,10.6,0,3,19611,51706
 012_make_signoff (make signoff from a clean checkout),2026-12-21,465ed8d,sign-off (SIGNOFF PASS),106.2 (sign-off SS),0,9.9 (sign-off FF),0,0 (sign-off drc),19611,51706
 013_outline_gaps_grid,2026-12-21,d228a9d,sign-off (record failed: wire length),97.6 (sign-off SS),0,10.2 (sign-off FF),0,0,19585,50821
+014_release (record at 424c85d, release at f5f3a41),2026-12-21,f5f3a41,sign-off (SIGNOFF PASS under the release bars),97.6 (sign-off SS),0,10.2 (sign-off FF),0,0 (sign-off drc),19585,50811
