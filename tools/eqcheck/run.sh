@@ -26,7 +26,7 @@ for flavour in LVT SLVT; do
     libs+=("$platform"/lib/NLDM/asap7sc7p5t_*_${flavour}_SS_nldm_2*.lib*)
 done
 libs+=("$platform/lib/NLDM/fakeram_256x128.lib" "$platform/lib/NLDM/fakeram7_128x64.lib")
-rtl=$(cd "$project" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+rtl=$(cd "$project" && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${EQUIV_DESIGN:-design.json}")
 
 # netlist of the placed layout
 if [[ $layout == *.v ]]; then
