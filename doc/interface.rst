@@ -401,8 +401,8 @@ Walk
 The walk is not seen directly at the ports, but its L2 traffic and results are.
 
 1. The walker takes the oldest waiting miss-queue entry, only while the loaded walker
-   enable is 1, and samples the entry's store flag (set when any store is among its
-   waiters).
+   enable is 1. The entry's store flag is set when any store is among its waiters. The
+   walk does not sample it here: it reads it at the match (step 5).
 2. With the chain-head cache enabled, a cached head for the anchor index is used.
    Otherwise the anchor line is read. An anchor with valid 0 ends the walk with
    PAGE_FAULT. A head read from memory is filled into the cache unless the walk is stale
@@ -417,11 +417,23 @@ The walk is not seen directly at the ports, but its L2 traffic and results are.
    cache bypassed), because the cached head can be older than the table. The read count
    starts again for that pass. An end without a match after a head from memory is
    PAGE_FAULT, and the other two ends are ERROR.
-5. On a match the walker sets R if it is clear, and sets C if the store flag is set, C is
-   clear and ``prot[1]`` is 0. A store that protection forbids never sets C. If a bit is
-   needed, one set-bits command is sent to the entry. If the returned entry's tag or
-   valid bit differs from the matched entry, the walk restarts from the anchor read with
-   the cache bypassed, and the restart counts against ``chain_limit`` like an entry read.
+5. On a match the walker sets R if it is clear, and sets C if the entry's store flag is
+   set, C is clear and ``prot[1]`` is 0. A store that protection forbids never sets C. If
+   a bit is needed, one set-bits command is sent to the entry. If the returned entry's tag
+   or valid bit differs from the matched entry, the walk restarts from the anchor read
+   with the cache bypassed, and the restart counts against ``chain_limit`` like an entry
+   read.
+
+   The match cycle is the cycle after the one in which the matching entry's beat is
+   taken; in it the walker decides the set-bits command, and it reads the store flag in
+   that cycle. The flag then holds every store whose miss created or joined the entry in
+   an earlier cycle, that is, every store whose MISS response came in or before the match
+   cycle. Such a store gets C set by this walk, unless ``prot[1]`` forbids it, and its
+   replay after DONE hits. A store whose miss joins in the match cycle or later (its MISS
+   response comes after the match cycle) is still woken with DONE, but finds C clear on
+   replay unless another walk set it, misses again and is walked a second time. A walk
+   restarted after a set-bits reply, or repeated after a purge, reads the flag again at
+   its own match.
 6. The walker reads the target set and writes the way word, with the way's valid and NRU
    bits set in the same cycle. The entry finishes with DONE in the cycle in which that
    write is granted. Other results finish the entry when the walk ends.
@@ -641,10 +653,10 @@ Where requests meet
        sent, and its beat is dropped; it issues no request after it. It ends when its
        outstanding request returns, or at once when it is in its install steps. It
        installs nothing and reports nothing, and in the cycle after it ends the walker
-       repeats the miss from a new chain-head cache lookup. The repeat keeps the store
-       flag sampled when the entry was taken, so a store that joined later and still
-       finds its change bit clear on replay misses again. No purge is accepted until the
-       repeat ends.
+       repeats the miss from a new chain-head cache lookup. The repeat reads the entry's
+       store flag at its own match (Walk, step 5), so a store that joined the entry
+       before that match, also one that joined during the stale walk or the repeat,
+       gets C set by the repeat. No purge is accepted until the repeat ends.
    * - a purge and an install write in one cycle
      - The write is made. The purge reads the set later and clears the new way if its
        tag matches.
@@ -679,3 +691,12 @@ Where requests meet
 The purge, lookup, walk and install ordering, the wake-up order and the ID rule were
 settled by model checking. The models and their counterexamples are described in
 *Protocol models*.
+
+
+Revisions
+---------
+
+Release 1.1 reads a miss-queue entry's store flag at the walk's match (Walk, steps 1
+and 5, and the purge-and-walk row of Where requests meet). Release 1.0 sampled it when
+the walk took its entry, so a store that joined a load's walk in progress was woken with
+DONE, found C clear on replay, missed again and was walked a second time.

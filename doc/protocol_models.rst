@@ -355,7 +355,9 @@ What the models leave out
 ASID purges, full purges and the ring's purge-all are not modelled. Only page
 purges are. Parity errors, protection checks, the store whose change bit is
 clear, the chain limit, L2 error beats, resets and configuration loads are
-left out of both models. The pipeline model has one bank, so two lookups in
+left out of both models. Neither model holds a miss-queue entry's store flag, so
+the cycle in which a walk reads it (at its match, from release 1.1 on) is not
+modelled, and the models were not changed for that release. The pipeline model has one bank, so two lookups in
 one cycle to different banks are not exercised, and it leaves out the
 set-bits command, which the message model contains. Hashing is not modelled,
 because every page falls into the one set and the one anchor chain.
