@@ -170,7 +170,7 @@ $(CLOCK_CHECK): $(CTS_DB) $(PROJECT_DIR)/checks/clock_tree.sh $(PROJECT_DIR)/che
 $(GRT_DB).inputs: FORCE $(CTS_DB)
 	$(call stamp,$(CTS_DB).inputs $(LAYOUT_TOOL_TCL) $(addprefix $(PROJECT_DIR)/flow/,route_layers.tcl global_route.tcl),$(ORFS_CMD))
 
-$(GRT_DB): $(GRT_DB).inputs $(CLOCK_CHECK)
+$(GRT_DB): $(GRT_DB).inputs | $(CLOCK_CHECK)
 	rm -f $(filter-out %.inputs,$(wildcard $(RESULTS)/5_* $(RESULTS)/6_*))
 	$(ORFS_CMD) do-5_1_grt
 	$(call check_logs,$(LOGS)/5_1_*.log)
@@ -218,3 +218,4 @@ $(ROUTED_PICTURE): $(ROUTED_PICTURE_BUILD)
 
 # hand-off views
 include $(PROJECT_DIR)/mk/views.mk
+include $(PROJECT_DIR)/mk/eco.mk
