@@ -14,7 +14,9 @@ include $(PROJECT_DIR)/tools/flow.mk
 include $(PROJECT_DIR)/mk/signoff.mk
 
 DESIGN := jambolan_tlb
-RTL_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
+# release 1.0 is flow variant base, and release 1.1's ECO on it variant eco
+DESIGN_JSON := $(if $(filter eco,$(RUN)),eco/design.json,design.json)
+RTL_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/$(DESIGN_JSON)"))["files"]))'))
 SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
 SYNTH_PARAMETERS ?=
 MACRO_NAMES := fakeram_256x128 fakeram7_128x64
@@ -49,6 +51,8 @@ ROUTED_PICTURE := $(PROJECT_DIR)/doc/layout_routed.png
 ROUTED_PICTURE_BUILD := $(FLOW_WORK)/pictures/$(RUN)/layout_routed.png
 
 FLOW_SETTINGS := $(PROJECT_DIR)/flow/config.mk
+
+include $(PROJECT_DIR)/mk/eco.mk
 
 .PHONY: platform synth floorplan gpl place picture cts grt route gds routed_picture FORCE
 .DELETE_ON_ERROR:
@@ -100,6 +104,9 @@ $(SYNTH_NETLIST): $(SYNTH_NETLIST).inputs
 	    SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" $(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/synth.log
+
+# The ECO's variant has its own stages after synthesis, in mk/eco.mk.
+ifneq ($(RUN),eco)
 
 # floorplan, macros, taps and power grid
 $(FLOORPLAN_DB).inputs: FORCE $(SYNTH_NETLIST)
@@ -201,6 +208,8 @@ $(FINAL_GDS): $(FINAL_GDS).inputs
 	$(call check_logs,$(LOGS)/6_*.log)
 	grep -E '^timing' $(LOGS)/6_report.log
 
+endif
+
 $(ROUTED_CLOCK_CHECK): $(FINAL_GDS) $(PROJECT_DIR)/checks/clock_tree.sh $(PROJECT_DIR)/checks/clock_tree.tcl
 	cd $(PROJECT_DIR) && PLATFORM_DIR=$(PLATFORM_DIR) WORK=$(FLOW_WORK)/checks/$(RUN)/6_final \
 	    checks/clock_tree.sh $(FINAL_DEF) $(SDC_FILE) $(FINAL_SPEF) $(FINAL_SPEF) > $@.new \
@@ -218,4 +227,3 @@ $(ROUTED_PICTURE): $(ROUTED_PICTURE_BUILD)
 
 # hand-off views
 include $(PROJECT_DIR)/mk/views.mk
-include $(PROJECT_DIR)/mk/eco.mk

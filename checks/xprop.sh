@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: xprop.sh [SEED]          RTL of design.json
+# usage: [DESIGN_JSON=FILE] xprop.sh [SEED]   RTL of design.json
 #        NETLIST_FILES="A.v ..." xprop.sh [SEED]
 set -o pipefail
 
@@ -22,7 +22,7 @@ if [ -n "${NETLIST_FILES:-}" ]; then
 else
     kind=rtl
     { ls "$project"/models/*.sv
-      python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$project/design.json" \
+      python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$project/${DESIGN_JSON:-design.json}" \
           | sed "s|^|$project/|"; } > "$files"
 fi
 while read -r file; do

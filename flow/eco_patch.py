@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""usage: eco_patch.py --routed NETLIST --patched NETLIST --lib LIB... --out PATCH.tcl
+"""usage: eco_patch.py --routed NETLIST --patched NETLIST --lib LIB... --out PATCH.tcl [--frozen CONFIG]
 
 Derives a functional patch for a routed database from the netlist of the patched RTL.
 Both netlists are simulated on the same random register states, inputs and macro outputs.
@@ -14,6 +14,7 @@ import gzip
 import random
 import re
 import sys
+import tomllib
 from collections import defaultdict
 
 WIDTH = 8192
@@ -303,6 +304,7 @@ def main():
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--frozen", help="sign-off configuration whose [frozen] except must list the removed cells")
     args = parser.parse_args()
     random.seed(args.seed)
 
@@ -511,6 +513,16 @@ def main():
         out.write("set eco_connections {\n" + "".join(f"    {{{a} {b} {tcl(c)}}}\n" for a, b, c in connections) + "}\n")
         out.write("set eco_rewire {\n" + "".join(f"    {{{tcl(a)} {b} {tcl(c)}}}\n" for a, b, c in rewire) + "}\n")
         out.write("set eco_dead_cells {\n" + "".join(f"    {tcl(name)}\n" for name in sorted(dead)) + "}\n")
+
+    # the sign-off configuration names exactly what the patch removes
+    if args.frozen:
+        with open(args.frozen, "rb") as handle:
+            listed = set(tomllib.load(handle).get("frozen", {}).get("except", []))
+        gone = set(removed) | set(dead)
+        if listed != gone:
+            fail(f"{args.frozen} [frozen] except differs from the patch: "
+                 f"{len(gone - listed)} removed cells not listed {sorted(gone - listed)[:5]}, "
+                 f"{len(listed - gone)} listed cells not removed {sorted(listed - gone)[:5]}")
 
     print(f"registers: {len(changed)} changed, {len(removed)} removed, {len(added)} added")
     for name in changed:

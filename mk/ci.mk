@@ -1,7 +1,6 @@
 OPENROAD ?= openroad
 CI_DIR = $(BUILD)/ci
 CASES_DIR = $(CI_DIR)/cases
-SIGNOFF_CONFIG := signoff/jambolan_tlb.toml
 MODE_SDCS := constraints/func.sdc constraints/shift.sdc
 STAGES = $(SYNTH_DIR)/stages
 
@@ -26,9 +25,10 @@ ci:
 	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary.txt; \
 	test $$failed -eq 0
 
-# sign-off of the sources
+# sign-off of the sources, release 1.1's patched RTL and bench
 ci-signoff:
-	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff
+	$(MAKE) --no-print-directory eco_sources
+	cd $(PROJECT_DIR) && signoff run signoff/jambolan_tlb_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff
 
 # flow through detailed placement
 # global placement alone leaves the cells off their rows, so the placement
@@ -44,7 +44,7 @@ ci-equivalence:
 	$(EQUIV_CMD) $(PLACE_DEF) $(STAGES) $(CI_DIR)/equivalence
 
 ci-early:
-	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(CI_DIR)/signoff_early
+	cd $(PROJECT_DIR) && signoff run signoff/jambolan_tlb.toml --early $(PLACE_DEF) --out $(CI_DIR)/signoff_early
 
 ci-floorplan_scan:
 	cd $(PROJECT_DIR) && DEF=$(PLACE_DEF) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG=flow/config.mk \

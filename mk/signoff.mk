@@ -1,16 +1,26 @@
-SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_CONFIG = signoff/jambolan_tlb$(if $(filter eco,$(RUN)),_eco).toml
+SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN)$(if $(filter eco,$(RUN)),_eco)
 SIGNOFF_ARGS ?=
-OWN_OUT = $(BUILD)/own_checks
+OWN_OUT = $(BUILD)/own_checks$(if $(filter eco,$(RUN)),_eco)
 FINAL_NETLIST = $(RESULTS)/6_final.v
 OWN_CHECKS = floorplan_scan slvt_share strap_share gds_stack lef_stack clock_tree scan_shift xprop_rtl xprop_netlist \
     equiv_final model_budget
 
-.PHONY: signoff own_checks drop_map $(addprefix own-,$(OWN_CHECKS))
+.PHONY: signoff signoff_release_1_0 signoff_run own_checks drop_map $(addprefix own-,$(OWN_CHECKS))
 
-# whole flow and views, the sign-off command, then the project's own checks
+# The block's sign-off is release 1.1's: release 1.0's database is rebuilt,
+# the ECO made on it, and its configuration signed off with the own checks.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
-signoff: gds views
-	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) | tee $(BUILD)/signoff.log; \
+signoff:
+	$(MAKE) --no-print-directory gds views
+	$(MAKE) --no-print-directory signoff_run RUN=eco
+
+# release 1.0 as it was signed off
+signoff_release_1_0:
+	$(MAKE) --no-print-directory signoff_run RUN=base
+
+signoff_run: gds views
+	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) | tee $(SIGNOFF_OUT).log; \
 	status=$$?; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
 	$(MAKE) --no-print-directory drop_map || status=1; \
@@ -34,8 +44,9 @@ own_checks: gds views
 	echo "own checks: $$passed passed, $$failed failed" | tee $(OWN_OUT)/summary.txt; \
 	test $$failed -eq 0
 
+# The ECO has no placement stage of its own, so its final layout is read.
 own-floorplan_scan:
-	cd $(PROJECT_DIR) && DEF=$(PLACE_DEF) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG=flow/config.mk \
+	cd $(PROJECT_DIR) && DEF=$(if $(filter eco,$(RUN)),$(FINAL_DEF),$(PLACE_DEF)) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG=flow/config.mk \
 	    $(OPENROAD) -no_splash -exit checks/floorplan_scan.tcl
 
 own-slvt_share:
@@ -54,7 +65,7 @@ own-scan_shift:
 	cd $(PROJECT_DIR) && python3 checks/scan_shift.py $(FINAL_NETLIST)
 
 own-xprop_rtl:
-	cd $(PROJECT_DIR) && checks/xprop.sh 1
+	cd $(PROJECT_DIR) && DESIGN_JSON=$(DESIGN_JSON) WORK=$(OWN_OUT)/xprop_rtl checks/xprop.sh 1
 
 own-equiv_final:
 	$(MAKE) --no-print-directory equiv_final
