@@ -1,9 +1,10 @@
-include = ["signoff/jambolan_tlb.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/jambolan_tlb.limits.toml", "$feed"]
 patience = 2
 design = "design.json"
 
 [vars]
 flow = "build/flow"
+feed = "signoff/power_sources.toml"
 
 [files]
 synth = "$flow/synth/base/synth.v"
