@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work began, by working
 concrete cases through it and recomputing its budgets. Every finding below was shown by
 a failing case, and the specification was corrected for each. DR-1 to DR-11 come from the
-review of the first plan, DR-12 to DR-17 from a second review of the corrected plan, and DR-18 from reading the
-RTL against the settled rules.
+review of the first plan, DR-12 to DR-17 from a second review of the corrected plan, DR-18 from reading the
+RTL against the settled rules, and DR-19 from the review of release 1.0.
 The last column names the test or run that covers the finding. Results of runs are kept
 in the runs table and of the protocol models in *Protocol models*. A bench case marked
 planned is not yet among the testbench's runs, and no testbench result is recorded yet.
@@ -172,6 +172,20 @@ planned is not yet among the testbench's runs, and no testbench result is record
      - throughput loss during ASID purges
      - The purge unit and the walker take turns at a free cycle that both want.
      - bench case (planned) with an ASID purge and a walk in one bank
+   * - DR-19
+     - A load misses on a new page and its walk is in progress. A store to the page
+       misses and joins the entry, but the walk sampled the store flag when it took the
+       entry, so C is not set. The store is woken with DONE, its replay misses on the
+       clear change bit, and a second walk follows. A load and then a store to a newly
+       touched page is the common case, so each such page costs two walks.
+     - performance (a second walk and a second miss for each such store)
+     - The walk reads the entry's store flag in its match cycle, so every store whose
+       miss joined before it gets C set (unless ``prot[1]`` forbids it). Made in
+       release 1.1 as an ECO on release 1.0's routed database.
+     - bench steps ``walk_store_join`` and ``walk_store_pairs`` (run test=walks),
+       ``purge_store_repeat`` (run test=purges) and the set-bits check of the L2
+       model in every run, each failing on the release 1.0 RTL (run 015); walks per
+       page 2.00 before and 1.00 after
 
 One assumption was noted without a fault. The IR-drop result rests on a 40 um supply
 feed array, which the requirements do not give, so *Integration notes* state it as a

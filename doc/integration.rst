@@ -289,33 +289,50 @@ through all eight chains in simulation with no mismatch (run 013).
 Power
 -----
 
-The block's IR-drop figures rest on this condition on the chip's supply plan:
+The block's IR-drop figures hold only for the following feed, which the chip's supply
+plan must provide. Sites are placed from the die's lower-left corner at the same pitch
+in x and y, and each site contacts the M7 strap of its rail nearest to it.
 
-   The supply is fed onto the block's M7 straps at a 40 um array for each rail, with
-   VDD and VSS offset by 20 um.
+=====================  =========================  =========================
+item                   VDD                        VSS
+=====================  =========================  =========================
+first site             (20, 20) um                (40, 40) um
+pitch, x and y         40 um                      40 um
+layer                  M7 straps of VDD           M7 straps of VSS
+sites inside the die   24 (6 columns, 4 rows)     15 (5 columns, 3 rows)
+=====================  =========================  =========================
 
-The array is taken to start at the die's lower-left corner, with the first VDD site at
-(20, 20) um and the first VSS site at (40, 40) um. ``signoff/power_sources.py`` writes
-every site that falls inside the die and moves it onto the nearest M7 strap of its rail,
-which lies within 2.56 um because a strap of each rail runs every 5.12 um. That gives 24
-VDD points (six columns by four rows) and 15 VSS points (five columns by three rows).
-The feed points must be generated again whenever the outline or the M7 grid changes. A bump array that starts elsewhere, a
-coarser feed or a feed on another layer invalidates the block's IR-drop figures.
+A strap of each rail runs every 5.12 um, so a site moves by at most 2.56 um onto its
+strap. The snapped points are listed in ``signoff/power_sources.toml``, which
+``signoff/power_sources.py`` writes from the placed DEF. They must be generated again
+whenever the outline or the M7 grid changes, and every listed point must be contacted.
 
 The specification allows 3% static drop per rail at this level (21 mV at 0.7 V), between
 the feed points and the cells. The drops of the levels add, so the chip's own drop down
 to the feed points comes on top of the block's. The sign-off's static analysis, with
-ideal supplies at the feed points and the 77.2 mW of the workload run at TT, gives
-(run 013):
+ideal supplies at the feed points and the 77.2 mW of the workload run at TT, gives:
 
-====  ===========  ==============  ==================  =============================
-rail  worst drop   share of 0.7 V  share of the 3%     worst point
-====  ===========  ==============  ==================  =============================
-VDD   12.6 mV      1.80%           60%                 (165.5, 142.6) um, chain-head
-                                                       way 1
-VSS   20.4 mV      2.92%           97%                 (140.8, 142.2) um, chain-head
-                                                       way 0
-====  ===========  ==============  ==================  =============================
+=========================  ================  ================  =====================
+feed                       VDD               VSS               run
+=========================  ================  ================  =====================
+as required (signed off)   12.6 mV, 1.80%    20.4 mV, 2.92%    014, repeated in 016
+arrays swapped             21.6 mV, 3.08%    11.8 mV, 1.69%    016
+=========================  ================  ================  =====================
+
+With the arrays swapped (VDD from (40, 40) um, VSS from (20, 20) um), VDD has the 15
+sites and exceeds the limit by 0.6 mV, so the block does not meet the specification with
+that feed. In both cases the worst point of the rail with 15 sites lies in chain-head
+SRAM way 0 near the north edge, because that array has no site north of y = 120 um or
+east of x = 201 um. The worst point of the rail with 24 sites lies in chain-head way 1.
+The same 15-site array drops 1.2 mV more on VDD than on VSS, and the cause has not been
+analysed. Both runs were made on the release 1.0 layout.
+
+A chip that can't provide this feed must write its own contact points in the form of
+``signoff/power_sources.toml`` and run the block's drop check with them
+(``signoff run signoff/jambolan_tlb_eco.toml -D feed=FILE --only ir``). The block may be
+used with that feed only if both rails stay within 3%. Where they do not, the chip must
+add contacts over the block's M7 straps, first near the north edge where both worst
+points lie, or the block's grid must be changed in a new release.
 
 The SRAMs take 60.6 mW of the 77.2 mW. That is what their typical-only Liberty views
 give plus the sign-off configuration's estimates of 4 mW for each way SRAM and 1.5 mW

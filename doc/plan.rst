@@ -149,7 +149,10 @@ On a match whose reference bit is clear, or whose change bit is clear for a queu
 on a page that allows stores, the walker sends one interlocked set-bits command and
 checks that the returned entry still has the same tag and valid bit. Otherwise it
 restarts from memory. A store that protection forbids never sets the change bit, and its
-replay gets PROT.
+replay gets PROT. From release 1.1 on, the walker reads its entry's store flag from the
+miss queue in the match cycle (the entry's index is held for the whole walk), so a store
+that joined the entry while the walk was in progress is counted. Release 1.0 sampled the
+flag when the walk took the entry.
 
 Before it installs, the walker reads the target set through the bank arbiter. A valid way
 with the same tag is rewritten in place, else the victim is the lowest invalid way, else
@@ -604,6 +607,65 @@ synthesized area               17,961.2 um2 with the macros (6,003.1 um2 of cell
 core                           229.12 x 152.55 um
 die                            233.22 x 156.89 um
 =============================  ===================================================
+
+
+Store-flag ECO (release 1.1)
+----------------------------
+
+Release 1.1 changes when the walk reads its entry's store flag (*Jambolan-TLB interface*,
+section Revisions). The change is made as an ECO on release 1.0's routed database, whose
+RTL and scripts stay as they are, so that ``make`` still rebuilds that database. The RTL
+change is ``eco/rtl.patch`` and the test change ``eco/tb.patch``, applied to copies under
+``build/eco/src`` (``make eco_sources``). In the walker the sampled flag
+``u_walker.walk_store`` is removed, and the set-bits decision reads the miss queue's flag
+of the entry that the walk holds. ``make gds RUN=eco`` then runs these steps:
+
+#. Synthesis of the patched RTL, with release 1.0's script and constraints.
+#. ``flow/eco_patch.py`` simulates release 1.0's final netlist and the new one on 8,192
+   random patterns, with the register states, inputs and SRAM outputs shared. A register
+   whose next state differs, or that read a removed register, is changed. Its fan-in cone
+   in the new netlist is copied down to the nets whose value, and whose whole cone's
+   values, the routed netlist already has. The removed register's place in its scan chain
+   is bridged, and every gate left without a load is swept.
+#. ``flow/eco.tcl`` applies the patch to release 1.0's final database, places the new
+   cells between the cells that they connect, and legalizes them with every start cell
+   locked and marked dont_touch. It repairs the new cones on global routes (setup margin
+   30 ps, hold margin just under zero so that no start path is padded), routes the changed
+   nets incrementally, repairs again on extracted wires, and fills.
+#. The stock flow's final report and GDS merge run on the result (flow variant ``eco``).
+
+The floorplan, pins, power grid and clock tree are not touched. The patch (run 015):
+
+=============================  ==========================================================
+item                           value
+=============================  ==========================================================
+registers changed              9: ``u_walker.state[3:0]``, ``fetch_kind[1:0]``,
+                               ``l2_req_cmd``, ``l2_req_bits[1:0]``
+registers removed              1: ``u_walker.walk_store``
+gates copied                   144, with the inverters for nets that the routed netlist
+                               has only inverted
+gates swept                    62, the old next-state logic of the changed registers
+start nets that feed the cones 151
+nets of the removed cells      146
+=============================  ==========================================================
+
+The sign-off configuration ``signoff/jambolan_tlb_eco.toml`` holds the same limits, a
+``[frozen]`` table that starts from release 1.0's final DEF and keeps ports, pins, pin
+order, outline, clock tree and placement, and the goals below. Its ``except`` list holds
+exactly the 63 removed cells, and the ECO stage stops if the patch removes any other.
+
+==================  =====  ================================================================
+goal                bound  derivation
+==================  =====  ================================================================
+``cells_removed``   63     the 62 swept gates and the removed register; start cells are
+                           dont_touch, so repair removes none
+``cells_moved``     0      start cells stay locked through every legalization
+``cells_added``     288    the 144 copied gates and at most one repair buffer for each
+``nets_rerouted``   660    406 nets that the patch touches (144 new, 262 start nets that
+                           feed the cones or lose a removed cell's pin), one more for each
+                           possible repair buffer (144), and a fifth on top for neighbours
+                           that the detailed router moves
+==================  =====  ================================================================
 
 
 Checks of the project's own
