@@ -23,5 +23,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 012_make_signoff (make signoff from a clean checkout),2026-12-21,465ed8d,sign-off (SIGNOFF PASS),106.2 (sign-off SS),0,9.9 (sign-off FF),0,0 (sign-off drc),19611,51706
 013_outline_gaps_grid,2026-12-21,d228a9d,sign-off (record failed: wire length),97.6 (sign-off SS),0,10.2 (sign-off FF),0,0,19585,50821
 014_release (record at 424c85d, release at f5f3a41),2026-12-21,f5f3a41,sign-off (SIGNOFF PASS under the release bars),97.6 (sign-off SS),0,10.2 (sign-off FF),0,0 (sign-off drc),19585,50811
-015_eco_store_flag (make gds RUN=eco),2026-12-21,89611d8,ECO final (layout checks of the sign-off pass),81.4 (flow estimate SS),0,10.4 (flow estimate FF),0,0,19605 (flow),50966 (sign-off cells_added 232 and removed 63 on release 1.0's 50811)
+015_eco_store_flag (make gds RUN=eco),2026-12-21,89611d8,ECO final (layout checks of the sign-off pass),81.4 (flow estimate SS),0,10.4 (flow estimate FF),0,0,19601 (flow),50980 (release 1.0 50811 with 232 added and 63 removed)
 016_feed_swap (ir only on the release 1.0 layout),2026-12-21,4318a5f,sign-off ir (VDD fails 3.08% with the arrays swapped),,,,,,,
