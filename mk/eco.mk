@@ -36,6 +36,9 @@ ifeq ($(RUN),eco)
 
 $(SYNTH_NETLIST).inputs: $(ECO_SOURCES_DONE)
 
+# the final equivalence proves the ECO against the patched RTL
+export EQUIV_DESIGN = eco/design.json
+
 # patch: changed registers and their cones, removed registers, dead gates
 ECO_PATCH = $(RESULTS)/eco_patch.tcl
 ECO_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib* $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*) \
