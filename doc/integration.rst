@@ -10,6 +10,16 @@ fixed since RTL freeze. The ports, encodings and protocols are specified in
 specification*. The figures in these notes come from the run 013 layout, which release
 1.0 (run 014) rebuilt byte for byte, unless another run is named.
 
+Release 1.1 is an ECO on release 1.0's routed database. A walk now reads its miss-queue
+entry's store flag at its match, so a store that joins a load's walk in progress gets
+its change bit set by that walk (*Jambolan-TLB interface*, section Revisions). Nothing
+that the chip sees moves: ports, pins and their order, outline, power grid, clock tree
+and every start cell keep their places, which the sign-off's frozen check holds. Inside
+the walker 144 gates were added by the patch and 88 buffers by repair, and 63 cells were
+removed, among them the sampled flag ``u_walker.walk_store``, so one ``clk`` scan chain
+is one flip-flop shorter (run 015). The L2 port sees fewer walks: a load and then a
+store to a new page cost one walk instead of two.
+
 
 Pins
 ----
@@ -272,18 +282,22 @@ Scan shift is entered with ``scan_en`` at 1 and both clocks at 100 MHz. There ar
 chains from ``scan_in[n]`` to ``scan_out[n]``. Every scan flip-flop passes data on
 through its inverting output, so a chain inverts the shifted bits when it holds an odd
 number of flip-flops and inverters. Each ``scan_out`` is gated by ``scan_en`` and is 0
-whenever ``scan_en`` is 0. The chains of run 013, as ``make own-scan_shift`` traces them
-through the final netlist, are:
+whenever ``scan_en`` is 0. The chains of release 1.1, as ``make own-scan_shift RUN=eco``
+traces them through the final netlist, are:
 
 =========  ============  ==============  ==========
 chains     clock         flip-flops      inverting
 =========  ============  ==============  ==========
-0 to 6     ``clk``       1,172 each      no
+0 to 3     ``clk``       1,172 each      no
+4          ``clk``       1,171           yes
+5, 6       ``clk``       1,172 each      no
 7          ``ring_clk``  352             no
 =========  ============  ==============  ==========
 
-That is 8,556 scan flip-flops and no plain flip-flop. The same check shifted random bits
-through all eight chains in simulation with no mismatch (run 013).
+That is 8,555 scan flip-flops and no plain flip-flop. Chain 4 lost the walker's sampled
+store flag in release 1.1's ECO, which bridged its neighbours, so it now inverts. In
+release 1.0 every ``clk`` chain held 1,172 flip-flops and none inverted. The same check
+shifted random bits through all eight chains in simulation with no mismatch (run 015).
 
 
 Power
