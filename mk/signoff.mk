@@ -4,7 +4,7 @@ SIGNOFF_ARGS ?=
 OWN_OUT = $(BUILD)/own_checks$(if $(filter eco,$(RUN)),_eco)
 FINAL_NETLIST = $(RESULTS)/6_final.v
 OWN_CHECKS = floorplan_scan slvt_share strap_share gds_stack lef_stack clock_tree scan_shift xprop_rtl xprop_netlist \
-    equiv_final model_budget
+    equiv_final model_budget model_arcs view_sdc
 
 .PHONY: signoff signoff_release_1_0 signoff_run own_checks drop_map $(addprefix own-,$(OWN_CHECKS))
 

@@ -2,8 +2,9 @@ ifndef FINAL_GDS
 $(error mk/views.mk names the layout results of the Makefile, so it must be included after them)
 endif
 
-VIEWS_DIR = $(BUILD)/views
-VIEWS_COMMITTED = $(PROJECT_DIR)/views
+# release 1.1's views are the block's, release 1.0's are kept beside them
+VIEWS_DIR = $(BUILD)/views$(if $(filter eco,$(RUN)),_eco)
+VIEWS_COMMITTED = $(PROJECT_DIR)/views$(if $(filter eco,$(RUN)),,/release_1.0)
 VIEWS_THREADS = 4
 VIEWS_CORNERS = ss ff
 VIEWS_MODES = func shift
@@ -17,10 +18,16 @@ VIEW_SPEFS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).
 VIEW_SDCS = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
 MODEL_SDC = $(VIEWS_DIR)/model_func.sdc
 
+# conditions at which the chip reads the models, in ps and fF
+# The load is the specification's on every output. The slew lies above the
+# slowest input slew that the sign-off driver gives at SS.
+MODEL_SLEW = 80
+MODEL_LOAD = 5
+
 # sessions of the router, with the stock flow's variables
 VIEWS_SESSION = VIEWS_THREADS=$(VIEWS_THREADS) $(ORFS_CMD) LOG_DIR=$(VIEWS_DIR)/logs run
 
-.PHONY: views update_views own-lef_stack own-model_budget
+.PHONY: views update_views own-lef_stack own-model_budget own-model_arcs own-view_sdc
 
 views: $(VIEW_GDS) $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_PHYSICAL_NETLIST) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS)
 
@@ -51,7 +58,7 @@ $(MODEL_SDC): $(PROJECT_DIR)/constraints/func.sdc
 
 # timing model, one session a corner
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_GDS) $(MODEL_SDC) $(PROJECT_DIR)/flow/views.tcl
-	VIEWS_CORNER=$* VIEWS_MODE=func VIEWS_MODEL_SDC=$(MODEL_SDC) VIEWS_LIBERTY=$@ \
+	VIEWS_CORNER=$* VIEWS_MODE=func VIEWS_MODEL_SDC=$(MODEL_SDC) VIEWS_LOAD=$(MODEL_LOAD) VIEWS_LIBERTY=$@ \
 	    $(VIEWS_SESSION) RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$*
 
 # constraints of each mode, without the sign-off command's procedures
@@ -62,6 +69,7 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(FINAL_GDS) $(PROJECT_DIR)/constraints/%.sdc $(PR
 
 # committed copies, after a change of the layout
 update_views: $(VIEW_LEF) $(VIEW_LIBS)
+	mkdir -p $(VIEWS_COMMITTED)
 	cp $^ $(VIEWS_COMMITTED)/
 
 # stack of the abstract, and the port budgets of the models
@@ -70,3 +78,57 @@ own-lef_stack: $(VIEW_LEF)
 
 own-model_budget: $(VIEW_LIBS)
 	cd $(PROJECT_DIR) && python3 checks/model_budget.py $(VIEW_LIBS)
+
+# models against the block's own timing on the same layout and extraction
+CHECKS_DIR = $(VIEWS_DIR)/checks
+BLOCK_ARCS = $(foreach corner,$(VIEWS_CORNERS),$(CHECKS_DIR)/block_$(corner).arcs)
+
+$(CHECKS_DIR)/block_%.arcs: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_SPEF) $(MODEL_SDC) $(PROJECT_DIR)/checks/model_arcs.tcl
+	@mkdir -p $(@D)
+	MODEL_ARCS_CORNER=$* MODEL_ARCS_DEF=$(FINAL_DEF) MODEL_ARCS_SPEF=$(FINAL_SPEF) MODEL_ARCS_SDC=$(MODEL_SDC) \
+	    MODEL_ARCS_SLEW=$(MODEL_SLEW) MODEL_ARCS_LOAD=$(MODEL_LOAD) MODEL_ARCS_OUT=$@ \
+	    $(VIEWS_SESSION) RUN_SCRIPT=$(PROJECT_DIR)/checks/model_arcs.tcl RUN_LOG_NAME_STEM=model_arcs_$*
+
+# The bad case is a copy of the SS model with the rising clock to output
+# tables of if_req_ready at 0, so the check must fail on that arc's maximum
+# alone.
+own-model_arcs: $(VIEW_LIBS) $(BLOCK_ARCS)
+	sed '/^    pin("if_req_ready")/,/^    }/{/cell_rise/,/^        }/{/^ *\(values(\)\?"/s/[0-9][0-9.]*/0/g}}' \
+	    $(VIEWS_DIR)/$(DESIGN)_ss.lib > $(CHECKS_DIR)/model_arcs_early.lib
+	cd $(PROJECT_DIR) && ! python3 checks/model_arcs.py ss:$(CHECKS_DIR)/model_arcs_early.lib:$(CHECKS_DIR)/block_ss.arcs \
+	    > $(CHECKS_DIR)/model_arcs_early.log
+	test "$$(grep -c '^FAIL ' $(CHECKS_DIR)/model_arcs_early.log)" = 1
+	grep '^FAIL ss if_req_ready max rise against clk: ' $(CHECKS_DIR)/model_arcs_early.log
+	cd $(PROJECT_DIR) && python3 checks/model_arcs.py $(foreach corner,$(VIEWS_CORNERS),\
+	    $(corner):$(VIEWS_DIR)/$(DESIGN)_$(corner).lib:$(CHECKS_DIR)/block_$(corner).arcs)
+
+# constraints of the views against those of constraints/, at every endpoint
+SDC_SLACKS = $(foreach mode,$(VIEWS_MODES),$(CHECKS_DIR)/slack_$(mode)_constraints.txt $(CHECKS_DIR)/slack_$(mode)_view.txt)
+VIEW_SDC_SESSION = VIEW_SDC_DEF=$(FINAL_DEF) VIEW_SDC_SPEF=$(FINAL_SPEF) VIEW_SDC_OUT=$@ \
+    $(VIEWS_SESSION) RUN_SCRIPT=$(PROJECT_DIR)/checks/view_sdc.tcl RUN_LOG_NAME_STEM=$(basename $(@F))
+
+$(CHECKS_DIR)/slack_%_constraints.txt: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_SPEF) $(PROJECT_DIR)/constraints/%.sdc $(PROJECT_DIR)/checks/view_sdc.tcl
+	@mkdir -p $(@D)
+	VIEW_SDC_FILE=$(PROJECT_DIR)/constraints/$*.sdc $(VIEW_SDC_SESSION)
+
+$(CHECKS_DIR)/slack_%_view.txt: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_SPEF) $(VIEWS_DIR)/$(DESIGN)_%.sdc $(PROJECT_DIR)/checks/view_sdc.tcl
+	@mkdir -p $(@D)
+	VIEW_SDC_FILE=$(VIEWS_DIR)/$(DESIGN)_$*.sdc $(VIEW_SDC_SESSION)
+
+# The bad case is a copy of the written func SDC with 100 ps of input delay
+# on rst_n, so the check must fail on the setup slack of its synchronizer
+# alone, since rst_n has no hold check.
+$(CHECKS_DIR)/slack_func_late_reset.txt: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_SPEF) $(VIEWS_DIR)/$(DESIGN)_func.sdc $(PROJECT_DIR)/checks/view_sdc.tcl
+	@mkdir -p $(@D)
+	sed 's/^set_input_delay 0.0000 \(-clock \[get_clocks {clk}\] -add_delay \[get_ports {rst_n}\]\)$$/set_input_delay 100.0000 \1/' \
+	    $(VIEWS_DIR)/$(DESIGN)_func.sdc > $(CHECKS_DIR)/func_late_reset.sdc
+	! cmp -s $(VIEWS_DIR)/$(DESIGN)_func.sdc $(CHECKS_DIR)/func_late_reset.sdc
+	VIEW_SDC_FILE=$(CHECKS_DIR)/func_late_reset.sdc $(VIEW_SDC_SESSION)
+
+own-view_sdc: $(SDC_SLACKS) $(CHECKS_DIR)/slack_func_late_reset.txt
+	cd $(PROJECT_DIR) && ! python3 checks/view_sdc.py \
+	    func:$(CHECKS_DIR)/slack_func_constraints.txt:$(CHECKS_DIR)/slack_func_late_reset.txt > $(CHECKS_DIR)/view_sdc_late_reset.log
+	test "$$(grep -c '^FAIL ' $(CHECKS_DIR)/view_sdc_late_reset.log)" = 1
+	grep '^FAIL func setup u_core_reset_sync.stage1$$_DFF_P_/D: ' $(CHECKS_DIR)/view_sdc_late_reset.log
+	cd $(PROJECT_DIR) && python3 checks/view_sdc.py $(foreach mode,$(VIEWS_MODES),\
+	    $(mode):$(CHECKS_DIR)/slack_$(mode)_constraints.txt:$(CHECKS_DIR)/slack_$(mode)_view.txt)

@@ -125,12 +125,12 @@ reason = "bits that neither an inverted-table entry nor any anchor word of a bea
 
 [[rebuilt]]
 committed = "views/jambolan_tlb.lef"
-built = "build/views/jambolan_tlb.lef"
+built = "build/views_eco/jambolan_tlb.lef"
 
 [[rebuilt]]
 committed = "views/jambolan_tlb_ss.lib"
-built = "build/views/jambolan_tlb_ss.lib"
+built = "build/views_eco/jambolan_tlb_ss.lib"
 
 [[rebuilt]]
 committed = "views/jambolan_tlb_ff.lib"
-built = "build/views/jambolan_tlb_ff.lib"
+built = "build/views_eco/jambolan_tlb_ff.lib"
