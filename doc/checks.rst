@@ -6,8 +6,10 @@ scripts in ``checks/`` measure them on the files that the flow writes. Every scr
 prints its figures and ends with one summary line, which gives PASS or FAIL or the count
 of failed items. It exits with 1 on a miss, and also when it can't read its input, its
 tool fails or a figure is missing. The limits are those of *Jambolan-TLB
-specification*. ``make signoff`` runs each check after the sign-off command as ``make
-own-NAME``, writes its log to ``build/own_checks/`` and fails when one of them fails.
+specification*. ``make signoff`` runs each check on release 1.1's layout after the
+sign-off command as ``make own-NAME RUN=eco``, writes its log to ``build/own_checks_eco/``
+and fails when one of them fails. ``make signoff_release_1_0`` does the same on release
+1.0's layout into ``build/own_checks/``.
 
 ==============  ===================================  =======================  ======================================================
 check           reads                                limit                    command
@@ -33,6 +35,12 @@ model_budget    Liberty models of the block,         every port group within  ``
                 ``design.json``                      its share of the period  ``[--load FF]``
 equiv_final     final DEF, synthesis stages          a full proof against     ``make equiv_final``
                                                      the RTL
+model_arcs      Liberty models and the final         no model arc             ``make own-model_arcs``
+                layout with its SPEF                 optimistic against the
+                                                     block's own timing
+view_sdc        the views' SDC files and             the same slack as        ``make own-view_sdc``
+                ``constraints/``, final layout       ``constraints/`` at
+                                                     every endpoint
 ==============  ===================================  =======================  ======================================================
 
 The commands run from the project's root. clock_tree needs the platform copy in
@@ -295,6 +303,60 @@ the proven and unproven counts and PASS or FAIL. The tools that run the step are
 *Tools*, section Equivalence.
 
 
+Timing models against the block (model_arcs)
+--------------------------------------------
+
+``make own-model_arcs`` compares each Liberty model with the block's own timing on the
+same layout and extraction. ``checks/model_arcs.tcl`` runs in a router session for each
+corner. It reads the final DEF, the corner's libraries, the SPEF and the model's
+constraints, propagates the clocks and removes the clock uncertainty. It then sets 80 ps
+of slew on every input, the clock pins included, 5 fF on every output, and every port
+delay to 0 at its own clock's edge. For each input and data edge it takes the worst path
+to each capturing clock. The setup requirement is the period less the slack, and the hold
+requirement is the negative slack. A path under a ``set_max_delay`` bound needs the path
+and the setup time instead. For each output and edge it takes the latest and the earliest
+arrival after the launching edge. ``checks/model_arcs.py`` reads each model at the same
+slew on every transition axis and at 5 fF plus the pin's capacitance on the load axis,
+and takes the latest of several arcs for setup, hold and the latest arrival and the
+earliest for the earliest arrival, as a timer does.
+
+An arc fails when its setup or hold requirement or its latest arrival is more than
+0.001 ps below the block's, or its earliest arrival more than 0.001 ps above. A port
+missing on either side, a differing direction, an arc on one side only, a path between
+two ports and a path between the two clocks also fail. The script prints a line for each
+failure, the least and largest pessimism of each kind and corner, and a last line with
+PASS or FAIL. A file that can't be read, a timing file cut short, an unknown table
+variable or a table of the wrong shape stops it with "not compared". The target first
+runs a copy of the SS model whose rising clock-to-output tables of ``if_req_ready`` are
+0, and that run must fail on that arc's latest arrival alone.
+
+The generator and the check time the block with the same router and the same method, so
+an error shared by both would pass. The check reads the models at one condition (80 ps,
+5 fF), and clock tree paths, output transitions and pulse-width arcs are not compared.
+
+
+Constraints of the views (view_sdc)
+-----------------------------------
+
+``make own-view_sdc`` times the final layout at SS with ideal clocks, once with each
+mode's file in ``constraints/`` and once with the written SDC of the views.
+``checks/view_sdc.tcl`` prints the setup and hold slack of every endpoint, and
+``checks/view_sdc.py`` compares the two lists. An endpoint on one side only or a slack
+that differs at the printed 0.001 ps fails the run. The target first runs a copy of the
+written ``func`` SDC with 100 ps of input delay on ``rst_n``, and that run must fail on
+the setup slack of ``u_core_reset_sync.stage1`` alone.
+
+
+ECO patch and the frozen list
+-----------------------------
+
+``flow/eco_patch.py``, which derives release 1.1's patch, also reads the ``[frozen]``
+table of ``signoff/jambolan_tlb_eco.toml`` and stops when its ``except`` list differs
+from the cells that the patch removes, so the list can't drift from the patch. With one
+name taken out of a copy of the list, it stopped with ``1 removed cells not listed
+['_048547_']`` (run 015).
+
+
 Static drop map (drop_map)
 --------------------------
 
@@ -344,6 +406,10 @@ model_budget    ``model_budget_over.lib``       ``l2_req_valid`` 44.5 ps over th
 equivalence     the placed netlist with its     one gate changed, so the proof must fail
                 first ``AND2x2`` made an
                 ``OR2x2``
+model_arcs      made by ``make own-model_arcs`` the rising clock-to-output tables of
+                from the SS model               ``if_req_ready`` at 0
+view_sdc        made by ``make own-view_sdc``   100 ps of input delay on ``rst_n``
+                from the written ``func`` SDC
 ==============  ==============================  ==================================================
 
 The floorplan case has no way SRAMs, so it does not reach the way SRAM row, the pair
