@@ -148,15 +148,27 @@ foreach inst $new_insts {
 }
 global_connect
 
-# start cells stay where they are and as they are
+# start cells and nets stay where they are and as they are
 # Locked cells keep their places through every legalization below, and
-# dont_touch keeps repair to the new cells and the buffers that it adds.
+# dont_touch keeps repair to the new cells and nets and the buffers that it
+# adds, and to the start nets that gain loads of the new cones. Repair on
+# global routes otherwise buffers other start nets, whose estimate differs
+# from their extraction, and their new wires shift hold elsewhere.
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_insts $inst] < 0} {
         $inst setPlacementStatus LOCKED
         $inst setDoNotTouch 1
         lappend locked $inst
+    }
+}
+set loaded_nets [lsort -unique [concat [lmap connection $eco_connections {lindex $connection 2}] \
+    [lmap rewire $eco_rewire {lindex $rewire 2}]]]
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [lsearch -sorted -exact $loaded_nets [$net getName]] < 0} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
     }
 }
 detailed_placement
@@ -210,6 +222,9 @@ global_connect
 foreach inst $locked {
     $inst setDoNotTouch 0
     $inst setPlacementStatus PLACED
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
 }
 check_placement -verbose
 
