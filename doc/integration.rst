@@ -138,8 +138,10 @@ block flat.
 Views
 -----
 
-``make views`` builds the views from the routed database into ``build/views/``, with
-the rules in ``mk/views.mk``. Each script runs in a router session of its own.
+``make views RUN=eco`` builds the views of release 1.1 from the ECO's routed database
+into ``build/views_eco/``, and ``make views`` those of release 1.0 into
+``build/views/``, with the rules in ``mk/views.mk``. Each script runs in a router session
+of its own.
 
 =======================  ===============================  ========  ===============================
 view                     file                             corner    made by
@@ -175,19 +177,24 @@ arc through an SRAM is therefore an estimate, and so is every power and IR-drop 
 The router leaves out path exceptions with ``-to`` when it writes a model, so arcs
 between ``clk`` and ``ring_clk`` can be tighter than the block's sign-off.
 
-The model counts the wire from each output's driver to its pin as the pin's
-capacitance and does not carry the wire's full delay, so its output arcs are early. On
-the run 012 layout they were 16 to 36 ps earlier at SS and 9 to 21 ps earlier at FF than
-the block's own timing on the same extraction, and most on ``op_req_ready`` and
-``if_req_ready``. The input setup arcs agreed within 1 ps. This comparison has not been
-repeated on run 013.
+The arcs of both models are the block's own timing on the extracted layout, with the
+on-chip derates and without clock uncertainty, because ``flow/views.tcl`` times the block
+again at every table point of the router's model (*Hand-off views*). They were checked
+against it at 80 ps of slew and 5 fF, and none of the 5,128 arcs was optimistic. The
+largest pessimism is 1.12 ps (``make own-model_arcs RUN=eco``). The chip must apply its
+own clock uncertainty, time the models with propagated clocks, and bound its paths to
+``rst_n`` and ``ring_rst_n`` with ``set_max_delay -ignore_clock_latency`` of one ``clk``
+period. The models that release 1.0 first shipped, written by the router alone, had
+clock-to-output arcs up to 37 ps early at SS (run 017).
 
 The SDC files of the views are written before the clock tree, so their clocks are ideal
 and every port delay counts from its clock's edge at the block's pin. The block's own
 constraints count from the mean register arrival through a register's clock pin, which
 the chip can't see. With the clock propagated, add the mean arrival from the Liberty
 header to every input delay and take it from every output delay. The clock table above
-gives it as the model's mean.
+gives it as the model's mean. On release 1.1's layout, with ideal clocks at SS, each
+written file gave the same setup and hold slack as its mode's file in ``constraints/`` at
+every endpoint (``make own-view_sdc RUN=eco``).
 
 The project's checks on the views and on the final layout give (run 013):
 
@@ -214,21 +221,20 @@ M7     3,793   5.5%                13.1%               37.9%
 ``make own-model_budget`` reads both models and checks every port group against the
 share of the period that the budget leaves to the block, from the model's latest clock
 tree path for input setup and its earliest for output delay. Tables are read at 80 ps
-of input slew and at 5 fF plus the pin's capacitance (run 013):
+of input slew and at 5 fF plus the pin's capacitance (``make own-model_budget RUN=eco``,
+release 1.1):
 
 =========  ======  =======  ============  ============  =========================
 group      share   limit    margin, SS    margin, FF    closest port at SS
 =========  ======  =======  ============  ============  =========================
-``if_``    65%     722 ps   247.8 ps      478.5 ps      ``if_req_ready``
-``op_``    65%     722 ps   211.8 ps      456.8 ps      ``op_req_ready``
-``l2_``    50%     556 ps   150.4 ps      340.4 ps      ``l2_rsp_data[15]``
-``pg_``    55%     611 ps   195.9 ps      390.2 ps      ``pg_req_ready``
+``if_``    65%     722 ps   209.6 ps      457.3 ps      ``if_req_ready``
+``op_``    65%     722 ps   171.9 ps      435.2 ps      ``op_req_ready``
+``l2_``    50%     556 ps   130.4 ps      292.1 ps      ``l2_req_ready``
+``pg_``    55%     611 ps   160.7 ps      373.2 ps      ``pg_req_ready``
 ``ring_``  60%     6000 ps  5442.5 ps     5696.1 ps     ``ring_in_valid``
 =========  ======  =======  ============  ============  =========================
 
-The output margins rest on the early output arcs described above. The scan ports and
-``rst_n`` are in no group.
-
+The scan ports and ``rst_n`` are in no group.
 
 Resets
 ------
