@@ -219,6 +219,7 @@ $(ROUTED_CLOCK_CHECK): $(FINAL_GDS) $(PROJECT_DIR)/checks/clock_tree.sh $(PROJEC
 
 # picture of the routed design
 $(ROUTED_PICTURE_BUILD): $(FINAL_GDS) $(PROJECT_DIR)/flow/picture.tcl
+	@mkdir -p $(@D)
 	cd $(PROJECT_DIR) && PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$@ \
 	    $(PICTURE_CMD) flow/picture.tcl
 
