@@ -28,6 +28,20 @@ proc find_net {name} {
     return $net
 }
 
+# removes a cell and returns the signal nets that it was on
+proc remove_cell {name} {
+    set inst [find_inst $name]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend nets [$net getName]
+        }
+    }
+    odb::dbInst_destroy $inst
+    return $nets
+}
+
 proc connect {inst_name pin net_name} {
     set iterm [[find_inst $inst_name] findITerm $pin]
     if {$iterm eq "NULL"} {
@@ -57,14 +71,7 @@ foreach bridge $eco_scan_bridges {
 }
 set touched_nets {}
 foreach name $eco_removed_registers {
-    set inst [find_inst $name]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            lappend touched_nets [$net getName]
-        }
-    }
-    odb::dbInst_destroy $inst
+    lappend touched_nets {*}[remove_cell $name]
 }
 
 # new cone cells
@@ -91,14 +98,7 @@ foreach rewire $eco_rewire {
 
 # dead gates
 foreach name $eco_dead_cells {
-    set inst [find_inst $name]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            lappend touched_nets [$net getName]
-        }
-    }
-    odb::dbInst_destroy $inst
+    lappend touched_nets {*}[remove_cell $name]
 }
 set removed_nets 0
 foreach net [$block getNets] {
