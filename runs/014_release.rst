@@ -30,8 +30,9 @@ figures with the record and ended with::
     SIGNOFF PASS jambolan_tlb: 30 passed; not applicable: frozen, antenna, levels, faults
 
 The own checks passed 11 of 11 again, with the same lines as below, and the
-figures equal those of the recorded run. Release 1.0 is commit f5f3a41,
-tagged ``v1.0``.
+figures equal those of the recorded run. Release 1.0 is commit f5f3a41. (This
+record first named a tag ``v1.0`` here, which the repository never held; releases are
+named by their commits.)
 
 Excerpts of the recorded run
 ----------------------------
