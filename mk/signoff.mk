@@ -20,6 +20,7 @@ signoff_release_1_0:
 	$(MAKE) --no-print-directory signoff_run RUN=base
 
 signoff_run: gds views
+	@mkdir -p $(dir $(SIGNOFF_OUT))
 	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) | tee $(SIGNOFF_OUT).log; \
 	status=$$?; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
