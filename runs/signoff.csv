@@ -14,3 +14,18 @@ jambolan_tlb,setup_slack_ns,0.097647
 jambolan_tlb,synth_cells,44751
 jambolan_tlb,timed_endpoints,36876
 jambolan_tlb,wire_length_um,446692
+jambolan_tlb_eco,bench_hit_latency_cycles,6
+jambolan_tlb_eco,bench_lookups_per_cycle,1.51
+jambolan_tlb_eco,cell_area_um2,7486.66
+jambolan_tlb_eco,core_area_um2,34952.6
+jambolan_tlb_eco,die_area_um2,36590
+jambolan_tlb_eco,excepted_endpoints,644
+jambolan_tlb_eco,exceptions,14
+jambolan_tlb_eco,hold_slack_ns,0.0102
+jambolan_tlb_eco,max_delays_ns,11.111
+jambolan_tlb_eco,period_ns,1.111
+jambolan_tlb_eco,power_mw,77.2306
+jambolan_tlb_eco,setup_slack_ns,0.09247
+jambolan_tlb_eco,synth_cells,45043
+jambolan_tlb_eco,timed_endpoints,36872
+jambolan_tlb_eco,wire_length_um,452534
