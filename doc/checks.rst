@@ -417,35 +417,43 @@ and the back-to-back gap items, and no case fails the gap item. The equivalence 
 runs the proof on the placed netlist and checks its exit code, not the verdict script.
 
 
-Results of run 014
+Results of run 018
 ------------------
 
-``make signoff`` on the clean-checkout builds of release 1.0 ran all eleven own checks,
-and all passed, in the recorded run and in the release run. The layout equals that of
-run 013. The last column says which run gives the figure.
+``make signoff`` on the clean-checkout build of release 1.1 ran all thirteen own checks
+on the ECO layout, and all passed, in the recorded run. The last column says which
+command gives the figure.
 
 ==============  =======================================================  ====================
 check           result                                                   run by
 ==============  =======================================================  ====================
-floorplan_scan  26 items passed: die and core boxes of RTL freeze,       ``make signoff``
-                1.502:1, starting utilization 52.1%, back-to-back gaps
-                0.074 um, chains of 1,172 and 352 flip-flops
-slvt_share      0.7%, 379 SLVT cells of 50,811                           ``make signoff``
+floorplan_scan  26 items passed on the final DEF: die and core boxes     ``make signoff``
+                of RTL freeze, 1.502:1, starting utilization 52.1%,
+                back-to-back gaps 0.074 um, chains of 1,171 to 1,172
+                and 352 flip-flops
+slvt_share      0.9%, 471 SLVT cells of 50,961                           ``make signoff``
 strap_share     24.9% (M6 24.8%, M7 24.9%), signal wires on average      ``make signoff``
-                17.3% of M6 and 5.5% of M7, straps and wires 52.8% of
+                17.6% of M6 and 5.6% of M7, straps and wires 53.7% of
                 M6 at the busiest cut
 gds_stack       no shape above M7                                        ``make signoff``
 lef_stack       no shape above M7, no pin under a blockage               ``make signoff``
-clock_tree      insertion 281.9 ps and skew 64.8 ps, both of ``clk`` at  ``make signoff``
+clock_tree      insertion 281.9 ps and skew 64.7 ps, both of ``clk`` at  ``make signoff``
                 SS
-scan_shift      8 chains, 8,556 flip-flops, no mismatch                  ``make signoff``
-xprop           no unknown control output, on the RTL and on the final   ``make signoff``
-                netlist
-model_budget    no group over its share, least margin 150.4 ps (``l2_``  ``make signoff``
+scan_shift      8 chains, 8,555 flip-flops, no mismatch                  ``make signoff``
+xprop           no unknown control output, on the patched RTL and on     ``make signoff``
+                the final netlist
+equiv_final     1,483 of 1,483 compare points proven against the         ``make signoff``
+                patched RTL, the eight of ``u_walker.tag_parity``
+                included
+model_budget    no group over its share, least margin 130.4 ps (``l2_``  ``make signoff``
                 at SS)
-equiv_final     1,483 of 1,483 compare points proven, the eight of       ``make signoff``
-                ``u_walker.tag_parity`` included
+model_arcs      5,128 arcs, none optimistic, largest pessimism 1.117 ps  ``make signoff``
+                (SS setup of ``op_req_va[47]``); the bad case failed
+view_sdc        0 differences at 18,432 setup and 18,422 hold            ``make signoff``
+                endpoints of ``func`` and 18,440 and 18,430 of
+                ``shift``; the bad case failed
 ==============  =======================================================  ====================
 
-The drop map that ``make signoff`` drew for run 014 equals that of run 013 and gives a
-worst drop of 12.6 mV on VDD and 20.4 mV on VSS.
+The drop map that ``make signoff`` drew for run 018 gives a worst drop of 12.6 mV on VDD
+and 20.4 mV on VSS, at the points that the sign-off names. Release 1.0's results are in
+the record of run 014.

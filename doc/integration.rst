@@ -7,17 +7,18 @@ It is one flat hard block on a seven-metal ASAP7 stack, M1 to M7, with nothing d
 M7. The die is 233.221 x 156.890 um and the core 2.052 2.160 231.174 154.710 um, both
 fixed since RTL freeze. The ports, encodings and protocols are specified in
 *Jambolan-TLB interface*, and the floorplan and clocking in *Jambolan-TLB
-specification*. The figures in these notes come from the run 013 layout, which release
-1.0 (run 014) rebuilt byte for byte, unless another run is named.
+specification*. The figures in these notes come from release 1.1's layout as run 018
+built and signed it off, unless another run is named. Release 1.0's figures come from
+the run 013 layout, which run 014 rebuilt byte for byte.
 
 Release 1.1 is an ECO on release 1.0's routed database. A walk now reads its miss-queue
 entry's store flag at its match, so a store that joins a load's walk in progress gets
 its change bit set by that walk (*Jambolan-TLB interface*, section Revisions). Nothing
 that the chip sees moves: ports, pins and their order, outline, power grid, clock tree
 and every start cell keep their places, which the sign-off's frozen check holds. Inside
-the walker 144 gates were added by the patch and 88 buffers by repair, and 63 cells were
-removed, among them the sampled flag ``u_walker.walk_store``, so one ``clk`` scan chain
-is one flip-flop shorter (run 015). The L2 port sees fewer walks: a load and then a
+the walker the ECO added 213 cells (the patch's gates and repair's buffers), removed 63,
+among them the sampled flag ``u_walker.walk_store``, so one ``clk`` scan chain is one
+flip-flop shorter, moved none and rerouted 500 nets (run 018). The L2 port sees fewer walks: a load and then a
 store to a new page cost one walk instead of two.
 
 
@@ -26,7 +27,8 @@ Pins
 
 Every signal pin lies on the die's edge, on M4 at the east and west edges and on M5 at
 the north and south edges. Each is 0.024 um wide and reaches 0.084 um into the die. The
-pins of the final DEF and of the abstract agree pin for pin (run 013):
+pins of the final DEF and of the abstract agree pin for pin (run 013), and release 1.1's
+ECO changed no port, pin or pin order (frozen check, run 018):
 
 ================  ======  =====  ====  ============================================
 group             edge    layer  pins  pin centres along the edge
@@ -67,19 +69,19 @@ crossing between them is inside the block.
 
 The chip must budget the block's own tree as insertion delay. The specification limits
 it to 350 ps at every corner with at most 80 ps of skew, SRAM clock pins included. Run
-013 gives:
+018 gives, on release 1.1's layout:
 
 ============  ======  ===================  =======  ===========  ==============  ===================
 clock         corner  sinks                skew     mean, model  mean, sign-off  model's tree paths
 ============  ======  ===================  =======  ===========  ==============  ===================
-``clk``       SS      217.2 to 281.9 ps    64.8 ps  238.1 ps     245.0 ps        240.4 to 278.9 ps
-``clk``       FF      141.9 to 184.1 ps    42.2 ps  154.4 ps     158.0 ps        157.5 to 182.8 ps
+``clk``       SS      217.2 to 281.9 ps    64.7 ps  238.1 ps     245.2 ps        240.4 to 279.0 ps
+``clk``       FF      142.1 to 184.1 ps    42.1 ps  154.5 ps     158.2 ps        157.7 to 182.8 ps
 ``ring_clk``  SS      90.7 to 116.2 ps     25.5 ps  85.7 ps      102.4 ps        98.5 to 112.3 ps
 ``ring_clk``  FF      53.3 to 67.6 ps      14.3 ps  53.4 ps      60.9 ps         60.1 to 67.9 ps
 ============  ======  ===================  =======  ===========  ==============  ===================
 
 The sinks and the skew are those of the project's clock tree check on the routed design
-with the flow's extraction (8,214 sinks of ``clk`` with the ten SRAM clock pins, 352 of
+with the flow's extraction (8,213 sinks of ``clk`` with the ten SRAM clock pins, 352 of
 ``ring_clk``). It drives each clock pin through the block's assumed
 ``BUFx4_ASAP7_75t_L`` and counts the early and late derates into the skew. The mean
 arrival at the registers is given twice. The header of each Liberty model gives it for
@@ -89,8 +91,8 @@ paths, read at 80 ps of slew at the clock pin as ``checks/model_budget.py`` prin
 
 The port budgets count from the mean arrival, so the chip balances its clock spine
 against it, at the slew of its own clock driver. With the assumed driver, the latest
-sink of ``clk`` lies 36.9 ps after the mean at SS, and the sign-off found every port
-register of ``clk`` within 16.6 ps of it.
+sink of ``clk`` lies 36.7 ps after the mean at SS, and the sign-off found every port
+register of ``clk`` within 16.4 ps of it.
 
 
 Port budgets
@@ -196,7 +198,7 @@ gives it as the model's mean. On release 1.1's layout, with ideal clocks at SS, 
 written file gave the same setup and hold slack as its mode's file in ``constraints/`` at
 every endpoint (``make own-view_sdc RUN=eco``).
 
-The project's checks on the views and on the final layout give (run 013):
+The project's checks on the views and on the final layout give (run 018):
 
 ========================================  ============================================
 check                                     result
@@ -214,8 +216,8 @@ specification sets no limit:
 =====  ======  ==================  ==================  ==========================
 layer  wires   mean track share    worst cut           straps and wires there
 =====  ======  ==================  ==================  ==========================
-M6     12,028  17.3%               28.0%               52.8%
-M7     3,793   5.5%                13.1%               37.9%
+M6     12,450  17.6%               29.0%               53.7%
+M7     4,017   5.6%                13.7%               38.6%
 =====  ======  ==================  ==================  ==========================
 
 ``make own-model_budget`` reads both models and checks every port group against the
@@ -303,7 +305,7 @@ chains     clock         flip-flops      inverting
 That is 8,555 scan flip-flops and no plain flip-flop. Chain 4 lost the walker's sampled
 store flag in release 1.1's ECO, which bridged its neighbours, so it now inverts. In
 release 1.0 every ``clk`` chain held 1,172 flip-flops and none inverted. The same check
-shifted random bits through all eight chains in simulation with no mismatch (run 015).
+shifted random bits through all eight chains in simulation with no mismatch (run 018).
 
 
 Power
@@ -370,7 +372,7 @@ chain-head SRAMs near the north edge, which draw their current at their own supp
 
    Static drop map
 
-   Static drop of VDD (west panel) and VSS (east panel) of run 013 in 1 um bins, north
+   Static drop of VDD (west panel) and VSS (east panel) of run 018 in 1 um bins, north
    up, from no drop (dark blue) to the 21 mV limit (red). Grey bins hold no grid node
    (the SRAMs), and the squares are the feed points.
 
@@ -381,48 +383,50 @@ Metal stack
 The stack has seven metals and the GDS has no shape above M7. M6 and M7 carry both
 the block's power straps and its signals, including the read-data return path
 above the macro row. Straps take 24.8% of the M6 tracks and 24.9% of the M7 tracks, and
-at the busiest cut straps and signal wires together take 52.8% of M6 (run 013), so the
+at the busiest cut straps and signal wires together take 53.7% of M6 (run 018), so the
 chip has no routing tracks over the block. Pins are on the block's edges only.
 
 
 Limits and open items
 ---------------------
 
-Release 1.0 was signed off on this layout (run 014): SIGNOFF PASS under the release
-bars with 30 checks passed and nothing pending, and all eleven own checks passing. The
-worst slacks are +97.6 ps setup at SS and +10.2 ps hold at FF in ``func``, and +4.43 ns
-setup in ``shift``. The layout of run 014 equals that of run 013 byte for byte. The
-items below are open or limit what the figures mean.
+Release 1.1 was signed off on its ECO layout (run 018): SIGNOFF PASS with 30 checks
+passed, its frozen table and goals included, nothing pending, and all thirteen own
+checks passing. The worst slacks are +92.5 ps setup at SS and +10.2 ps hold at FF in
+``func``, and +4.43 ns setup in ``shift``. The items below are open or limit what the
+figures mean.
 
 * Hold at FF has 10.2 ps of margin, on a scan path inside ``u_config_sync``.
 * The SRAM macros have typical-only views. Every timing arc through an SRAM, the SRAM
   hold margins, the power and the IR drop are estimates.
 * The SRAMs are black boxes in sign-off DRC and LVS, taken as their LEF pins, and the kit
   has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no
-  device was extracted. The DRC deck ran on 77 of the die's 384 windows.
+  device was extracted. The DRC deck ran on 77 of the die's 384 windows, and the
+  sign-off leaves out 92,951 markers in 13 rules that stock blocks break too.
 * The back-to-back way SRAMs are 0.074 um apart, which holds the 0.072 um M4 spacing
   between their obstructions, and the router's own check ends without a marker (run
   013). Against a real SRAM layout this rests on the abstract's obstructions.
-* VSS uses 97% of the 3% static drop allowed at this level, and the chip's own drop adds
-  to it.
-* The models' output arcs are early (16 to 36 ps at SS on run 012), and the comparison
-  has not been repeated on runs 013 and 014.
-* The equality of the views' SDC files with the block's own constraints at every
-  endpoint was shown on run 012 and has not been repeated on runs 013 and 014.
-* The committed abstract and models equal the views built from run 014, which the
-  sign-off's rebuilt check confirmed.
-* The models leave out path exceptions with ``-to``, so arcs between ``clk`` and
-  ``ring_clk`` can be tighter than signed off. One extraction serves both corners.
+* VSS uses 97% of the 3% static drop allowed at this level with the required feed, and
+  the chip's own drop adds to it. With the two arrays swapped VDD exceeds the limit
+  (section Power).
+* The models' arcs are the block's own timing, none optimistic against it (run 018), but
+  the check and the models are timed by the same router with the same method, at one
+  condition (80 ps, 5 fF). The models leave out path exceptions with ``-to``, so arcs
+  between ``clk`` and ``ring_clk`` can be tighter than signed off. One extraction serves
+  both corners.
+* The committed abstract and models equal the views built from run 018's layout, which
+  the sign-off's rebuilt check confirmed. Release 1.0's are kept in
+  ``views/release_1.0/``.
 * The sign-off's comparison with the RTL holds ``scan_en`` at 0, leaves out the scan
-  outputs and rests one register, ``u_walker.tag_parity``, on 64 random runs of 20,000
-  cycles. ``make equiv_final`` proved all 1,483 compare points of the run 013 final
-  netlist against the RTL, that register's eight included, also with ``scan_en`` at 0
+  outputs and rests one register, ``u_walker.tag_parity``, on 20,000 random cycles.
+  ``make equiv_final`` proved all 1,483 compare points of release 1.1's final netlist
+  against the patched RTL, that register's eight included, also with ``scan_en`` at 0
   and without the scan outputs.
-* Every drawn mutant is caught (30 of 30, and 20 of 20 in control logic, run 014). A
-  fault planted on the path of ``u_walker.tag_parity`` itself ended undecided after 12
-  minutes rather than refuted, so ``make equiv_final`` fails on such a fault as not
-  proven, without naming the difference.
+* Every drawn mutant is caught (30 of 30, and 20 of 20 in control logic, run 018), but
+  none fell into the store-flag logic of release 1.1. A fault planted on the path of
+  ``u_walker.tag_parity`` itself ended undecided after 12 minutes on release 1.0 rather
+  than refuted, so ``make equiv_final`` fails on such a fault as not proven, without
+  naming the difference.
 * The sign-off allows twelve bench runs, so the random test runs at one seed.
 * A purge takes effect one cycle after its handshake, so a stale walk may send one more
-  read, and a repeated walk does not resample the store flag (both in *Jambolan-TLB
-  interface*).
+  read (in *Jambolan-TLB interface*).

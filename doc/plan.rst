@@ -629,7 +629,9 @@ of the entry that the walk holds. ``make gds RUN=eco`` then runs these steps:
    is bridged, and every gate left without a load is swept.
 #. ``flow/eco.tcl`` applies the patch to release 1.0's final database, places the new
    cells between the cells that they connect, and legalizes them with every start cell
-   locked and marked dont_touch. It repairs the new cones on global routes (setup margin
+   locked and marked dont_touch, and every start net that gains no load of the new cones
+   dont_touch too, so that repair buffers no start path. It repairs the new cones on
+   global routes (setup margin
    30 ps, hold margin just under zero so that no start path is padded), routes the changed
    nets incrementally, repairs again on extracted wires, and fills.
 #. The stock flow's final report and GDS merge run on the result (flow variant ``eco``).

@@ -1,0 +1,98 @@
+018 Recorded sign-off and release 1.1
+=====================================
+
+Release 1.1 is the ECO of run 015 on release 1.0's routed database, with the models of
+run 017. Between run 015 and this run the ECO script changed in one respect (commit
+09c296c): besides every start cell, every start net that gains no load of the new cones
+stays dont_touch through repair. Without that, repair on global routes buffered a start
+net (``_003349_``) whose estimate differed from its extraction, and the new wire shifted
+hold elsewhere: on the layout of run 015 the sign-off command's slack check
+(``--only slack``) gave 7.05 ps of hold at FF. With the rule it gives 10.2 ps, as in
+release 1.0, and the ECO adds 213 cells instead of 232 and reroutes 500 nets instead of
+538.
+
+Recorded run
+------------
+
+Commit 849de77 was cloned into an empty folder with ``build/`` linked to an empty
+folder, and built and signed off with::
+
+    make signoff SIGNOFF_ARGS=--record
+
+The flow rebuilt release 1.0's database from scratch, with a final DEF equal byte for
+byte to run 014's (sha256 ``0c761328...``), then the ECO, whose final DEF was the same as
+in every earlier build of this script (sha256 ``f099ca7f...``), and the views of both.
+The whole command took 86 minutes, of which the sign-off command took 59 and the own
+checks 8. The sign-off command ended with::
+
+    SIGNOFF PASS jambolan_tlb_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+It wrote release 1.1's figures to ``runs/signoff.csv``, committed as written in 6671546.
+The own checks passed 13 of 13 and the drop map was drawn. The make still ended with
+exit status 2: ``tee`` could not open the sign-off log in ``build/signoff/``, which did
+not exist yet on a clean checkout, and the pipeline took its status. Commit e73d78b makes
+the folder first.
+
+Excerpts of the recorded run
+----------------------------
+
+::
+
+    frozen   ports        0 changes
+    frozen   pins         0 changes
+    frozen   pin_order    0 changes
+    frozen   outline      0 changes
+    frozen   clock_tree   0 changes   (note: frozen.except allows 1 changes)
+    frozen   placement    0 changes   (note: frozen.except allows 63 changes)
+    frozen   listed       0 frozen.except names that match no change
+    goals    cells_added     213 (at most 288)
+    goals    cells_removed   63 (at most 63)
+    goals    cells_moved     0 (at most 0)
+    goals    nets_rerouted   500 (at most 660)
+    goals    bench_lookups_per_cycle 1.51 (at least 1.4)
+    goals    die_area_um2    36590 (at most 36600)
+    setup/func/SS   0.09247 ns, u_walker.beat_next[4]$_DFF_P_/QN to u_walker.request_address[32]$_DFFE_PP_/D
+    hold/func/FF    0.0102 ns, u_config_sync.counter_hold[15]$_DFFE_PP_/QN to u_config_sync.counter_hold[43]$_DFFE_PP_/SI
+    setup/shift/SS  4.432 ns, ring_in_valid to u_ring_node.out_check[6]$_DFFE_PP_/D
+    drop/VDD        1.8 % (at most 3), 12.6 mV at u_walker.u_chain_cache.g_way[1].u_sram.u_macro (165.5, 142.56)
+    drop/VSS        2.9179 % (at most 3), 20.4 mV at u_walker.u_chain_cache.g_way[0].u_sram.u_macro (140.768, 142.176)
+    lines           99.446 % (at least 90), 897 of 902 covered
+    branches        98.78 % (at least 90), 405 of 410 covered
+    mutants all     100 % (at least 85), 30 of 30 caught (2 others proved equivalent, 1 set aside)
+    mutants control 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+    equiv registers 8555 of 8555 registers' next states proved equal to the synthesised netlist
+    rebuilt         views/jambolan_tlb.lef equals build/views_eco/jambolan_tlb.lef
+    rebuilt         views/jambolan_tlb_ss.lib, _ff.lib: 0 entries differ from build/views_eco/
+    routing rules   0 violations
+    lvs opens       0 of 52884 nets open
+    clocks          port_skew/func/SS/clk 0.016425 ns (at most 0.05555), 0 of 570 port registers over
+
+Of the 213 added cells, 127 carry the names of the patch's copied gates, 24 were written
+by repair's remapping of the new cones and 62 are repair buffers (49 for timing, 13 for
+slew); filler and decap cells are not counted. The 63 removed cells are exactly the
+``except`` list. The flow's own estimate after the ECO was +81.5 ps setup at SS and
++10.4 ps hold at FF; the sign-off's is +92.5 ps and +10.2 ps.
+
+Own checks::
+
+    floorplan_scan: 26 passed, 0 failed
+    slvt_share 0.9% (limit 35%) PASS
+    strap_share 24.9% (M6 24.8%, M7 24.9%, limit 30%) PASS
+    gds_stack 0 shapes above M7 in jambolan_tlb PASS
+    lef_stack 0 shapes above M7, 0 pin shapes blocked PASS
+    clock_tree latency 281.9 ps (slow clk, limit 350), skew 64.7 ps (slow clk, limit 80) PASS
+    scan_shift 8 chains, 8555 flip-flops, lengths 352 to 1172 PASS
+    xprop rtl seed 1: 1351 clk samples, 141 ring_clk samples, 0 unknown PASS
+    xprop netlist seed 1: 1351 clk samples, 141 ring_clk samples, 0 unknown PASS
+    equiv_final: 1483 of 1483 compare points proven, 0 unproven, u_walker.tag_parity proven PASS
+    model_budget 2 models: 0 groups over their share, 0 groups missing, 0 arcs outside the budgets PASS
+    model_arcs 5128 arcs at 80 ps and 5 fF, 0 failed PASS
+    view_sdc func, shift: 0 differences PASS
+    own checks: 13 passed, 0 failed
+
+``model_arcs`` gave a largest pessimism of 1.117 ps (SS setup, ``op_req_va[47]``), and its
+bad case (the rising clock-to-output table of ``if_req_ready`` at 0) failed as it must,
+752.994 ps optimistic. ``view_sdc`` compared 18,432 setup and 18,422 hold endpoints in
+``func`` and 18,440 and 18,430 in ``shift``, and its bad case (100 ps of input delay on
+``rst_n``) failed at ``u_core_reset_sync.stage1``. The drop map gives 12.6 mV on VDD and
+20.4 mV on VSS at the same points as the sign-off.
