@@ -337,8 +337,8 @@ ideal supplies at the feed points and the 77.2 mW of the workload run at TT, giv
 =========================  ================  ================  =====================
 feed                       VDD               VSS               run
 =========================  ================  ================  =====================
-as required (signed off)   12.6 mV, 1.80%    20.4 mV, 2.92%    014, repeated in 016
-arrays swapped             21.6 mV, 3.08%    11.8 mV, 1.69%    016
+as required (signed off)   12.6 mV, 1.80%    20.4 mV, 2.92%    018
+arrays swapped             21.6 mV, 3.09%    11.8 mV, 1.69%    018
 =========================  ================  ================  =====================
 
 With the arrays swapped (VDD from (40, 40) um, VSS from (20, 20) um), VDD has the 15
@@ -347,7 +347,8 @@ that feed. In both cases the worst point of the rail with 15 sites lies in chain
 SRAM way 0 near the north edge, because that array has no site north of y = 120 um or
 east of x = 201 um. The worst point of the rail with 24 sites lies in chain-head way 1.
 The same 15-site array drops 1.2 mV more on VDD than on VSS, and the cause has not been
-analysed. Both runs were made on the release 1.0 layout.
+analysed. Both runs were made on release 1.1's layout. On release 1.0's layout the same
+two feeds gave 1.80% and 2.92%, and 3.08% and 1.69% (runs 014 and 016).
 
 A chip that can't provide this feed must write its own contact points in the form of
 ``signoff/power_sources.toml`` and run the block's drop check with them

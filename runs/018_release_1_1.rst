@@ -96,3 +96,21 @@ bad case (the rising clock-to-output table of ``if_req_ready`` at 0) failed as i
 ``func`` and 18,440 and 18,430 in ``shift``, and its bad case (100 ps of input delay on
 ``rst_n``) failed at ``u_core_reset_sync.stage1``. The drop map gives 12.6 mV on VDD and
 20.4 mV on VSS at the same points as the sign-off.
+
+Drop with the arrays swapped, on release 1.1's layout
+-----------------------------------------------------
+
+Run 016 measured the swapped feed on release 1.0's layout. On the recorded run's build
+of release 1.1 the same drop check ran with its own output folder::
+
+    signoff run signoff/jambolan_tlb_eco.toml -D feed=signoff/power_sources_swapped.toml --only ir --out build/signoff/ir_swapped_eco
+
+It took 21 minutes, beside another sign-off run, and ended SIGNOFF FAIL, as it must
+with this feed::
+
+    FAIL  ir           1 of 2 items passed, 1287 s
+            fail drop/VDD: 3.0851 % (at most 3), 21.6 mV at u_walker.u_chain_cache.g_way[0].u_sram.u_macro (140.768, 142.56)
+    drop/VSS | 1.6859 % (at most 3), 11.8 mV at u_walker.u_chain_cache.g_way[1].u_sram.u_macro (165.5, 142.176)
+
+With the required feed the recorded run gave 1.80% on VDD and 2.92% on VSS. The ECO's
+cells moved the drops by under 0.01 points against release 1.0's (runs 014 and 016).

@@ -62,8 +62,8 @@ Release 1.1 also closes three findings of the review of release 1.0:
   endpoint of both modes.
 - Releases are named by commit.
 - The chip's supply feed is stated as a requirement in the integration notes.
-  With the two bump arrays swapped, VDD drops 3.08% and fails the 3% limit
-  (run 016).
+  With the two bump arrays swapped, VDD drops 3.09% and fails the 3% limit
+  (run 018; 3.08% on release 1.0's layout, run 016).
 
 **Release 1.0** is commit f5f3a41. It passed `make signoff
 SIGNOFF_ARGS=--release` on a clean checkout (runs/014). Its configuration is
@@ -125,7 +125,7 @@ Closed:
 - Timing models without an optimistic arc, and the views' SDC files equal to
   `constraints/` in slack at every endpoint.
 - The supply feed stated as a requirement on the chip, with the drop of both
-  feeds (run 016).
+  feeds (runs 016 and 018).
 
 The `walks` run checks the store-flag rule in two steps. In the first, a
 load's entry beat is held while a store joins its walk, and the beat is then
@@ -144,8 +144,7 @@ Open and known weaknesses:
 
 - Hold at FF has 10.2 ps of margin, on a scan path inside `u_config_sync` (run 018). VSS static drop has 0.6 mV (2.92% of
   the 3%), and it holds only with the feed that the integration notes
-  require; with the two bump arrays swapped VDD fails at 3.08% (run 016,
-  on the release 1.0 layout).
+  require; with the two bump arrays swapped VDD fails at 3.09% (run 018).
 - No drawn mutant fell into the store-flag logic, so the mutant score says
   nothing about the new steps. RTL variants built outside the repository (a
   flag read a cycle late or early, a walker that ignores `prot[1]`) each
