@@ -114,3 +114,31 @@ with this feed::
 
 With the required feed the recorded run gave 1.80% on VDD and 2.92% on VSS. The ECO's
 cells moved the drops by under 0.01 points against release 1.0's (runs 014 and 016).
+
+Release 1.0's configuration on the same build
+---------------------------------------------
+
+On the recorded run's checkout (moved to commit 6671546, which changes no input of the
+flow), release 1.0's configuration was signed off again with::
+
+    make signoff_release_1_0
+
+The databases and views were up to date, so the run went straight to the sign-off
+command. It ran for 74 minutes, beside the drop run above and a CI run, and ended
+with::
+
+    SIGNOFF PASS jambolan_tlb: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its record check compared all 15 recorded figures of release 1.0 and found each equal
+to run 014's (setup 0.097647 ns, hold 0.010201 ns, 44,751 synthesized cells among
+them). The rebuilt check found ``views/release_1.0/`` equal to the views just built.
+The own checks passed 13 of 13 on release 1.0's layout, ``model_arcs`` and ``view_sdc``
+included, and the make ended with status 0::
+
+    slvt_share 0.7% (limit 35%) PASS
+    clock_tree latency 281.9 ps (slow clk, limit 350), skew 64.8 ps (slow clk, limit 80) PASS
+    scan_shift 8 chains, 8556 flip-flops, lengths 352 to 1172 PASS
+    equiv_final: 1483 of 1483 compare points proven, 0 unproven, u_walker.tag_parity proven PASS
+    model_arcs 5128 arcs at 80 ps and 5 fF, 0 failed PASS
+    view_sdc func, shift: 0 differences PASS
+    own checks: 13 passed, 0 failed

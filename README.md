@@ -68,7 +68,9 @@ Release 1.1 also closes three findings of the review of release 1.0:
 **Release 1.0** is commit f5f3a41. It passed `make signoff
 SIGNOFF_ARGS=--release` on a clean checkout (runs/014). Its configuration is
 `signoff/jambolan_tlb.toml`, signed off by `make signoff_release_1_0`, and
-its views are kept in `views/release_1.0/`.
+its views are kept in `views/release_1.0/`. On run 018's build that target
+gave SIGNOFF PASS again (30 checks passed, every recorded figure equal to run
+014's) with all 13 own checks passing.
 
 ## Targets and results of release 1.1
 
@@ -179,8 +181,8 @@ command on release 1.1's sources, the patched RTL and bench (`lock`,
 detailed placement, equivalence of the placed netlist with the RTL, the
 early sign-off on the placed DEF, the floorplan and scan check, and the
 project's checks on their bad inputs. `.ci/run` on a clean checkout of
-commit 203f3fc, with an empty HOME, passed 7 of 7 steps in 13 minutes 51
-seconds.
+commit 51007a2, with an empty HOME, passed 7 of 7 steps in 18 minutes
+(beside a sign-off run).
 
 | target | what it does |
 |---|---|
