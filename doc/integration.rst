@@ -392,8 +392,8 @@ Limits and open items
 ---------------------
 
 Release 1.1 was signed off on its ECO layout (run 018): SIGNOFF PASS with 30 checks
-passed, its frozen table and goals included, nothing pending, and all thirteen own
-checks passing. The worst slacks are +92.5 ps setup at SS and +10.2 ps hold at FF in
+passed in the recorded run and 31 under the release bars, its frozen table and goals
+included, nothing pending, and all thirteen own checks passing in both. The worst slacks are +92.5 ps setup at SS and +10.2 ps hold at FF in
 ``func``, and +4.43 ns setup in ``shift``. The items below are open or limit what the
 figures mean.
 

@@ -97,6 +97,30 @@ bad case (the rising clock-to-output table of ``if_req_ready`` at 0) failed as i
 ``rst_n``) failed at ``u_core_reset_sync.stage1``. The drop map gives 12.6 mV on VDD and
 20.4 mV on VSS at the same points as the sign-off.
 
+Release run
+-----------
+
+Commit 51007a2, which holds the record above and the release documents, was cloned
+into an empty folder with ``build/`` linked to an empty folder, and built and signed
+off under the release bars with::
+
+    make signoff SIGNOFF_ARGS=--release
+
+The flow rebuilt release 1.0's final DEF (sha256 ``0c761328...``) and the ECO's
+(``f099ca7f...``) byte for byte, and the views equal to the committed ones. The whole
+command took 95 minutes, of which the sign-off command took 65. It started after the
+sign-off command of release 1.0's run below had ended, while that run's own checks were
+still running. It ended with::
+
+    SIGNOFF PASS jambolan_tlb_eco: 31 passed; not applicable: antenna, levels, faults
+
+Its record check compared all 15 figures with the recorded run and found each equal
+(setup 0.09247 ns, hold 0.0102 ns, 45,043 synthesized cells, 77.231 mW among them). The
+frozen check and the goals gave the same figures as the recorded run (0 changes to each
+kept item; 213 added, 63 removed, 0 moved, 500 nets rerouted). The own checks passed 13
+of 13 with the same lines as above, the drop map equals the committed one byte for
+byte, and the make ended with status 0. Release 1.1 is commit 51007a2.
+
 Drop with the arrays swapped, on release 1.1's layout
 -----------------------------------------------------
 
@@ -124,8 +148,8 @@ flow), release 1.0's configuration was signed off again with::
     make signoff_release_1_0
 
 The databases and views were up to date, so the run went straight to the sign-off
-command. It ran for 74 minutes, beside the drop run above and a CI run, and ended
-with::
+command. It ran for 66 minutes (the whole make for 74), beside the drop run above and a
+CI run, and ended with::
 
     SIGNOFF PASS jambolan_tlb: 30 passed; not applicable: frozen, antenna, levels, faults
 

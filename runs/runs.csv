@@ -26,5 +26,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 015_eco_store_flag (make gds RUN=eco),2026-12-21,89611d8,ECO final (layout checks of the sign-off pass),81.4 (flow estimate SS),0,10.4 (flow estimate FF),0,0,19601 (flow),50980 (release 1.0 50811 with 232 added and 63 removed)
 016_feed_swap (ir only on the release 1.0 layout),2026-12-21,4318a5f,sign-off ir (VDD fails 3.08% with the arrays swapped),,,,,,,
 017_models (views and own checks on the release 1.0 layout),2026-12-21,41331a7,views (model_arcs and view_sdc pass),,,,,,,
-018_release_1_1 (record at 849de77; release run below),2026-12-21,849de77,sign-off (SIGNOFF PASS; make exit 2 from the log folder),92.5 (sign-off SS),0,10.2 (sign-off FF),0,0 (sign-off drc),19597 (flow),50961 (sign-off placed cells)
+018_release_1_1_record (record at 849de77),2026-12-21,849de77,sign-off (SIGNOFF PASS; make exit 2 from the log folder),92.5 (sign-off SS),0,10.2 (sign-off FF),0,0 (sign-off drc),19597 (flow),50961 (sign-off placed cells)
 018_release_1_0_config (make signoff_release_1_0 on the run 018 build),2026-12-21,6671546,sign-off (SIGNOFF PASS; record equal to run 014),97.6 (sign-off SS),0,10.2 (sign-off FF),0,0 (sign-off drc),19585 (flow),50811
+018_release_1_1 (release at 51007a2 from a clean checkout),2026-12-21,51007a2,sign-off (SIGNOFF PASS under the release bars; record equal),92.5 (sign-off SS),0,10.2 (sign-off FF),0,0 (sign-off drc),19597 (flow),50961 (sign-off placed cells)

@@ -21,9 +21,9 @@ the project's own checks in `doc/checks.rst`. Runs are recorded in `runs/`.
 
 Releases are named by their commits; the repository holds no release tags.
 
-**Release 1.1** is the commit that adds the record of run 018 and this
-paragraph; its hash is named here once its release run has passed. It is the
-block's current release. A walk now
+**Release 1.1** is commit 51007a2, the block's current release. It passed
+`make signoff SIGNOFF_ARGS=--release` on a clean checkout with an empty
+`build/` (run 018). A walk now
 reads its miss-queue entry's store flag at its match instead of sampling it
 when it takes the entry, so a store that joins a load's walk in progress gets
 its change bit set by that walk and its replay hits (*Jambolan-TLB
@@ -106,7 +106,10 @@ SIGNOFF_ARGS=--record` on a clean checkout of commit 849de77 with an empty
 `build/`. It gave SIGNOFF PASS with 30 checks passed and all 13 own checks
 passing. The make itself ended with status 2, because `tee` could not open
 the sign-off log in a folder that did not exist yet; commit e73d78b makes the
-folder first.
+folder first. The release run on a clean checkout of commit 51007a2 gave
+SIGNOFF PASS under the release bars (31 checks passed, every figure equal to
+the record), 13 of 13 own checks and make status 0. Later commits change
+only documents and run records.
 
 ## Status
 
