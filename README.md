@@ -131,6 +131,9 @@ Closed:
   `constraints/` in slack at every endpoint.
 - The supply feed stated as a requirement on the chip, with the drop of both
   feeds (runs 016 and 018).
+- Release 1.1 signed off from clean checkouts, recorded and under the release
+  bars, and release 1.0's configuration signed off again on the same build
+  (run 018).
 
 The `walks` run checks the store-flag rule in two steps. In the first, a
 load's entry beat is held while a store joins its walk, and the beat is then
