@@ -23,8 +23,7 @@ Releases are named by their commits; the repository holds no release tags.
 
 **Release 1.1** is commit 51007a2, the block's current release. It passed
 `make signoff SIGNOFF_ARGS=--release` on a clean checkout with an empty
-`build/` (run 018). A walk now
-reads its miss-queue entry's store flag at its match instead of sampling it
+`build/` (run 018). A walk now reads its miss-queue entry's store flag at its match instead of sampling it
 when it takes the entry, so a store that joins a load's walk in progress gets
 its change bit set by that walk and its replay hits (*Jambolan-TLB
 interface*, section Revisions; review finding DR-19). A load and then a store
@@ -45,8 +44,8 @@ changed walker registers into release 1.0's final database (144 gates),
 removes the sampled flag and the 62 gates left without a load, places the new
 cells with every start cell locked, repairs, routes the changed nets and
 fills. The sign-off counts 213 cells added (the patch's gates and repair's
-buffers), 63 removed, 0 moved and 500 nets rerouted (run 018). Ports, pins, outline, power grid, clock tree and every start cell stay
-as they were, which the sign-off's frozen check holds against release 1.0's
+buffers), 63 removed, 0 moved and 500 nets rerouted (run 018). Ports, pins,
+outline, power grid, clock tree and every start cell stay as they were, which the sign-off's frozen check holds against release 1.0's
 final DEF. `make signoff` rebuilds both databases from a clean checkout and
 signs off release 1.1's configuration, `signoff/jambolan_tlb_eco.toml`.
 
@@ -58,7 +57,7 @@ Release 1.1 also closes three findings of the review of release 1.0:
   `rst_n`). The views script now times the block again at every table point.
   A new own check compares every port arc of both models with the block's own
   timing on the same layout, and none is optimistic; the largest pessimism is
-  1.1 ps. The views' SDC files give the same slack as `constraints/` at every
+  1.1 ps (run 018). The views' SDC files give the same slack as `constraints/` at every
   endpoint of both modes.
 - Releases are named by commit.
 - The chip's supply feed is stated as a requirement in the integration notes.
@@ -66,7 +65,7 @@ Release 1.1 also closes three findings of the review of release 1.0:
   (run 018; 3.08% on release 1.0's layout, run 016).
 
 **Release 1.0** is commit f5f3a41. It passed `make signoff
-SIGNOFF_ARGS=--release` on a clean checkout (runs/014). Its configuration is
+SIGNOFF_ARGS=--release` on a clean checkout (run 014). Its configuration is
 `signoff/jambolan_tlb.toml`, signed off by `make signoff_release_1_0`, and
 its views are kept in `views/release_1.0/`. On run 018's build that target
 gave SIGNOFF PASS again (30 checks passed, every recorded figure equal to run
@@ -187,8 +186,8 @@ command on release 1.1's sources, the patched RTL and bench (`lock`,
 detailed placement, equivalence of the placed netlist with the RTL, the
 early sign-off on the placed DEF, the floorplan and scan check, and the
 project's checks on their bad inputs. `.ci/run` on a clean checkout of
-commit 51007a2, with an empty HOME, passed 7 of 7 steps in 18 minutes
-(beside a sign-off run).
+commit 5e44062, with an empty HOME, passed 7 of 7 steps in 16 minutes 24
+seconds; later commits change only the README.
 
 | target | what it does |
 |---|---|
