@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size 48,000 cells; the bar is twice that
-cells = 96000
+# planned size 48,000 cells; synthesis may hold 1.5 times this setting,
+# 96,000 cells, which is twice the plan
+cells = 64000
 
 [limits]
 ir_drop_pct = 3.0
