@@ -2,6 +2,7 @@
 """usage: strap_share.py DEF [--lef TECH_LEF]"""
 
 import argparse
+import bisect
 import math
 import os
 import re
@@ -143,6 +144,29 @@ def read_def(path):
     return core, shapes, text, dbu
 
 
+def read_tracks(text, dbu, rules):
+    # centres of the preferred-direction tracks of each layer, in um
+    grids = {layer: set() for layer in LAYERS}
+    pattern = r"^\s*TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)(?:\s+MASK\s+\d+(?:\s+SAMEMASK)?)?\s+LAYER\s+([^;]+);"
+    statements = re.findall(pattern, text, re.M)
+    if len(statements) != len(re.findall(r"^\s*TRACKS\b", text, re.M)):
+        fail("a TRACKS line of the DEF is not understood")
+    for axis, origin, count, step, names in statements:
+        for layer in names.split():
+            if layer in grids and (axis == "Y") == rules[layer]["horizontal"]:
+                grids[layer].update(int(origin) + index * int(step) for index in range(int(count)))
+    for layer in LAYERS:
+        if not grids[layer]:
+            axis = "Y" if rules[layer]["horizontal"] else "X"
+            fail(f"the DEF has no TRACKS {axis} line for {layer}")
+    return {layer: [position / dbu for position in sorted(grids[layer])] for layer in LAYERS}
+
+
+def grid_in_core(grid, core, rule):
+    low, high = (core[1], core[3]) if rule["horizontal"] else (core[0], core[2])
+    return grid[bisect.bisect_left(grid, low - 1e-6):bisect.bisect_right(grid, high + 1e-6)]
+
+
 # signal wires on M6 and M7 with their width and spacing, None without a NETS section
 def read_wires(text, dbu, rules):
     start = re.search(r"^\s*NETS\s+\d+\s*;", text, re.M)
@@ -218,11 +242,11 @@ def read_wires(text, dbu, rules):
 
 # tracks of one layer under signal wires, on average and at the worst cut,
 # and under straps and wires together
-def signal_use(wires, core, rule, straps):
+def signal_use(wires, core, rule, straps, grid):
     horizontal = rule["horizontal"]
     low, high = (core[1], core[3]) if horizontal else (core[0], core[2])
     start, end = (core[0], core[2]) if horizontal else (core[1], core[3])
-    capacity = math.floor((high - low) / rule["pitch"] + 1e-9)
+    capacity = len(grid)
 
     # wires along the tracks, merged on each centre line
     lines = {}
@@ -284,7 +308,7 @@ def signal_use(wires, core, rule, straps):
         while piece < len(pieces) and pieces[piece][1] <= cut:
             piece += 1
         signal = pieces[piece][2] if piece < len(pieces) and pieces[piece][0] <= cut else 0
-        strap, _ = strap_tracks(spans, cut, rule)
+        strap, _ = strap_tracks(spans, cut, rule, grid)
         if signal > worst_signal[0]:
             worst_signal = (signal, cut)
         if signal + strap > worst_both[0] + worst_both[1]:
@@ -293,8 +317,9 @@ def signal_use(wires, core, rule, straps):
             "worst": worst_signal, "both": worst_both}
 
 
-def strap_tracks(spans, cut, rule):
-    # straps that cross the cut, merged where they touch, with their spacing
+def strap_tracks(spans, cut, rule, grid):
+    # straps that cross the cut, merged where they touch, and the tracks
+    # on which a minimum-width wire would sit closer to them than their spacing
     intervals = sorted(span[2] for span in spans if span[0] <= cut < span[1])
     merged = []
     for a, b in intervals:
@@ -302,11 +327,16 @@ def strap_tracks(spans, cut, rule):
             merged[-1][1] = max(merged[-1][1], b)
         else:
             merged.append([a, b])
-    tracks = sum(math.ceil((b - a + spacing_for(rule, b - a)) / rule["pitch"] - 1e-9) for a, b in merged)
-    return tracks, len(merged)
+    blocked = set()
+    for a, b in merged:
+        reach = spacing_for(rule, b - a) + rule["width"] / 2
+        first = bisect.bisect_right(grid, a - reach + 1e-6)
+        last = bisect.bisect_left(grid, b + reach - 1e-6)
+        blocked.update(range(first, last))
+    return len(blocked), len(merged)
 
 
-def worst_cut(shapes, core, rule):
+def worst_cut(shapes, core, rule, grid):
     # tracks of a horizontal layer are counted along a vertical cut, and the
     # worst cut across the core is taken
     horizontal = rule["horizontal"]
@@ -319,14 +349,13 @@ def worst_cut(shapes, core, rule):
         if across[1] > across[0] and along[1] > start and along[0] < end:
             spans.append((max(along[0], start), min(along[1], end), across))
     edges = sorted({start, end} | {span[0] for span in spans} | {span[1] for span in spans})
-    capacity = math.floor((high - low) / rule["pitch"] + 1e-9)
     worst = (0, 0, start)
     for left, right in zip(edges, edges[1:]):
         cut = (left + right) / 2
-        tracks, straps = strap_tracks(spans, cut, rule)
+        tracks, straps = strap_tracks(spans, cut, rule, grid)
         if tracks > worst[0]:
             worst = (tracks, straps, cut)
-    return worst, capacity
+    return worst, len(grid)
 
 
 def main():
@@ -345,12 +374,21 @@ def main():
     except (ValueError, IndexError, KeyError) as error:
         fail(f"signal wiring of {args.def_file} not understood ({error})")
     print(f"core ({core[0]:.3f} {core[1]:.3f}) ({core[2]:.3f} {core[3]:.3f}) um")
+
+    grids = {}
+    for layer, grid in read_tracks(text, dbu, rules).items():
+        grids[layer] = grid_in_core(grid, core, rules[layer])
+        if not grids[layer]:
+            fail(f"no {layer} track lies in the core")
+        axis = "y" if rules[layer]["horizontal"] else "x"
+        print(f"{layer} tracks at {axis} = {grid[0]:.3f} to {grid[-1]:.3f} um, {len(grid)} tracks,"
+              f" {len(grids[layer])} in the core")
     print(f"{'layer':6} {'pitch um':>9} {'straps':>7} {'tracks':>7} {'capacity':>9} {'share':>7}")
 
     shares = {}
     for layer in LAYERS:
         rule = rules[layer]
-        (tracks, straps, cut), capacity = worst_cut(shapes[layer], core, rule)
+        (tracks, straps, cut), capacity = worst_cut(shapes[layer], core, rule, grids[layer])
         if straps == 0:
             print(f"strap_share: no {layer} straps in the core")
             print(f"strap_share FAIL (no {layer} straps, limit {LIMIT_PERCENT:g}%)")
@@ -367,7 +405,7 @@ def main():
         print(f"{'layer':6} {'wires':>7} {'mean':>7} {'worst cut':>10} {'straps and wires there':>23}")
         for layer in LAYERS:
             rule = rules[layer]
-            use = signal_use([wire for wire in wires if wire[0] == layer], core, rule, shapes[layer])
+            use = signal_use([wire for wire in wires if wire[0] == layer], core, rule, shapes[layer], grids[layer])
             axis = "x" if rule["horizontal"] else "y"
             strap, signal, cut = use["both"]
             print(f"{layer:6} {use['wires']:7d} {use['mean']:6.1f}% {100.0 * use['worst'][0] / use['capacity']:9.1f}%"

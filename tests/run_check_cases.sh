@@ -43,8 +43,13 @@ expect_pass() {
 expect_fail slvt_share '^slvt_share 40\.0% \(limit 35%\) FAIL$' \
     python3 checks/slvt_share.py "$cases/slvt_share_40pct.v"
 
-expect_fail strap_share '^strap_share 35\.3% \(M6 35\.3%, M7 19\.2%, limit 30%\) FAIL$' \
+expect_fail strap_share '^strap_share 39\.7% \(M6 39\.7%, M7 21\.8%, limit 30%\) FAIL$' \
     python3 checks/strap_share.py "$cases/strap_share_35pct.def"
+grep -v '^TRACKS' "$cases/strap_share_35pct.def" > "$work/strap_share_no_tracks.def"
+expect_fail strap_share_no_tracks '^strap_share FAIL \(not measured\)$' \
+    python3 checks/strap_share.py "$work/strap_share_no_tracks.def"
+expect_fail strap_share_grid '^strap_share 32\.6% \(M6 32\.6%, M7 32\.4%, limit 30%\) FAIL$' \
+    python3 checks/strap_share.py "$cases/strap_share_grid.def"
 
 "$python" "$cases/gds_stack_m8.py" "$work/gds_stack_m8.gds" || failures=$((failures + 1))
 expect_fail gds_stack '^gds_stack 1 shapes above M7 in gds_stack_case FAIL$' \
@@ -56,10 +61,10 @@ expect_fail lef_stack '^lef_stack 1 shapes above M7, 1 pin shapes blocked FAIL$'
 # the signal wires of a DEF are measured beside its straps, and a DEF
 # without them can't be measured
 expect_pass strap_share_signals_control python3 checks/strap_share.py "$cases/strap_share_signals.def"
-grep -q '^M6 *4 *2\.6% *3\.2% *16\.0%' "$work/strap_share_signals_control.log" \
-    || { echo "MISS  strap_share_signals_control: M6 signal figures not 4 wires, 2.6%, 3.2%, 16.0%"; failures=$((failures + 1)); }
+grep -q '^M6 *4 *2\.6% *3\.2% *17\.3%' "$work/strap_share_signals_control.log" \
+    || { echo "MISS  strap_share_signals_control: M6 signal figures not 4 wires, 2.6%, 3.2%, 17.3%"; failures=$((failures + 1)); }
 sed '/^NETS/,/^END NETS/d' "$cases/strap_share_signals.def" > "$work/strap_share_no_nets.def"
-expect_fail strap_share_signals '^strap_share 12\.8% \(M6 12\.8%, M7 6\.4%, limit 30%\) FAIL \(signal wires not measured\)$' \
+expect_fail strap_share_signals '^strap_share 14\.1% \(M6 14\.1%, M7 7\.1%, limit 30%\) FAIL \(signal wires not measured\)$' \
     python3 checks/strap_share.py "$work/strap_share_no_nets.def"
 
 # l2_req_valid is over its share; with both rows of its rising table 100 ps

@@ -4,6 +4,8 @@ BUSBITCHARS "[]" ;
 DESIGN strap_share_case ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 12000 12000 ) ;
+TRACKS Y 16 DO 187 STEP 64 LAYER M6 ;
+TRACKS X 16 DO 187 STEP 64 LAYER M7 ;
 ROW ROW_0 asap7sc7p5t 1000 1000 N DO 185 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 1000 1270 FS DO 185 BY 1 STEP 54 0 ;
 ROW ROW_2 asap7sc7p5t 1000 1540 N DO 185 BY 1 STEP 54 0 ;
