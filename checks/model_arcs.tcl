@@ -1,4 +1,5 @@
 set corner $::env(MODEL_ARCS_CORNER)
+set point $::env(MODEL_ARCS_POINT)
 set_thread_count $::env(VIEWS_THREADS)
 
 # layout and the corner's libraries
@@ -18,18 +19,39 @@ read_sdc $::env(MODEL_ARCS_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(MODEL_ARCS_SPEF)
 
-# conditions at which the chip reads the model
-# The model carries no clock uncertainty, because the chip's clock brings its
-# own, so the block is timed without it too.
+# no clock uncertainty
+# The model carries none, because the chip's clock brings its own, so the
+# block is timed without it too.
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
-set_input_transition $::env(MODEL_ARCS_SLEW) [all_inputs]
-set_load $::env(MODEL_ARCS_LOAD) [all_outputs]
+
+# slew of every input and load of every output at this point
+set in [open $::env(MODEL_ARCS_CONDITIONS)]
+set lines [split [string trimright [read $in] "\n"] "\n"]
+close $in
+if {[lindex $lines end] ne "end"} {
+    error "$::env(MODEL_ARCS_CONDITIONS) is cut short"
+}
+set conditions {}
+set current ""
+foreach line [lrange $lines 0 end-1] {
+    if {[regexp {^point (\S+)$} $line -> current]} {
+        continue
+    }
+    if {![regexp {^(slew|load) (\S+) (\S+)$} $line -> what name value] || ![string is double -strict $value]} {
+        error "$::env(MODEL_ARCS_CONDITIONS): line not understood: $line"
+    }
+    if {$current eq $point} {
+        dict set conditions $name [list $what $value]
+    }
+}
+if {![dict size $conditions]} {
+    error "$::env(MODEL_ARCS_CONDITIONS) has no point $point"
+}
 
 set out [open $::env(MODEL_ARCS_OUT) w]
 puts $out "corner $corner"
-puts $out "slew $::env(MODEL_ARCS_SLEW)"
-puts $out "load $::env(MODEL_ARCS_LOAD)"
+puts $out "point $point"
 
 # ports of the netlist
 set clock_ports {}
@@ -51,6 +73,19 @@ foreach port [get_ports *] {
         lappend outputs $port
     }
     puts $out "port $name $direction"
+    if {$direction in {input output clock}} {
+        set what [expr {$direction eq "output" ? "load" : "slew"}]
+        if {![dict exists $conditions $name] || [lindex [dict get $conditions $name] 0] ne $what} {
+            error "$name has no $what at point $point"
+        }
+        set value [lindex [dict get $conditions $name] 1]
+        if {$what eq "slew"} {
+            set_input_transition $value $port
+        } else {
+            set_load $value $port
+        }
+        puts $out "$what $name $value"
+    }
 }
 
 # worst path of each path group

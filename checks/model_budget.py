@@ -2,10 +2,13 @@
 """usage: model_budget.py LIBERTY... [--design design.json] [--slew PS] [--load FF]"""
 
 import argparse
-import bisect
 import json
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from timing_files import Library, Unreadable, stop  # noqa: E402
 
 # share of the period that the port budgets leave inside the block
 GROUPS = (("if_", "clk", 65), ("op_", "clk", 65), ("l2_", "clk", 50), ("pg_", "clk", 55), ("ring_", "ring_clk", 60))
@@ -22,109 +25,16 @@ IGNORED = {"hold_rising", "recovery_rising", "removal_rising", "min_pulse_width"
 
 
 def fail(text):
-    print(f"model_budget: {text}")
-    print("model_budget FAIL (not checked)")
-    sys.exit(1)
-
-
-class Group:
-    def __init__(self, kind, args):
-        self.kind, self.args = kind, args
-        self.attributes = {}
-        self.groups = []
-
-    def find(self, kind):
-        return [group for group in self.groups if group.kind == kind]
-
-
-TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[A-Za-z_][\w.\[\]]*|-?[\d.]+(?:[eE][-+]?\d+)?|[(){}:;,]|\S')
-
-
-def parse(text):
-    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
-    text = text.replace("\\\n", " ")
-    tokens = TOKEN.findall(text)
-    position = 0
-
-    def take(expected=None):
-        nonlocal position
-        if position >= len(tokens):
-            raise ValueError("file ends inside a group")
-        token = tokens[position]
-        if expected and token != expected:
-            raise ValueError(f"'{expected}' expected, '{token}' found")
-        position += 1
-        return token
-
-    def body(group):
-        while tokens[position] != "}":
-            name = take()
-            if tokens[position] == ":":
-                take(":")
-                value = []
-                while tokens[position] not in (";", "}") and not (value and tokens[position + 1] in (":", "(")):
-                    value.append(take())
-                if tokens[position] == ";":
-                    take(";")
-                group.attributes[name] = " ".join(value).strip('"')
-            elif tokens[position] == "(":
-                take("(")
-                args = []
-                while tokens[position] != ")":
-                    token = take()
-                    if token != ",":
-                        args.append(token.strip('"'))
-                take(")")
-                if tokens[position] == "{":
-                    take("{")
-                    child = Group(name, args)
-                    body(child)
-                    take("}")
-                    group.groups.append(child)
-                else:
-                    if tokens[position] == ";":
-                        take(";")
-                    group.attributes.setdefault(name, args)
-            else:
-                raise ValueError(f"statement '{name} {tokens[position]}' not understood")
-
-    take("library")
-    take("(")
-    name = take().strip('"')
-    take(")")
-    take("{")
-    library = Group("library", [name])
-    body(library)
-    take("}")
-    return library
-
-
-def numbers(text):
-    return [float(word) for word in text.replace(",", " ").split()]
-
-
-def interpolate(axis, values, point):
-    # linear inside the table, the edge value outside it
-    if len(axis) == 1 or point <= axis[0]:
-        return values[0]
-    if point >= axis[-1]:
-        return values[-1]
-    upper = bisect.bisect_right(axis, point)
-    low, high = axis[upper - 1], axis[upper]
-    share = (point - low) / (high - low)
-    return values[upper - 1] + share * (values[upper] - values[upper - 1])
+    stop("model_budget", text, "not checked")
 
 
 class Model:
     def __init__(self, path, slew, load):
         try:
-            text = open(path).read()
-        except OSError as error:
+            self.liberty = Library(path)
+        except Unreadable as error:
             fail(str(error))
-        try:
-            self.library = parse(text)
-        except (ValueError, IndexError) as error:
-            fail(f"{path} not read: {error}")
+        self.library = self.liberty.library
         self.path = path
         self.time = self.unit(self.library.attributes.get("time_unit"), {"ps": 1.0, "ns": 1000.0}, path)
         capacitance = self.library.attributes.get("capacitive_load_unit")
@@ -133,11 +43,6 @@ class Model:
         self.capacitance = float(capacitance[0]) * {"ff": 1.0, "pf": 1000.0}.get(capacitance[1].lower(), 0)
         if not self.capacitance:
             fail(f"{path}: capacitance unit {capacitance[1]} not known")
-        self.templates = {group.args[0]: group for group in self.library.find("lu_table_template")}
-        cells = self.library.find("cell")
-        if len(cells) != 1:
-            fail(f"{path} holds {len(cells)} cells, not one")
-        self.cell = cells[0]
         self.slew, self.load = slew, load
 
     @staticmethod
@@ -148,49 +53,18 @@ class Model:
         return float(match.group(1)) * scales[match.group(2)]
 
     def pins(self):
-        found = []
-        for group in self.cell.groups:
-            if group.kind == "pin":
-                found.append(group)
-            elif group.kind == "bus":
-                found.extend(group.find("pin"))
-        return found
+        return self.liberty.pins
 
     # a table at the check's slew, and at its load plus the one given, in ps
     def value(self, table, what, load=0.0):
-        name = table.args[0] if table.args else ""
-        values = table.attributes.get("values")
-        if not isinstance(values, list) or not values:
-            raise ValueError(f"{what}: table without values")
-        rows = [numbers(row) for row in values]
-        if name == "scalar":
-            return rows[0][0] * self.time
-        template = self.templates.get(name)
-        if template is None:
-            raise ValueError(f"{what}: template {name} not found")
-        axes = []
-        for number in (1, 2):
-            variable = template.attributes.get(f"variable_{number}")
-            if variable is None:
-                break
-            index = table.attributes.get(f"index_{number}", template.attributes.get(f"index_{number}"))
-            if not isinstance(index, list):
-                raise ValueError(f"{what}: index_{number} not found")
+        def point(variable):
             if variable.endswith("transition"):
-                point = self.slew / self.time
-            elif variable.endswith("capacitance"):
-                point = (self.load + load) / self.capacitance
-            else:
-                raise ValueError(f"{what}: variable {variable} not known")
-            axes.append((numbers(index[0]), point))
-        if len(axes) == 1:
-            if len(rows) != 1 or len(rows[0]) != len(axes[0][0]):
-                raise ValueError(f"{what}: {len(rows[0])} values on an index of {len(axes[0][0])}")
-            return interpolate(axes[0][0], rows[0], axes[0][1]) * self.time
-        if len(rows) != len(axes[0][0]) or any(len(row) != len(axes[1][0]) for row in rows):
-            raise ValueError(f"{what}: table shape does not match its indices")
-        column = [interpolate(axes[1][0], row, axes[1][1]) for row in rows]
-        return interpolate(axes[0][0], column, axes[0][1]) * self.time
+                return self.slew / self.time
+            if variable.endswith("capacitance"):
+                return (self.load + load) / self.capacitance
+            raise ValueError(f"{what}: variable {variable} not known")
+
+        return self.liberty.lookup(table, point, what) * self.time
 
     # earliest and latest clock tree path of a clock pin, rising
     def insertion(self, clock):

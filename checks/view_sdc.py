@@ -3,22 +3,16 @@
 
 import argparse
 import collections
+import os
 import sys
 
-
-class Unreadable(Exception):
-    pass
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from timing_files import Unreadable, report_lines, stop  # noqa: E402
 
 
 def read_slacks(path):
     slacks = collections.defaultdict(list)
-    try:
-        lines = open(path).read().splitlines()
-    except OSError as error:
-        raise Unreadable(str(error))
-    if not lines or lines[-1] != "end":
-        raise Unreadable(f"{path} is cut short")
-    for number, line in enumerate(lines[:-1], 1):
+    for number, line in report_lines(path):
         words = line.split()
         if len(words) != 3 or words[0] not in ("setup", "hold"):
             raise Unreadable(f"{path}:{number}: line not understood: {line}")
@@ -55,10 +49,8 @@ def main():
         try:
             mode, reference_path, written_path = run.split(":")
             found, counts = compare(mode, reference_path, written_path)
-        except (ValueError, Unreadable) as error:
-            print(f"view_sdc: {error}")
-            print("view_sdc FAIL (not compared)")
-            return 1
+        except ValueError as error:
+            stop("view_sdc", error)
         for line in found:
             print(f"FAIL {line}")
         if not counts["setup"] or not counts["hold"]:

@@ -109,15 +109,21 @@ Strap share (strap_share)
 
 The core is the bounding box of the DEF's rows. Every special-net wire on M6 and M7
 (paths, rectangles, and polygons taken as their bounding box) is clipped to the core.
-Vias are not counted. The tracks of a layer are counted along cuts across its
-preferred direction (M6 is horizontal and M7 vertical), one cut between each pair of
-neighbouring strap ends. On each cut the straps that touch or overlap are merged, and a strap of
-width *w* takes ceil((*w* + *s*) / *p*) tracks, where *p* is the layer's pitch (0.064
-um on both layers) and *s* the spacing that the LEF's spacing table gives for width
-*w* (0.072 um for any strap wider than 0.033 um). The capacity is the core's extent
-across the layer divided by the pitch, rounded down. The share of a layer is that of
-its worst cut, and the last line gives the larger of the two layers. A DEF without
-straps on M6 or M7 in the core fails.
+Vias are not counted. The tracks of a layer are those of the DEF's own TRACKS lines for
+that layer in its preferred direction (Y for M6, which is horizontal, and X for M7) whose
+centres lie in the core, and their number is the layer's capacity. They are counted
+along cuts across the preferred direction, one cut between each pair of neighbouring
+strap ends. On each cut the straps that touch or overlap are merged. A strap of width
+*w* blocks every track whose centre lies closer to the strap's centre than
+*w*/2 + *s* + *m*/2, where *s* is the spacing that the LEF's spacing table gives for
+width *w* (0.072 um for any strap wider than 0.033 um) and *m* the layer's minimum width
+(0.032 um), because a minimum-width wire there would be too close to the strap. A track at
+exactly that distance stays free, and a track blocked by two straps is counted once.
+A 0.544 um strap centred on a track of the 0.064 um grid blocks 11 tracks. The share
+of a layer is that of its worst cut, and the last line gives the larger of the two
+layers. A DEF without straps on M6 or M7 in the core fails, and so does one without a
+TRACKS line for M6 or M7 in the preferred direction or with a TRACKS line that the
+script can't parse.
 
 Signal wires
 ~~~~~~~~~~~~
@@ -277,7 +283,8 @@ clock, a combinational arc from one pin to another, an arc against the other clo
 arc of a type the budgets do not cover. A model without the clock tree paths, with an
 unknown unit, with more than one cell or with a statement the parser does not know
 stops the run with "not checked". The scan ports, ``rst_n`` and the clock pins belong to
-no group and are not checked.
+no group and are not checked. The Liberty parser and the table lookup are those of
+``checks/timing_files.py``, which model_arcs and view_sdc also import.
 
 
 Final equivalence (equiv_final)
@@ -307,32 +314,51 @@ Timing models against the block (model_arcs)
 --------------------------------------------
 
 ``make own-model_arcs`` compares each Liberty model with the block's own timing on the
-same layout and extraction. ``checks/model_arcs.tcl`` runs in a router session for each
-corner. It reads the final DEF, the corner's libraries, the SPEF and the model's
-constraints, propagates the clocks and removes the clock uncertainty. It then sets 80 ps
-of slew on every input, the clock pins included, 5 fF on every output, and every port
-delay to 0 at its own clock's edge. For each input and data edge it takes the worst path
-to each capturing clock. The setup requirement is the period less the slack, and the hold
-requirement is the negative slack. A path under a ``set_max_delay`` bound needs the path
-and the setup time instead. For each output and edge it takes the latest and the earliest
-arrival after the launching edge. ``checks/model_arcs.py`` reads each model at the same
-slew on every transition axis and at 5 fF plus the pin's capacitance on the load axis,
-and takes the latest of several arcs for setup, hold and the latest arrival and the
-earliest for the earliest arrival, as a timer does.
+same layout and extraction, at five points for each corner. The first is the condition
+at which the chip reads the models: 80 ps of slew on every input, the clock pins
+included, and 5 fF on every output beyond its pin capacitance. The other four are the
+ends of the tables. The clock pin's slew is at the smallest or the largest value of its
+index, and the data pin's slew or the output's load at the smallest or the largest value
+of its own. ``checks/model_arcs.py --conditions`` reads these ends from the written model
+and lists the slew of every input and the load of every output at each point. A port
+without a compared table keeps the first point's condition. One session sets one
+condition on each port, so all tables of a pin, and all tables against one clock pin,
+must end at the same values. Otherwise no list is written and the check fails.
 
-An arc fails when its setup or hold requirement or its latest arrival is more than
-0.001 ps below the block's, or its earliest arrival more than 0.001 ps above. A port
+``checks/model_arcs.tcl`` runs in a router session for each corner and point. It reads
+the final DEF, the corner's libraries, the SPEF and the model's constraints, propagates
+the clocks and removes the clock uncertainty. It sets the listed slew or load on every
+port and stops when a port has none. Every port delay is then set to 0 at its own
+clock's edge. For each input and data edge it takes the worst path to each capturing
+clock. The setup requirement is the period less the slack, and the hold requirement is
+the negative slack. A path under a ``set_max_delay`` bound needs the path and the setup
+time instead. For each output and edge it takes the latest and the earliest arrival
+after the launching edge. The session writes the conditions it set beside the arcs.
+``checks/model_arcs.py`` reads each table at those conditions: the related pin's slew on
+the clock axis, the pin's own slew on the data axis and its load plus its pin
+capacitance on the load axis. It takes the latest of several arcs for setup, hold and
+the latest arrival and the earliest for the earliest arrival, as a timer does.
+
+An arc fails at a point when its setup or hold requirement or its latest arrival is more
+than 0.001 ps below the block's, or its earliest arrival more than 0.001 ps above. A port
 missing on either side, a differing direction, an arc on one side only, a path between
-two ports and a path between the two clocks also fail. The script prints a line for each
-failure, the least and largest pessimism of each kind and corner, and a last line with
-PASS or FAIL. A file that can't be read, a timing file cut short, an unknown table
-variable or a table of the wrong shape stops it with "not compared". The target first
-runs a copy of the SS model whose rising clock-to-output tables of ``if_req_ready`` are
-0, and that run must fail on that arc's latest arrival alone.
+two ports and a path between the two clocks also fail. So do a corner without one of
+the five points, a first point with more than one slew or load, and, at an end point, a
+port whose condition lies more than 0.0001 ps or fF from the end of its tables. The
+script prints the least and largest pessimism of each kind at each corner and point, a
+line for each failure, and a last line with the number of arcs and points and PASS or
+FAIL. A file that can't be read, a timing file cut short, an unknown table variable, a
+table of the wrong shape, two models for one corner or a point given twice stops it
+with "not compared". The target first runs a copy of the SS model whose rising
+clock-to-output tables of ``if_req_ready`` are 0, and that run must fail on that arc's
+latest arrival at each of the five points and on nothing else.
 
 The generator and the check time the block with the same router and the same method, so
-an error shared by both would pass. The check reads the models at one condition (80 ps,
-5 fF), and clock tree paths, output transitions and pulse-width arcs are not compared.
+an error shared by both would pass. At the ends of a table the model holds the block's
+own timing moved to the safe side, so there the check mainly shows that the tables were
+written at the conditions that their indices name. Between index points the tables are
+compared at 80 ps and 5 fF only. Clock tree paths, output transitions and pulse-width
+arcs are not compared.
 
 
 Constraints of the views (view_sdc)
@@ -385,10 +411,17 @@ model_budget cases itself.
 check           case                            defect
 ==============  ==============================  ==================================================
 slvt_share      ``slvt_share_40pct.v``          4 of 10 standard cells are SLVT (40.0%)
-strap_share     ``strap_share_35pct.def``       M6 straps take 55 of 156 tracks (35.3%)
+strap_share     ``strap_share_35pct.def``       M6 straps block 62 of 156 tracks (39.7%) on a
+                                                64 nm grid starting at 16 nm
+strap_share     ``strap_share_35pct.def``       no TRACKS lines, so the share can't be measured
+                less its TRACKS lines
+strap_share     ``strap_share_grid.def``,       0.544 um straps centred on tracks, two every
+                written by                      4.352 um, block 88 of 270 M6 tracks (32.6%),
+                ``strap_share_grid.py``         which ceil((*w* + *s*) / *p*) tracks a strap
+                                                would pass at 29.6%
 strap_share     ``strap_share_signals.def``     the NETS section removed, so the signal wires
-                less its NETS section           can't be measured (the full file passes, with
-                                                4 wires on M6)
+                less its NETS section           can't be measured (the file with its NETS
+                                                section passes, with 4 wires on M6)
 gds_stack       ``gds_stack_m8.py``             writes a GDS with one strap on M8 (layer 80)
 lef_stack       ``lef_stack_m8.lef``            a blockage on M8, and pin ``data_in`` under an
                                                 M4 blockage
@@ -406,8 +439,8 @@ model_budget    ``model_budget_over.lib``       ``l2_req_valid`` 44.5 ps over th
 equivalence     the placed netlist with its     one gate changed, so the proof must fail
                 first ``AND2x2`` made an
                 ``OR2x2``
-model_arcs      made by ``make own-model_arcs`` the rising clock-to-output tables of
-                from the SS model               ``if_req_ready`` at 0
+model_arcs      the SS model, copied by         the rising clock-to-output tables of
+                ``make own-model_arcs``         ``if_req_ready`` at 0
 view_sdc        made by ``make own-view_sdc``   100 ps of input delay on ``rst_n``
                 from the written ``func`` SDC
 ==============  ==============================  ==================================================

@@ -80,27 +80,39 @@ own-model_budget: $(VIEW_LIBS)
 	cd $(PROJECT_DIR) && python3 checks/model_budget.py $(VIEW_LIBS)
 
 # models against the block's own timing on the same layout and extraction
+# Each corner is timed at the chip's reading point and at the four ends of
+# the tables, the clock's slew at the least or the largest index with the
+# data pin's slew or the output's load at the least or the largest.
 CHECKS_DIR = $(VIEWS_DIR)/checks
-BLOCK_ARCS = $(foreach corner,$(VIEWS_CORNERS),$(CHECKS_DIR)/block_$(corner).arcs)
+MODEL_ARCS_POINTS = model min_min min_max max_min max_max
+MODEL_ARCS_RUNS = $(foreach corner,$(VIEWS_CORNERS),$(foreach point,$(MODEL_ARCS_POINTS),$(corner)_$(point)))
+BLOCK_ARCS = $(foreach run,$(MODEL_ARCS_RUNS),$(CHECKS_DIR)/block_$(run).arcs)
+arcs_corner = $(firstword $(subst _, ,$(1)))
+arcs_point = $(patsubst $(call arcs_corner,$(1))_%,%,$(1))
 
-$(CHECKS_DIR)/block_%.arcs: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_SPEF) $(MODEL_SDC) $(PROJECT_DIR)/checks/model_arcs.tcl
+$(CHECKS_DIR)/conditions_%.txt: $(VIEWS_DIR)/$(DESIGN)_%.lib $(PROJECT_DIR)/checks/model_arcs.py $(PROJECT_DIR)/checks/timing_files.py
 	@mkdir -p $(@D)
-	MODEL_ARCS_CORNER=$* MODEL_ARCS_DEF=$(FINAL_DEF) MODEL_ARCS_SPEF=$(FINAL_SPEF) MODEL_ARCS_SDC=$(MODEL_SDC) \
-	    MODEL_ARCS_SLEW=$(MODEL_SLEW) MODEL_ARCS_LOAD=$(MODEL_LOAD) MODEL_ARCS_OUT=$@ \
+	cd $(PROJECT_DIR) && python3 checks/model_arcs.py --conditions $< --slew $(MODEL_SLEW) --load $(MODEL_LOAD) > $@
+
+$(CHECKS_DIR)/block_%.arcs: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_SPEF) $(MODEL_SDC) $(foreach corner,$(VIEWS_CORNERS),$(CHECKS_DIR)/conditions_$(corner).txt) \
+    $(PROJECT_DIR)/checks/model_arcs.tcl
+	@mkdir -p $(@D)
+	MODEL_ARCS_CORNER=$(call arcs_corner,$*) MODEL_ARCS_POINT=$(call arcs_point,$*) MODEL_ARCS_CONDITIONS=$(CHECKS_DIR)/conditions_$(call arcs_corner,$*).txt \
+	    MODEL_ARCS_DEF=$(FINAL_DEF) MODEL_ARCS_SPEF=$(FINAL_SPEF) MODEL_ARCS_SDC=$(MODEL_SDC) MODEL_ARCS_OUT=$@ \
 	    $(VIEWS_SESSION) RUN_SCRIPT=$(PROJECT_DIR)/checks/model_arcs.tcl RUN_LOG_NAME_STEM=model_arcs_$*
 
 # The bad case is a copy of the SS model with the rising clock to output
 # tables of if_req_ready at 0, so the check must fail on that arc's maximum
-# alone.
+# alone, once at every point.
 own-model_arcs: $(VIEW_LIBS) $(BLOCK_ARCS)
 	sed '/^    pin("if_req_ready")/,/^    }/{/cell_rise/,/^        }/{/^ *\(values(\)\?"/s/[0-9][0-9.]*/0/g}}' \
 	    $(VIEWS_DIR)/$(DESIGN)_ss.lib > $(CHECKS_DIR)/model_arcs_early.lib
-	cd $(PROJECT_DIR) && ! python3 checks/model_arcs.py ss:$(CHECKS_DIR)/model_arcs_early.lib:$(CHECKS_DIR)/block_ss.arcs \
-	    > $(CHECKS_DIR)/model_arcs_early.log
-	test "$$(grep -c '^FAIL ' $(CHECKS_DIR)/model_arcs_early.log)" = 1
-	grep '^FAIL ss if_req_ready max rise against clk: ' $(CHECKS_DIR)/model_arcs_early.log
-	cd $(PROJECT_DIR) && python3 checks/model_arcs.py $(foreach corner,$(VIEWS_CORNERS),\
-	    $(corner):$(VIEWS_DIR)/$(DESIGN)_$(corner).lib:$(CHECKS_DIR)/block_$(corner).arcs)
+	cd $(PROJECT_DIR) && ! python3 checks/model_arcs.py $(foreach point,$(MODEL_ARCS_POINTS),\
+	    ss:$(CHECKS_DIR)/model_arcs_early.lib:$(CHECKS_DIR)/block_ss_$(point).arcs) > $(CHECKS_DIR)/model_arcs_early.log
+	test "$$(grep -c '^FAIL ' $(CHECKS_DIR)/model_arcs_early.log)" = $(words $(MODEL_ARCS_POINTS))
+	test "$$(grep -c '^FAIL ss [a-z_]* if_req_ready max rise against clk: ' $(CHECKS_DIR)/model_arcs_early.log)" = $(words $(MODEL_ARCS_POINTS))
+	cd $(PROJECT_DIR) && python3 checks/model_arcs.py $(foreach run,$(MODEL_ARCS_RUNS),\
+	    $(call arcs_corner,$(run)):$(VIEWS_DIR)/$(DESIGN)_$(call arcs_corner,$(run)).lib:$(CHECKS_DIR)/block_$(run).arcs)
 
 # constraints of the views against those of constraints/, at every endpoint
 SDC_SLACKS = $(foreach mode,$(VIEWS_MODES),$(CHECKS_DIR)/slack_$(mode)_constraints.txt $(CHECKS_DIR)/slack_$(mode)_view.txt)
