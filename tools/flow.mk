@@ -20,7 +20,7 @@ SYNTH_CMD = $(SYNTH_EXE) $(PROJECT_DIR)/tools/synth.tcl
 
 # stock flow stages
 ORFS_CMD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk PROJECT_DIR=$(PROJECT_DIR) \
+    DESIGN_CONFIG=$(FLOW_CONFIG) PROJECT_DIR=$(PROJECT_DIR) \
     WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(RUN) SDC_FILE=$(SDC_FILE) \
     OPENROAD_EXE=$(OPENROAD_EXE)
 
