@@ -14,10 +14,13 @@ include $(PROJECT_DIR)/tools/flow.mk
 include $(PROJECT_DIR)/mk/signoff.mk
 
 DESIGN := jambolan_tlb
-# release 1.0 is flow variant base, and release 1.1's ECO on it variant eco
-DESIGN_JSON := $(if $(filter eco,$(RUN)),eco/design.json,design.json)
+# flow variants: release 1.0 is base, release 1.1's ECO on it is eco, and
+# release 1.2, the 1.0 GHz grade of release 1.1's RTL, is 1ghz
+GRADE := $(filter 1ghz,$(RUN))
+DESIGN_JSON := $(if $(filter eco,$(RUN)),eco/design.json,$(if $(GRADE),eco/design_1ghz.json,design.json))
 RTL_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/$(DESIGN_JSON)"))["files"]))'))
-SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+SDC_FILE ?= $(PROJECT_DIR)/constraints/$(if $(GRADE),1ghz/)func.sdc
+SHIFT_SDC_FILE := $(PROJECT_DIR)/constraints/shift.sdc
 SYNTH_PARAMETERS ?=
 MACRO_NAMES := fakeram_256x128 fakeram7_128x64
 
@@ -50,9 +53,13 @@ ROUTED_CLOCK_CHECK := $(REPORTS)/6_final_clock_tree.txt
 ROUTED_PICTURE := $(PROJECT_DIR)/doc/layout_routed.png
 ROUTED_PICTURE_BUILD := $(FLOW_WORK)/pictures/$(RUN)/layout_routed.png
 
-FLOW_SETTINGS := $(PROJECT_DIR)/flow/config.mk
+FLOW_CONFIG := $(PROJECT_DIR)/flow/config$(if $(GRADE),_$(GRADE)).mk
+FLOW_SETTINGS := $(sort $(PROJECT_DIR)/flow/config.mk $(FLOW_CONFIG))
+PDN_SCRIPT := $(PROJECT_DIR)/flow/pdn.tcl
+MACRO_SCRIPTS := $(PROJECT_DIR)/flow/macros.tcl
 
 include $(PROJECT_DIR)/mk/eco.mk
+include $(PROJECT_DIR)/mk/grade.mk
 
 .PHONY: platform synth floorplan gpl place picture cts grt route gds routed_picture FORCE
 .DELETE_ON_ERROR:
@@ -111,7 +118,7 @@ ifneq ($(RUN),eco)
 # floorplan, macros, taps and power grid
 $(FLOORPLAN_DB).inputs: FORCE $(SYNTH_NETLIST)
 	$(call stamp,$(SYNTH_NETLIST) $(SDC_FILE) $(PLATFORM_DONE) $(FLOW_SETTINGS) \
-	    $(addprefix $(PROJECT_DIR)/flow/,floorplan.tcl macros.tcl pdn.tcl) \
+	    $(PROJECT_DIR)/flow/floorplan.tcl $(MACRO_SCRIPTS) $(PDN_SCRIPT) \
 	    $(PROJECT_DIR)/flow/scan_swap.tcl,$(ORFS_CMD))
 
 $(FLOORPLAN_DB): $(FLOORPLAN_DB).inputs

@@ -1,10 +1,12 @@
 OPENROAD ?= openroad
 CI_DIR = $(BUILD)/ci
 CASES_DIR = $(CI_DIR)/cases
-MODE_SDCS := constraints/func.sdc constraints/shift.sdc
 STAGES = $(SYNTH_DIR)/stages
 
 CI_STEPS := signoff place placed_flow equivalence early floorplan_scan check_cases
+
+# CI builds the block's current release, the 1.0 GHz grade
+CI_RUN = 1ghz
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -14,7 +16,7 @@ ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory ci-$$step > $(CI_DIR)/$$step.log 2>&1; then \
+	    if $(MAKE) --no-print-directory ci-$$step RUN=$(CI_RUN) > $(CI_DIR)/$$step.log 2>&1; then \
 	        passed=$$((passed + 1)); result=PASS; \
 	    else \
 	        failed=$$((failed + 1)); result=FAIL; \
@@ -28,7 +30,7 @@ ci:
 # sign-off of the sources, release 1.1's patched RTL and bench
 ci-signoff:
 	$(MAKE) --no-print-directory eco_sources
-	cd $(PROJECT_DIR) && signoff run signoff/jambolan_tlb_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff
+	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff
 
 # flow through detailed placement
 # global placement alone leaves the cells off their rows, so the placement
@@ -37,14 +39,14 @@ ci-place:
 	$(MAKE) --no-print-directory place
 
 ci-placed_flow:
-	cd $(PROJECT_DIR) && DEF=$(PLACE_DEF) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILES="$(MODE_SDCS)" \
+	cd $(PROJECT_DIR) && DEF=$(PLACE_DEF) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILES="$(SDC_FILE) $(SHIFT_SDC_FILE)" \
 	    $(OPENROAD) -no_splash -exit checks/placed_flow.tcl
 
 ci-equivalence:
 	$(EQUIV_CMD) $(PLACE_DEF) $(STAGES) $(CI_DIR)/equivalence
 
 ci-early:
-	cd $(PROJECT_DIR) && signoff run signoff/jambolan_tlb.toml --early $(PLACE_DEF) --out $(CI_DIR)/signoff_early
+	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(CI_DIR)/signoff_early
 
 ci-floorplan_scan:
 	cd $(PROJECT_DIR) && DEF=$(PLACE_DEF) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG=flow/config.mk \
@@ -78,10 +80,17 @@ ci-check_cases:
 	grep '^FAIL access: pin data_in on M4 lies under 1 blockages$$' $(CASES_DIR)/lef_stack.log
 	grep '^lef_stack 1 shapes above M7, 1 pin shapes blocked FAIL$$' $(CASES_DIR)/lef_stack.log
 	cd $(PROJECT_DIR) && python3 checks/strap_share.py tests/cases/strap_share_signals.def > $(CASES_DIR)/strap_share_signals_control.log 2>&1
-	grep '^M6 *4 *2\.6% *3\.2% *16\.0%' $(CASES_DIR)/strap_share_signals_control.log
+	grep '^M6 *4 *2\.6% *3\.2% *17\.3%' $(CASES_DIR)/strap_share_signals_control.log
 	cd $(PROJECT_DIR) && sed '/^NETS/,/^END NETS/d' tests/cases/strap_share_signals.def > $(CASES_DIR)/strap_share_no_nets.def
 	cd $(PROJECT_DIR) && ! python3 checks/strap_share.py $(CASES_DIR)/strap_share_no_nets.def > $(CASES_DIR)/strap_share_signals.log 2>&1
-	grep '^strap_share 12\.8% (M6 12\.8%, M7 6\.4%, limit 30%) FAIL (signal wires not measured)$$' $(CASES_DIR)/strap_share_signals.log
+	grep '^strap_share 14\.1% (M6 14\.1%, M7 7\.1%, limit 30%) FAIL (signal wires not measured)$$' $(CASES_DIR)/strap_share_signals.log
+	cd $(PROJECT_DIR) && grep -v '^TRACKS' tests/cases/strap_share_35pct.def > $(CASES_DIR)/strap_share_no_tracks.def
+	cd $(PROJECT_DIR) && ! python3 checks/strap_share.py $(CASES_DIR)/strap_share_no_tracks.def > $(CASES_DIR)/strap_share_no_tracks.log 2>&1
+	grep '^strap_share: the DEF has no TRACKS Y line for M6$$' $(CASES_DIR)/strap_share_no_tracks.log
+	cd $(PROJECT_DIR) && python3 tests/cases/strap_share_grid.py $(CASES_DIR)/strap_share_grid.def
+	cmp $(PROJECT_DIR)/tests/cases/strap_share_grid.def $(CASES_DIR)/strap_share_grid.def
+	cd $(PROJECT_DIR) && ! python3 checks/strap_share.py tests/cases/strap_share_grid.def > $(CASES_DIR)/strap_share_grid.log 2>&1
+	grep '^strap_share 32\.6% (M6 32\.6%, M7 32\.4%, limit 30%) FAIL$$' $(CASES_DIR)/strap_share_grid.log
 	cd $(PROJECT_DIR) && sed -e 's/"760,860"/"660,760"/' -e 's/"780,880"/"680,780"/' tests/cases/model_budget_over.lib > $(CASES_DIR)/model_budget_within.lib
 	cd $(PROJECT_DIR) && python3 checks/model_budget.py $(CASES_DIR)/model_budget_within.lib > $(CASES_DIR)/model_budget_control.log 2>&1
 	cd $(PROJECT_DIR) && ! python3 checks/model_budget.py tests/cases/model_budget_over.lib > $(CASES_DIR)/model_budget.log 2>&1

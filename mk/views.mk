@@ -2,9 +2,12 @@ ifndef FINAL_GDS
 $(error mk/views.mk names the layout results of the Makefile, so it must be included after them)
 endif
 
-# release 1.1's views are the block's, release 1.0's are kept beside them
-VIEWS_DIR = $(BUILD)/views$(if $(filter eco,$(RUN)),_eco)
-VIEWS_COMMITTED = $(PROJECT_DIR)/views$(if $(filter eco,$(RUN)),,/release_1.0)
+# the mode constraints of each variant are named in the prerequisites
+.SECONDEXPANSION:
+
+# release 1.2's views are the block's, those of releases 1.0 and 1.1 are kept beside them
+VIEWS_DIR = $(BUILD)/views$(if $(filter base,$(RUN)),,_$(RUN))
+VIEWS_COMMITTED = $(PROJECT_DIR)/views$(if $(filter base,$(RUN)),/release_1.0,$(if $(filter eco,$(RUN)),/release_1.1))
 VIEWS_THREADS = 4
 VIEWS_CORNERS = ss ff
 VIEWS_MODES = func shift
@@ -17,6 +20,11 @@ VIEW_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).l
 VIEW_SPEFS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
 VIEW_SDCS = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
 MODEL_SDC = $(VIEWS_DIR)/model_func.sdc
+
+# constraints of each mode
+MODE_SDC_func = $(SDC_FILE)
+MODE_SDC_shift = $(SHIFT_SDC_FILE)
+mode_sdc_name = $(patsubst $(PROJECT_DIR)/%,%,$(MODE_SDC_$(1)))
 
 # conditions at which the chip reads the models, in ps and fF
 # The load is the specification's on every output. The slew lies above the
@@ -51,20 +59,21 @@ $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_PHYSICAL_NETLIST) &: $(FINAL_GDS) $(PROJECT_D
 # constraints of the timing model
 # The chip drives the clock pin itself, so the model is written without the
 # driving cells of the block's own sign-off.
-$(MODEL_SDC): $(PROJECT_DIR)/constraints/func.sdc
+$(MODEL_SDC): $(MODE_SDC_func)
 	@mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 	! grep -n 'set_driving_cell' $@
 
 # timing model, one session a corner
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_GDS) $(MODEL_SDC) $(PROJECT_DIR)/flow/views.tcl
-	VIEWS_CORNER=$* VIEWS_MODE=func VIEWS_MODEL_SDC=$(MODEL_SDC) VIEWS_LOAD=$(MODEL_LOAD) VIEWS_LIBERTY=$@ \
+	VIEWS_CORNER=$* VIEWS_MODE=func VIEWS_MODEL_SDC=$(MODEL_SDC) VIEWS_SOURCE_SDC=$(call mode_sdc_name,func) \
+	    VIEWS_LOAD=$(MODEL_LOAD) VIEWS_LIBERTY=$@ \
 	    $(VIEWS_SESSION) RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$*
 
 # constraints of each mode, without the sign-off command's procedures
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(FINAL_GDS) $(PROJECT_DIR)/constraints/%.sdc $(PROJECT_DIR)/flow/views_sdc.tcl
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(FINAL_GDS) $$(MODE_SDC_$$*) $(PROJECT_DIR)/flow/views_sdc.tcl
 	@mkdir -p $(@D)
-	VIEWS_MODE=$* VIEWS_MODE_SDC=$(PROJECT_DIR)/constraints/$*.sdc VIEWS_SDC=$@ \
+	VIEWS_MODE=$* VIEWS_MODE_SDC=$(MODE_SDC_$*) VIEWS_SOURCE_SDC=$(call mode_sdc_name,$*) VIEWS_SDC=$@ \
 	    $(VIEWS_SESSION) RUN_SCRIPT=$(PROJECT_DIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$*
 
 # committed copies, after a change of the layout
@@ -119,9 +128,9 @@ SDC_SLACKS = $(foreach mode,$(VIEWS_MODES),$(CHECKS_DIR)/slack_$(mode)_constrain
 VIEW_SDC_SESSION = VIEW_SDC_DEF=$(FINAL_DEF) VIEW_SDC_SPEF=$(FINAL_SPEF) VIEW_SDC_OUT=$@ \
     $(VIEWS_SESSION) RUN_SCRIPT=$(PROJECT_DIR)/checks/view_sdc.tcl RUN_LOG_NAME_STEM=$(basename $(@F))
 
-$(CHECKS_DIR)/slack_%_constraints.txt: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_SPEF) $(PROJECT_DIR)/constraints/%.sdc $(PROJECT_DIR)/checks/view_sdc.tcl
+$(CHECKS_DIR)/slack_%_constraints.txt: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_SPEF) $$(MODE_SDC_$$*) $(PROJECT_DIR)/checks/view_sdc.tcl
 	@mkdir -p $(@D)
-	VIEW_SDC_FILE=$(PROJECT_DIR)/constraints/$*.sdc $(VIEW_SDC_SESSION)
+	VIEW_SDC_FILE=$(MODE_SDC_$*) $(VIEW_SDC_SESSION)
 
 $(CHECKS_DIR)/slack_%_view.txt: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_SPEF) $(VIEWS_DIR)/$(DESIGN)_%.sdc $(PROJECT_DIR)/checks/view_sdc.tcl
 	@mkdir -p $(@D)
