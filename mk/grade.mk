@@ -8,5 +8,6 @@ $(SYNTH_NETLIST).inputs: $(ECO_SOURCES_DONE)
 export EQUIV_DESIGN = eco/design_1ghz.json
 
 MACRO_SCRIPTS += $(PROJECT_DIR)/flow/macros_1ghz.tcl
+PDN_SCRIPT := $(PROJECT_DIR)/flow/pdn_1ghz.tcl
 
 endif

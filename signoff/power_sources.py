@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import re
 import sys
 from pathlib import Path
@@ -8,6 +9,8 @@ from pathlib import Path
 # with VSS 20 um off VDD in x and y. Each site is moved onto the nearest M7
 # strap of its net; without a DEF they are written for an outline, unsnapped.
 # --swap exchanges the two arrays, so VDD starts at 40 um and VSS at 20 um.
+# The header names the layout (design, DEF and its sha256), so that a feed file
+# written for another layout or grid can be told from the releases' own.
 PITCH = 40.0
 OFFSET = 20.0
 LAYER = "M7"
@@ -16,6 +19,9 @@ FIRST = {"VDD": PITCH / 2, "VSS": PITCH / 2 + OFFSET}
 
 def read_def(path):
     text = Path(path).read_text()
+    design = re.search(r"^\s*DESIGN\s+(\S+)\s*;", text, re.M)
+    if not design:
+        sys.exit(f"{path}: no DESIGN line")
     units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)[1])
     die = [float(value) / units for value in re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
     section = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END SPECIALNETS", text, re.M | re.S)
@@ -33,7 +39,18 @@ def read_def(path):
             x1, y1, x2, y2 = (float(value) for value in (x1, y1, x2, y2))
             if x1 == x2 and y1 != y2:
                 straps[net].append(((x1 - half) / units, min(y1, y2) / units, (x1 + half) / units, max(y1, y2) / units))
-    return die, straps
+    if not all(straps.values()):
+        sys.exit(f"{path}: no {LAYER} straps of {', '.join(net for net in straps if not straps[net])}")
+    digest = hashlib.sha256(text.encode()).hexdigest()[:16]
+    return die, straps, f"{design[1]}, {shown(path)}, sha256 {digest}"
+
+
+def shown(path):
+    # a path inside the working folder is written relative to it
+    try:
+        return str(Path(path).resolve().relative_to(Path.cwd().resolve()))
+    except ValueError:
+        return str(path)
 
 
 def sites(first, width, height):
@@ -58,14 +75,16 @@ def main():
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--outline", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--swap", action="store_true")
-    parser.add_argument("--out", default=str(Path(__file__).with_name("power_sources.toml")))
+    parser.add_argument("--out", help="default signoff/power_sources.toml, or power_sources_swapped.toml with --swap")
     args = parser.parse_args()
     if bool(args.def_file) == bool(args.outline):
         parser.error("give either --def or --outline")
+    if not args.out:
+        args.out = str(Path(__file__).with_name("power_sources_swapped.toml" if args.swap else "power_sources.toml"))
 
     if args.def_file:
-        (left, bottom, right, top), straps = read_def(args.def_file)
-        width, height, source = right - left, top - bottom, f"the straps of {args.def_file}"
+        (left, bottom, right, top), straps, layout = read_def(args.def_file)
+        width, height, source = right - left, top - bottom, f"the {LAYER} straps of the layout {layout}"
     else:
         width, height, straps, source = *args.outline, None, f"an outline of {args.outline[0]:g} x {args.outline[1]:g} um, not snapped to straps"
         left = bottom = 0.0
@@ -88,6 +107,7 @@ def main():
         lines.append(f"{net} = [")
         lines += [f'  ["{LAYER}", {x:.3f}, {y:.3f}],' for x, y in points]
         lines.append("]")
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text("\n".join(lines) + "\n")
     print(f"{args.out}: {sum(line.startswith('  [') for line in lines)} feed points from {source}")
 
