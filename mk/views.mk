@@ -86,7 +86,7 @@ own-lef_stack: $(VIEW_LEF)
 	cd $(PROJECT_DIR) && python3 checks/lef_stack.py $(VIEW_LEF)
 
 own-model_budget: $(VIEW_LIBS)
-	cd $(PROJECT_DIR) && python3 checks/model_budget.py $(VIEW_LIBS)
+	cd $(PROJECT_DIR) && python3 checks/model_budget.py $(VIEW_LIBS) --design $(DESIGN_JSON)
 
 # models against the block's own timing on the same layout and extraction
 # Each corner is timed at the chip's reading point and at the four ends of
