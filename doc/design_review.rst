@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began, by work
 concrete cases through it and recomputing its budgets. Every finding below was shown by
 a failing case, and the specification was corrected for each. DR-1 to DR-11 come from the
 review of the first plan, DR-12 to DR-17 from a second review of the corrected plan, DR-18 from reading the
-RTL against the settled rules, and DR-19 from the review of release 1.0.
+RTL against the settled rules, DR-19 from the review of release 1.0, and SG-1 to SG-5 from
+the review of the plan of the 1.0 GHz speed grade (release 1.2).
 The last column names the test or run that covers the finding. Results of runs are kept
 in the runs table and of the protocol models in *Protocol models*. A bench case marked
 planned is not yet among the testbench's runs, and no testbench result is recorded yet.
@@ -186,6 +187,52 @@ planned is not yet among the testbench's runs, and no testbench result is record
        ``purge_store_repeat`` (run test=purges) and the set-bits check of the L2
        model in every run, each failing on the release 1.0 RTL (run 015); walks per
        page 2.00 before and 1.00 after
+   * - SG-1
+     - The strap-share check counted ceil((*w* + *s*) / *p*) tracks for each strap, 10 for
+       a 0.544 um strap, which blocks 11 tracks of the 0.064 um grid. Releases 1.0 and 1.1
+       read 24.9% where their straps block 27.3%, and a grid of two 0.544 um straps every
+       4.352 um, which blocks 32.6% of the M6 tracks, read 29.6% and passed.
+     - a grid over the 30% limit passes
+     - The check counts the tracks that each strap blocks on the DEF's own track grid.
+       The grade's grid is sized by that count.
+     - check case ``strap_share_grid.def`` (fails at 32.6%), releases 1.0 and 1.1 at
+       27.3% (run 020), own check ``strap_share`` on the grade
+       (M6 29.1%, M7 29.5%, run 020)
+   * - SG-2
+     - The feed files of releases 1.0 and 1.1 hold the required sites snapped to release
+       1.0's M7 straps, a strap of each rail every 5.12 um. The grade's M7 straps have a
+       VSS strap every 3.584 um and a VDD strap every 7.168 um, so a drop run with those
+       files measures the grade at a feed that differs from the required one.
+     - drop measured at a feed that the chip does not provide
+     - The grade has feed files of its own, generated from its own placed DEF (24 VDD and
+       15 VSS points) and named by its sign-off configuration.
+     - the grade's drop runs with both feeds, run 020
+   * - SG-3
+     - The drop with the required feed and with the two arrays swapped measures two
+       phases of the chip's arrays over the block. Every other offset of the arrays stays
+       unmeasured, so two phases do not show that the phase is harmless.
+     - unproven drop at the chip's feed
+     - The feed stays a requirement on the chip (*Integration notes*, section Power). The
+       drop with the arrays swapped is measured and reported only.
+     - the grade's drop run with the swapped arrays, reported in *Integration notes*
+       (VDD 4.07%, which fails, and VSS 1.49%, run 020)
+   * - SG-4
+     - The pin script spreads the 70 ``pg_`` pins west of the chain-head SRAMs and the
+       22 ring pins east of them, and the ``l2_``, scan, clock and reset pins by the way
+       row. A grade that moves the chain-head SRAMs for room therefore moves 92 pins, and
+       its layout no longer fits release 1.1's place on the chip.
+     - breaks the drop-in requirement
+     - Macros, pins and the clock entry stay release 1.1's. Room above the row comes from
+       a density band in global placement instead.
+     - frozen check of the grade's sign-off (ports, pins, pin order and outline against
+       release 1.1's final DEF)
+   * - SG-5
+     - The limits set ``cells`` = 96000 as the planned size. The sign-off lets synthesis
+       hold 1.5 times that setting, so the size bar was 144,000 cells, three times the
+       plan's 48,000.
+     - size bar looser than intended
+     - ``cells`` = 64000 in both limits files, a bar of 96,000 cells, twice the plan.
+     - size check of every sign-off
 
 One assumption was noted without a fault. The IR-drop result rests on a 40 um supply
 feed array, which the requirements do not give, so *Integration notes* state it as a

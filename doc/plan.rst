@@ -5,7 +5,8 @@ Jambolan-TLB translates the virtual addresses of one server core's instruction f
 and operand access streams into real addresses. It is a hashed translation cache of two
 banks with ``WAYS`` ways each, in front of a walker for the inverted page table in
 memory. It is closed as one flat block, ``jambolan_tlb``, in ASAP7 with signals on M2 to
-M7 and no shape above M7, at 900 MHz. What is seen at the ports and registers, with
+M7 and no shape above M7, at 900 MHz, and from release 1.2 on at 1.0 GHz in one layout that
+serves both parts (section Speed grade of 1.0 GHz). What is seen at the ports and registers, with
 every encoding and memory format, is given in *Jambolan-TLB interface*.
 
 
@@ -501,8 +502,9 @@ M6, M7     0.544 um    5.12 um   one VDD and one VSS
 
 A 0.544 um strap and its spacing block 11 of the 0.064 um tracks of M6 or M7, so one
 pitch loses 22 of its 80 tracks, 27.5% (run 003). That is above the first 20% and under
-the 30% limit. The project's strap-share check, which counts one spacing for each strap,
-reads 25.1% on M6 and 24.8% on M7 (run 007). With a strap of each rail every 5.12 um,
+the 30% limit. The project's strap-share check counts the tracks that each strap blocks on
+the DEF's own track grid and reads 27.2% on M6 and 27.3% on M7 on the layouts of releases
+1.0 and 1.1 (run 020). With a strap of each rail every 5.12 um,
 every feed site lies within 2.56 um of a strap of its own rail and is moved onto it.
 
 =================================  =================================================
@@ -638,18 +640,18 @@ of the entry that the walk holds. ``make gds RUN=eco`` then runs these steps:
 
 The floorplan, pins, power grid and clock tree are not touched. The patch (run 015):
 
-=============================  ==========================================================
-item                           value
-=============================  ==========================================================
-registers changed              9: ``u_walker.state[3:0]``, ``fetch_kind[1:0]``,
-                               ``l2_req_cmd``, ``l2_req_bits[1:0]``
-registers removed              1: ``u_walker.walk_store``
-gates copied                   144, with the inverters for nets that the routed netlist
-                               has only inverted
-gates swept                    62, the old next-state logic of the changed registers
-start nets that feed the cones 151
-nets of the removed cells      146
-=============================  ==========================================================
+===============================  ==========================================================
+item                             value
+===============================  ==========================================================
+registers changed                9: ``u_walker.state[3:0]``, ``fetch_kind[1:0]``,
+                                 ``l2_req_cmd``, ``l2_req_bits[1:0]``
+registers removed                1: ``u_walker.walk_store``
+gates copied                     144, with the inverters for nets that the routed netlist
+                                 has only inverted
+gates swept                      62, the old next-state logic of the changed registers
+start nets that feed the cones   151
+nets of the removed cells        146
+===============================  ==========================================================
 
 The sign-off configuration ``signoff/jambolan_tlb_eco.toml`` holds the same limits, a
 ``[frozen]`` table that starts from release 1.0's final DEF and keeps ports, pins, pin
@@ -668,6 +670,192 @@ goal                bound  derivation
                            possible repair buffer (144), and a fifth on top for neighbours
                            that the detailed router moves
 ==================  =====  ================================================================
+
+
+Speed grade of 1.0 GHz (release 1.2)
+------------------------------------
+
+Release 1.2 closes release 1.1's RTL a second time with ``clk`` at 1.000 ns, so that one
+layout serves the 900 MHz and the 1.0 GHz parts and drops into the same place on the
+chip. Outline, ports, pins, pin order, macro places and the clock entry are release 1.1's.
+Synthesis, placement, clock tree, routing and the power grid are new (flow variant
+``1ghz``). The RTL needs no change, because after detailed placement at 1.000 ns every
+path group meets the period, the worst by +10.8 ps in the miss queue (run 019).
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+Every port keeps its share of the period, and the uncertainties stay 33 ps for setup and
+8 ps for hold. At 1.000 ns the shares give:
+
+=============  ==============  ==========  =============================
+interface      share           outside     left inside, less uncertainty
+=============  ==============  ==========  =============================
+``if_, op_``   35%             350 ps      617 ps
+``l2_``        50%             500 ps      467 ps
+``pg_``        45%             450 ps      517 ps
+``scan_``      50%             500 ps      467 ps in ``func``
+``ring_``      40% of 10 ns    4.000 ns    5.967 ns
+=============  ==============  ==========  =============================
+
+The port budgets of the timing models keep their shares as well (65% for ``if_`` and
+``op_``, 50% for ``l2_`` and 55% for ``pg_`` of ``clk``, 60% of ``ring_clk``), which are
+650, 500 and 550 ps at 1.000 ns. The clock tree keeps its limits of 350 ps of insertion
+delay and 80 ps of skew at every corner, SRAM clock pins included.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+SLVT stays limited to 35% of the cells, and LVT is unrestricted. The grade needs few SLVT
+cells. After placement 2,597 of 49,442 cells (5.3%) were SLVT, put there by repair in the
+miss queue's valid logic and the banks' stage-1 state (run 019). The final layout holds
+1.3% SLVT cells (own check ``slvt_share``, run 020), because the repairs after the tree
+and the route trade most of them back for LVT where slack allows.
+
+Drop budget
+~~~~~~~~~~~
+
+The limit stays 3% of 0.7 V, 21 mV on each rail. The static drop follows the current,
+which at one supply grows with the clock. The limits of the grade scale the SRAM
+estimates by 1000/900 and round them up, and each estimate is added to the macro's own
+Liberty power. The logic draws the workload's power of release 1.1 at the higher clock,
+with the same activity.
+
+======================================  ==================================================
+item                                    value
+======================================  ==================================================
+way SRAM estimates                      8 x 4.45 mW = 35.6 mW (32 mW at 900 MHz)
+chain-head SRAM estimates               2 x 1.67 mW = 3.34 mW (3 mW at 900 MHz)
+logic power of the workload, 900 MHz    16.7 mW, the 77.2 mW of the sign-off less the
+                                        SRAMs' 60.6 mW (release 1.1, run 018)
+release 1.1's VSS drop, scaled          20.4 mV x 1000/900 = 22.7 mV
+release 1.1's grid at 1.0 GHz           VDD 14.0 mV, VSS 22.6 mV (estimate, run 020)
+======================================  ==================================================
+
+Release 1.1's grid would leave VSS 1.6 mV over the limit, so the grade has a grid of its
+own. Every grid estimate here comes from the placement tool's analysis, once in the
+router's session and once in OpenROAD, each scaled by its own ratio to the sign-off's
+drop on release 1.1's routed layout (run 020). Logic power is taken at one global
+activity, which reproduces the sign-off's logic power at 900 MHz.
+
+The drop of release 1.1's grid at 1.0 GHz was split by layer by raising each layer's
+resistance by 10% in turn. The parts below, in mV of the router's estimate, add up to
+97% of each drop (run 020):
+
+======================  ======================  ======================  ======================
+part                    VSS, chain-head way 0   VSS, bank 1 way 3       VDD, chain-head way 1
+======================  ======================  ======================  ======================
+drop                    21.5                    26.0                    13.3
+M7                      9.8                     10.6                    3.4
+M6                      6.4                     9.3                     5.8
+M5                      2.4                     3.0                     1.8
+M4 (SRAM pins) and V4   0.9                     1.0                     0.8
+V5 and V6               0.8                     1.1                     0.8
+M1 and M2 rails         0.5                     0.3                     0.3
+======================  ======================  ======================  ======================
+
+M6 and M7 carry three quarters of the VSS drop. About 3 mV arises within 2.5 um of the
+feed points, where the current of a point spreads into the mesh, but the feed is a
+requirement on the chip and stays a set of points. Vias carry about 5% of the drop.
+Halving the pitch of M5 over the SRAMs alone saved 1.2 mV at the chain-head SRAM and
+2.2 mV at bank 1 way 3.
+
+Power grid of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+VSS has 15 feed points and VDD 24, so the grade gives VSS more of the M6 and M7 metal.
+The grid is ``flow/pdn_1ghz.tcl``:
+
+====================  ========  =========  ==========================================================
+layer                 width     pitch      reason
+====================  ========  =========  ==========================================================
+M1, M2                0.018 um  row rails  the rows' own rails, which carry 0.5 mV of the drop
+M5 over the core      0.12 um   2.7 um     unchanged, because a wider VSS strap gained only 0.7 mV for
+                                           5 more points of M5 tracks over the logic
+M5 over the SRAMs     0.12 um   1.35 um    keeps release 1.1's straps and adds a pair between them,
+                                           which shortens the M4 path from the pin bars. Over the
+                                           macros M5 holds 0.46 um of signal wire per um2 against
+                                           2.36 elsewhere (release 1.1's routed layout).
+M6 and M7, VSS        0.544 um  3.584 um   two VSS straps for each VDD strap give 43% more VSS metal
+                                           on the two layers that carry three quarters of the VSS
+                                           drop
+M6 and M7, VDD        0.544 um  7.168 um   midway between two VSS straps, so each set of three straps
+                                           takes 33 of 112 tracks, and VDD has 24 feed points and
+                                           the margin
+====================  ========  =========  ==========================================================
+
+The VSS straps start at offsets of 2.5 um on M6 and 1.6 um on M7, and each VDD strap lies
+1.792 um after a VSS strap. The M5 straps start at 0.3 um over the core and 1.0 um over
+the SRAMs. The width of 0.544 um is the largest in the width tables of M6 and M7 and
+blocks the fewest tracks for its metal, 11 of the 0.064 um tracks. The M6 offset of
+2.5 um fits 63 straps into the core height instead of 64, which is 29.07% of the tracks
+against 29.53%. The M6 to M7 vias have a cut pitch of 0.08 um, so that V6 cuts stay
+48 nm apart, over the deck's 45 nm. With the SRAM M5 straps at an offset of 0.5 um the
+grid generator warned of nine missing vias on a chain-head SRAM's pin bars, so the
+offset is 1.0 um.
+
+By the strap-share check's count, the grid takes 29.1% of the M6 tracks and 29.5% of the
+M7 tracks at the worst cut, under the 30% limit (run 020, on release 1.0's placed
+database). M5 takes 24.5% at a cut through the macro row and 16.0% above it. On the
+grade's final layout the check reads 29.1% on M6 and 29.5% on M7 (run 020).
+
+=======================  ============================  ============================
+estimate, required feed  release 1.1's grid, 1.0 GHz   grade's grid, 1.0 GHz
+=======================  ============================  ============================
+VDD, router, OpenROAD    14.0 mV, 14.0 mV              15.6 mV, 15.6 mV
+VSS, router, OpenROAD    22.6 mV, 22.6 mV              16.5 mV, 17.7 mV
+=======================  ============================  ============================
+
+The estimates put VSS at 2.4% to 2.5% and VDD at 2.2% of 0.7 V (run 020). The sign-off
+gives VDD 16.0 mV (2.29%) and VSS 17.3 mV (2.47%), both at the chain-head SRAMs, with
+85.6 mW of workload power at TT (run 020).
+
+Supply feed
+~~~~~~~~~~~
+
+The grade is fed like releases 1.0 and 1.1, from a 40 um array for each rail with VDD
+starting at (20, 20) um and VSS at (40, 40) um. This is a requirement on the chip's
+supply plan and does not change with the grade. The points snap to the grade's own M7
+straps, so the grade has feed files of its own, ``signoff/power_sources_1ghz.toml`` and
+``signoff/power_sources_1ghz_swapped.toml`` with the arrays swapped, which
+``signoff/power_sources.py`` writes from the grade's placed DEF. They hold 24 VDD and 15
+VSS points, and no VSS site moves more than 1.8 um.
+
+With the arrays swapped, the estimates put VDD at 27.5 mV (router) and 28.8 mV
+(OpenROAD), 3.9% to 4.1%, against 23.9 mV (3.4%) on release 1.1's grid at 1.0 GHz. No
+grid tried within the share limit meets 3% on both feeds, and the chosen one favours the
+required feed, so the phase of the feed matters more on the grade than on release 1.1.
+The sign-off drop with the swapped arrays is 28.5 mV (4.07%) on VDD, which fails, and
+10.4 mV (1.49%) on VSS (run 020).
+
+Changes against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===============================  ====================================  ==========================================
+item                             release 1.1                           release 1.2
+===============================  ====================================  ==========================================
+RTL and testbench                patched release 1.0 sources           the same
+``clk`` in ``func``              1.111 ns                              1.000 ns
+layout                           ECO on release 1.0's database         synthesis, placement, clock tree and
+                                                                       routing anew
+outline, ports, pins, pin order  release 1.0's                         release 1.1's, held by the frozen check
+macros, clock entry              release 1.0's                         release 1.1's, placed by the same scripts
+density above the way row        40% over the channel mouths           50% between the mouths as well (run 019)
+M6 and M7 straps                 one VDD and one VSS every 5.12 um     VSS every 3.584 um, VDD every 7.168 um
+M5 over the SRAMs                2.7 um                                1.35 um
+hold margin of the last repair   -0.1 ps in the ECO                    10 ps (5 ps in release 1.0's flow)
+SRAM power estimates             4.0 mW and 1.5 mW                     4.45 mW and 1.67 mW
+feed files                       ``power_sources.toml`` and            ``power_sources_1ghz.toml`` and
+                                 ``power_sources_swapped.toml``        ``power_sources_1ghz_swapped.toml``
+committed views                  ``views/release_1.1/``                ``views/``
+===============================  ====================================  ==========================================
+
+The band of 50% density holds the 12 um above the way row between the pin channel mouths
+during global placement. The first global route of the grade had two M2 and M4 edges one
+track over capacity there, 2 to 4 um above the row, where the channels' read data spreads
+east and west to the compare logic (run 019). The hold margin of the last repair is
+there because the sign-off read 5.7 ps of hold at FF on the first routed layout of the
+grade, 1 ps less than the flow.
 
 
 Checks of the project's own

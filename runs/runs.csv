@@ -29,3 +29,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 018_release_1_1_record (record at 849de77),2026-12-21,849de77,sign-off (SIGNOFF PASS; make exit 2 from the log folder),92.5 (sign-off SS),0,10.2 (sign-off FF),0,0 (sign-off drc),19597 (flow),50961 (sign-off placed cells)
 018_release_1_0_config (make signoff_release_1_0 on the run 018 build),2026-12-21,6671546,sign-off (SIGNOFF PASS; record equal to run 014),97.6 (sign-off SS),0,10.2 (sign-off FF),0,0 (sign-off drc),19585 (flow),50811
 018_release_1_1 (release at 51007a2 from a clean checkout),2026-12-21,51007a2,sign-off (SIGNOFF PASS under the release bars; record equal),92.5 (sign-off SS),0,10.2 (sign-off FF),0,0 (sign-off drc),19597 (flow),50961 (sign-off placed cells)
+019_first_placement_1ghz (first placement at 1.000 ns),2026-12-21,c0ed23a (work tree),detailed placement,10.8,0,,not routed,not routed,19303,49442
+019_first_placement_1ghz (first global route),2026-12-21,c0ed23a (work tree),global route (stopped on overflow),51.6,0,-3.8,2 edges over adjusted capacity (M2 and M4; all with free tracks),not routed,19579,
+019_first_placement_1ghz (band at 50% above the way row),2026-12-21,c0ed23a,GDS (sign-off slack and electrical pass),67.6 (sign-off SS),0,5.7 (sign-off FF),0,0 (router),,
+020_grid_1ghz (grade's grid),2026-12-21,ded3cd4,GDS (sign-off ir passes; swapped feed fails VDD at 4.07%),79.7 (flow SS),0,13.1 (flow FF),0,0 (router),19596 (flow),
