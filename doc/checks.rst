@@ -354,7 +354,10 @@ clock-to-output tables of ``if_req_ready`` are 0, and that run must fail on that
 latest arrival at each of the five points and on nothing else.
 
 The generator and the check time the block with the same router and the same method, so
-an error shared by both would pass. At the ends of a table the model holds the block's
+an error shared by both would pass. For that reason ``checks/model_arcs.tcl`` reads the
+``set_max_delay`` bounds of the timing report with code of its own, although
+``flow/views.tcl`` holds the same few lines, and only the Liberty and report parsers of
+``checks/timing_files.py`` are shared among the checks. At the ends of a table the model holds the block's
 own timing moved to the safe side, so there the check mainly shows that the tables were
 written at the conditions that their indices name. Between index points the tables are
 compared at 80 ps and 5 fF only. Clock tree paths, output transitions and pulse-width
