@@ -14,6 +14,21 @@ jambolan_tlb,setup_slack_ns,0.097647
 jambolan_tlb,synth_cells,44751
 jambolan_tlb,timed_endpoints,36876
 jambolan_tlb,wire_length_um,446692
+jambolan_tlb_1ghz,bench_hit_latency_cycles,6
+jambolan_tlb_1ghz,bench_lookups_per_cycle,1.46
+jambolan_tlb_1ghz,cell_area_um2,7485.49
+jambolan_tlb_1ghz,core_area_um2,34952.6
+jambolan_tlb_1ghz,die_area_um2,36590
+jambolan_tlb_1ghz,excepted_endpoints,644
+jambolan_tlb_1ghz,exceptions,14
+jambolan_tlb_1ghz,hold_slack_ns,0.012861
+jambolan_tlb_1ghz,max_delays_ns,11
+jambolan_tlb_1ghz,period_ns,1
+jambolan_tlb_1ghz,power_mw,85.579
+jambolan_tlb_1ghz,setup_slack_ns,0.096086
+jambolan_tlb_1ghz,synth_cells,45180
+jambolan_tlb_1ghz,timed_endpoints,36872
+jambolan_tlb_1ghz,wire_length_um,477797
 jambolan_tlb_eco,bench_hit_latency_cycles,6
 jambolan_tlb_eco,bench_lookups_per_cycle,1.51
 jambolan_tlb_eco,cell_area_um2,7486.66
