@@ -390,8 +390,10 @@ Static drop map (drop_map)
 --------------------------
 
 ``make drop_map`` runs ``checks/drop_map.py`` on the voltages of every grid node of VDD
-and VSS that the sign-off's static IR analysis writes, with the feed points of
-``signoff/power_sources.toml``. It writes ``build/drop_map.png``, with VDD in the west
+and VSS that the sign-off's static IR analysis writes, with the feed points of the flow
+variant's feed file (``signoff/power_sources_1ghz.toml`` for the grade,
+``signoff/power_sources.toml`` for releases 1.0 and 1.1). It writes
+``build/drop_map_1ghz.png``, ``build/drop_map_eco.png`` or ``build/drop_map.png``, with VDD in the west
 panel and VSS in the east panel, north up. Each 1 um bin shows the largest drop of its
 nodes, on a scale from dark blue at no drop to red at 3% of 0.7 V (21 mV), and white
 above it. A bin without a node is grey, and every feed point is a white square. The
@@ -453,43 +455,41 @@ and the back-to-back gap items, and no case fails the gap item. The equivalence 
 runs the proof on the placed netlist and checks its exit code, not the verdict script.
 
 
-Results of run 018
+Results of run 021
 ------------------
 
-``make signoff`` on the clean-checkout build of release 1.1 ran all thirteen own checks
-on the ECO layout, and all passed, in the recorded run. The last column says which
-command gives the figure.
+``make signoff SIGNOFF_ARGS=--record`` on the build of release 1.2, the 1.0 GHz grade,
+ran all thirteen own checks on the grade's final layout, and all passed. The last column
+says which command gives the figure.
 
 ==============  =======================================================  ====================
 check           result                                                   run by
 ==============  =======================================================  ====================
-floorplan_scan  26 items passed on the final DEF: die and core boxes     ``make signoff``
-                of RTL freeze, 1.502:1, starting utilization 52.1%,
-                back-to-back gaps 0.074 um, chains of 1,171 to 1,172
-                and 352 flip-flops
-slvt_share      0.9%, 471 SLVT cells of 50,961                           ``make signoff``
-strap_share     24.9% (M6 24.8%, M7 24.9%), signal wires on average      ``make signoff``
-                17.6% of M6 and 5.6% of M7, straps and wires 53.7% of
-                M6 at the busiest cut
+floorplan_scan  26 items passed on the placed DEF: die and core boxes    ``make signoff``
+                of RTL freeze, 1.502:1, starting utilization, back-to-
+                back gaps, chains and pin sides
+slvt_share      1.3% of the cells are SLVT                               ``make signoff``
+strap_share     29.5% (M6 29.1%, M7 29.5%), by the count of blocked      ``make signoff``
+                tracks on the DEF's track grid
 gds_stack       no shape above M7                                        ``make signoff``
 lef_stack       no shape above M7, no pin under a blockage               ``make signoff``
-clock_tree      insertion 281.9 ps and skew 64.7 ps, both of ``clk`` at  ``make signoff``
-                SS
-scan_shift      8 chains, 8,555 flip-flops, no mismatch                  ``make signoff``
+clock_tree      insertion 310.4 ps and skew 63.3 ps, both of ``clk`` at  ``make signoff``
+                SS, over 8,213 sinks with the 10 SRAM clock pins
+scan_shift      8 chains, 8,555 flip-flops, lengths 352 to 1,172, no     ``make signoff``
+                mismatch
 xprop           no unknown control output, on the patched RTL and on     ``make signoff``
                 the final netlist
 equiv_final     1,483 of 1,483 compare points proven against the         ``make signoff``
                 patched RTL, the eight of ``u_walker.tag_parity``
                 included
-model_budget    no group over its share, least margin 130.4 ps (``l2_``  ``make signoff``
-                at SS)
-model_arcs      5,128 arcs, none optimistic, largest pessimism 1.117 ps  ``make signoff``
-                (SS setup of ``op_req_va[47]``); the bad case failed
-view_sdc        0 differences at 18,432 setup and 18,422 hold            ``make signoff``
-                endpoints of ``func`` and 18,440 and 18,430 of
+model_budget    no group over its share at 1.000 ns, least margin        ``make signoff``
+                103.1 ps (``pg_`` at SS)
+model_arcs      5,128 arcs at five points, none optimistic, largest      ``make signoff``
+                pessimism 1.488 ps; the bad case failed at each point
+view_sdc        0 differences at every endpoint of ``func`` and          ``make signoff``
                 ``shift``; the bad case failed
 ==============  =======================================================  ====================
 
-The drop map that ``make signoff`` drew for run 018 gives a worst drop of 12.6 mV on VDD
-and 20.4 mV on VSS, at the points that the sign-off names. Release 1.0's results are in
-the record of run 014.
+The drop map that ``make signoff`` drew for run 021 gives a worst drop of 16.0 mV on VDD
+and 17.3 mV on VSS, at the points that the sign-off names. The results of release 1.1
+are in the record of run 018 and those of release 1.0 in the record of run 014.

@@ -7,9 +7,10 @@ It is one flat hard block on a seven-metal ASAP7 stack, M1 to M7, with nothing d
 M7. The die is 233.221 x 156.890 um and the core 2.052 2.160 231.174 154.710 um, both
 fixed since RTL freeze. The ports, encodings and protocols are specified in
 *Jambolan-TLB interface*, and the floorplan and clocking in *Jambolan-TLB
-specification*. The figures in these notes come from release 1.1's layout as run 018
-built and signed it off, unless another run is named. Release 1.0's figures come from
-the run 013 layout, which run 014 rebuilt byte for byte.
+specification*. Release 1.2, the speed grade of 1.0 GHz, has the section Speed grade of
+1.0 GHz (release 1.2) below. Elsewhere the figures in these notes come from release 1.1's
+layout as run 018 built and signed it off, unless another run is named. Release 1.0's
+figures come from the run 013 layout, which run 014 rebuilt byte for byte.
 
 Release 1.1 is an ECO on release 1.0's routed database. A walk now reads its miss-queue
 entry's store flag at its match, so a store that joins a load's walk in progress gets
@@ -20,6 +21,94 @@ the walker the ECO added 213 cells (the patch's gates and repair's buffers), rem
 among them the sampled flag ``u_walker.walk_store``, so one ``clk`` scan chain is one
 flip-flop shorter, moved none and rerouted 500 nets (run 018). The L2 port sees fewer walks: a load and then a
 store to a new page cost one walk instead of two.
+
+
+Speed grade of 1.0 GHz (release 1.2)
+------------------------------------
+
+Release 1.2 is the block's current release. It closes release 1.1's RTL with ``clk`` at
+1.000 ns in a layout of its own, and that one layout serves both the 900 MHz and the
+1.0 GHz part. It drops into release 1.1's place on the chip. Outline, signal ports, pins
+and pin order are release 1.1's, which the sign-off's frozen check of the grade holds
+against release 1.1's final DEF, so the pin table in section Pins holds for it. ``clk``
+enters at the same pin, and the macros are placed by the same script. The grade's
+sign-off runs at 1.000 ns. A 900 MHz chip reads the same models at its own period, and each
+port budget is the same share of either period.
+
+The supply pins differ from release 1.1's. On M6 and M7 the grade has two VSS straps for
+each VDD strap, a VSS strap every 3.584 um and a VDD strap every 7.168 um, each VDD strap
+midway between two VSS straps. The M7 straps are the abstract's supply pins, so the chip
+must take the grade's abstract, ``views/jambolan_tlb.lef``, and not release 1.1's. Its
+supply pins are 32 VDD straps on M7 from x = 5.456 um every 7.168 um and 64 VSS straps
+from x = 3.664 um every 3.584 um.
+
+At 1.000 ns the port delays of section Port budgets become:
+
+==========================  ============  =============  =============
+interface                   clock         input delay    output delay
+==========================  ============  =============  =============
+``if_``, ``op_`` lookups    ``clk``       35%, 0.350 ns  35%, 0.350 ns
+``l2_`` memory port         ``clk``       50%, 0.500 ns  50%, 0.500 ns
+``pg_`` purge               ``clk``       45%, 0.450 ns  45%, 0.450 ns
+``ring_`` register ring     ``ring_clk``  40%, 4.0 ns    40%, 4.0 ns
+``scan_``                   both          50%            50%
+==========================  ============  =============  =============
+
+The views' ``jambolan_tlb_func.sdc`` is written from the grade's own ``func``
+constraints, with ``clk`` at 1.000 ns, and ``jambolan_tlb_shift.sdc`` is unchanged. The
+grade's figures for the chip are:
+
+=====================================  ======================================================
+item                                   grade
+=====================================  ======================================================
+clock tree of ``clk`` at SS            8,213 sinks with the 10 SRAM clock pins, 247.1 to
+                                       310.4 ps, skew 63.3 ps; mean arrival at the
+                                       registers 257.3 ps (162.9 ps at FF)
+port budget margins of the models      least 103.1 ps (``pg_`` at SS), ``l2_`` 106.6 ps,
+                                       ``if_`` 158.1 ps, ``op_`` 165.2 ps
+model arcs against the block           5,128 arcs at five points, none optimistic,
+                                       largest pessimism 1.488 ps
+scan chains                            8 chains, 8,555 flip-flops, lengths 352 to 1,172
+strap share, M6 and M7                 29.1% and 29.5% of the tracks
+workload power at TT                   85.6 mW, with the SRAM estimates
+=====================================  ======================================================
+
+The SRAM power estimates of the grade are 4.45 mW for each way SRAM and 1.67 mW for each
+chain-head SRAM, scaled with the clock from 4.0 and 1.5 mW.
+
+Feed of the grade
+~~~~~~~~~~~~~~~~~
+
+The grade needs the same feed as release 1.1 (section Power), two 40 um arrays with VDD
+from (20, 20) um and VSS from (40, 40) um. The sites snap to the grade's own M7 straps,
+and ``signoff/power_sources.py`` writes them from the grade's placed DEF into
+``signoff/power_sources_1ghz.toml`` (24 VDD and 15 VSS points) and, with the arrays
+swapped, ``signoff/power_sources_1ghz_swapped.toml``. In the first file VDD sites move by
+at most 2.8 um and VSS sites by at most 1.65 um onto their straps. A chip with another
+feed must write its own contact points in that form and run
+``signoff run signoff/jambolan_tlb_1ghz.toml -D feed=FILE --only ir``.
+
+=========================  ======================================  ======================================
+feed                       VDD                                     VSS
+=========================  ======================================  ======================================
+as required (signed off)   2.29% (16.0 mV)                         2.47% (17.3 mV)
+arrays swapped             4.07% (28.5 mV), fails                  1.49% (10.4 mV)
+=========================  ======================================  ======================================
+
+With the arrays swapped, the sign-off puts VDD at 4.07% (run 020; the estimates gave 3.9%
+to 4.1%), where release 1.1 measured 3.09%. The block does not meet the specification
+with that feed, and the grade's grid, which gives VSS the denser straps, makes the phase
+of the feed matter more than on release 1.1.
+
+Open items of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* Hold at FF has 12.9 ps of margin (run 021), on a scan path from
+  ``u_bank1.s2_data[2][65]`` to the SI pin of ``u_bank1.s2_data[1][55]``. The first routed
+  layout of the grade read 5.7 ps, on a purge input, and the last repair now keeps 10 ps.
+* M7 straps take 29.5% of the tracks by design, 0.5 points under the 30% limit.
+* The two drop estimators disagree on where VSS is worst (the router's session at bank 1
+  way 3, OpenROAD and the sign-off at chain-head SRAM way 0).
 
 
 Pins
@@ -51,10 +140,10 @@ Within ``scan_``, ``scan_en`` is at x = 7.212 um, ``scan_in`` at 9.276 to 23.820
 ``scan_out`` at 25.884 to 40.428 um, all west of the way SRAM row, which starts at
 x = 45.468 um.
 
-The supply pins are the grid's M7 straps, 44 of VDD and 45 of VSS, each 0.544 um wide
-and running from y = 2.151 to 154.719 um. There is a strap of each rail every 5.12 um,
-with VSS 2.56 um west of VDD (first centres at x = 3.664 um for VSS and 6.224 um for
-VDD).
+In releases 1.0 and 1.1 the supply pins are the grid's M7 straps, 44 of VDD and 45 of
+VSS, each 0.544 um wide and running from y = 2.151 to 154.719 um. There is a strap of
+each rail every 5.12 um, with VSS 2.56 um west of VDD (first centres at x = 3.664 um for
+VSS and 6.224 um for VDD). The grade's straps differ (section Speed grade of 1.0 GHz).
 
 
 Clocks
@@ -140,7 +229,8 @@ block flat.
 Views
 -----
 
-``make views RUN=eco`` builds the views of release 1.1 from the ECO's routed database
+``make views RUN=1ghz`` builds the views of release 1.2 from the grade's routed database
+into ``build/views_1ghz/``, ``make views RUN=eco`` those of release 1.1 from the ECO's
 into ``build/views_eco/``, and ``make views`` those of release 1.0 into
 ``build/views/``, with the rules in ``mk/views.mk``. Each script runs in a router session
 of its own.
@@ -163,8 +253,10 @@ constraints              ``jambolan_tlb_func.sdc``,       any       ``flow/views
 The netlist without a suffix leaves out taps, fill and decaps, and the physical one
 keeps them. The abstract blocks every metal from M1 to M7 over the whole die but for the
 pin shapes and the spacing their width needs, so the supply straps stay open for the
-chip's feed. The LEF and the two Liberty models are committed in the repository. Their
-contents are described in *Hand-off views*.
+chip's feed. The LEF and the two Liberty models are committed in the repository, those
+of release 1.2 in ``views/``, of release 1.1 in ``views/release_1.1/`` and of release 1.0
+in ``views/release_1.0/``. The sign-off's rebuilt check of each release holds them equal
+to the views just built. Their contents are described in *Hand-off views*.
 
 The timing models are written in mode ``func`` from ``constraints/func.sdc`` without its
 ``set_driving_cell`` lines, because a driving cell on ``clk`` would be counted into every
@@ -207,7 +299,10 @@ GDS stack (``make own-gds_stack``)        no shape on V7, M8, V8, M9, V9 or the 
                                           layer
 abstract stack (``make own-lef_stack``)   no shape above M7, no pin under a blockage,
                                           716 signal pins all on the edge
-strap share (``make own-strap_share``)    M6 24.8%, M7 24.9% of the tracks, limit 30%
+strap share (``make own-strap_share``)    M6 27.2%, M7 27.3% of the tracks, limit 30%
+                                          (run 020, by the count of the tracks that
+                                          each strap blocks, which run 018 did not
+                                          yet use)
 ========================================  ============================================
 
 ``make own-strap_share`` also measures the signal wires on the same tracks, for which the
@@ -326,7 +421,8 @@ sites inside the die   24 (6 columns, 4 rows)     15 (5 columns, 3 rows)
 
 A strap of each rail runs every 5.12 um, so a site moves by at most 2.56 um onto its
 strap. The snapped points are listed in ``signoff/power_sources.toml``, which
-``signoff/power_sources.py`` writes from the placed DEF. They must be generated again
+``signoff/power_sources.py`` writes from the placed DEF. The grade has files of its own
+(section Feed of the grade). They must be generated again
 whenever the outline or the M7 grid changes, and every listed point must be contacted.
 
 The specification allows 3% static drop per rail at this level (21 mV at 0.7 V), between
@@ -383,9 +479,10 @@ Metal stack
 
 The stack has seven metals and the GDS has no shape above M7. M6 and M7 carry both
 the block's power straps and its signals, including the read-data return path
-above the macro row. Straps take 24.8% of the M6 tracks and 24.9% of the M7 tracks, and
-at the busiest cut straps and signal wires together take 53.7% of M6 (run 018), so the
-chip has no routing tracks over the block. Pins are on the block's edges only.
+above the macro row. On release 1.1's layout straps take 27.2% of the M6 tracks and
+27.3% of the M7 tracks (run 020), and at the busiest cut straps and signal wires together
+take 53.7% of M6 (run 018), so the chip has no routing tracks over the block. The grade's
+straps take more (section Speed grade of 1.0 GHz). Pins are on the block's edges only.
 
 
 Limits and open items
@@ -395,7 +492,7 @@ Release 1.1 was signed off on its ECO layout (run 018): SIGNOFF PASS with 30 che
 passed in the recorded run and 31 under the release bars, its frozen table and goals
 included, nothing pending, and all thirteen own checks passing in both. The worst slacks are +92.5 ps setup at SS and +10.2 ps hold at FF in
 ``func``, and +4.43 ns setup in ``shift``. The items below are open or limit what the
-figures mean.
+figures mean. Those of the grade are listed in section Open items of the grade.
 
 * Hold at FF has 10.2 ps of margin, on a scan path inside ``u_config_sync``.
 * The SRAM macros have typical-only views. Every timing arc through an SRAM, the SRAM
@@ -415,9 +512,9 @@ figures mean.
   condition (80 ps, 5 fF). The models leave out path exceptions with ``-to``, so arcs
   between ``clk`` and ``ring_clk`` can be tighter than signed off. One extraction serves
   both corners.
-* The committed abstract and models equal the views built from run 018's layout, which
-  the sign-off's rebuilt check confirmed. Release 1.0's are kept in
-  ``views/release_1.0/``.
+* The abstract and models of release 1.1, now in ``views/release_1.1/``, equal the views
+  built from run 018's layout, which the sign-off's rebuilt check confirmed. Release
+  1.0's are kept in ``views/release_1.0/``.
 * The sign-off's comparison with the RTL holds ``scan_en`` at 0, leaves out the scan
   outputs and rests one register, ``u_walker.tag_parity``, on 20,000 random cycles.
   ``make equiv_final`` proved all 1,483 compare points of release 1.1's final netlist

@@ -808,7 +808,14 @@ VSS, router, OpenROAD    22.6 mV, 22.6 mV              16.5 mV, 17.7 mV
 
 The estimates put VSS at 2.4% to 2.5% and VDD at 2.2% of 0.7 V (run 020). The sign-off
 gives VDD 16.0 mV (2.29%) and VSS 17.3 mV (2.47%), both at the chain-head SRAMs, with
-85.6 mW of workload power at TT (run 020).
+85.6 mW of workload power at TT (run 020, and the same in the recorded sign-off of run
+021).
+
+.. figure:: drop_map_1ghz.png
+
+   Static drop of the grade with the required feed, VDD west and VSS east, full scale
+   21 mV (run 021; white squares are feed points). Drawn by ``checks/drop_map.py`` from
+   the sign-off solution.
 
 Supply feed
 ~~~~~~~~~~~
