@@ -764,7 +764,9 @@ Power grid of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 VSS has 15 feed points and VDD 24, so the grade gives VSS more of the M6 and M7 metal.
-The grid is ``flow/pdn_1ghz.tcl``:
+The grid is ``flow/pdn_1ghz.tcl``. It repeats the rails, the SRAM grid and the
+connections of ``flow/pdn.tcl`` rather than sourcing it, because releases 1.0 and 1.1
+rebuild from ``flow/pdn.tcl`` as it was signed off:
 
 ====================  ========  =========  ==========================================================
 layer                 width     pitch      reason
