@@ -118,3 +118,26 @@ drop runs and the grade's own checks ran beside it; its own checks then passed 1
 For release 1.0, ``signoff run signoff/jambolan_tlb.toml --only lock,size,rebuilt``
 passed and ``make own_checks`` passed 13 of 13. The whole sign-off of either
 configuration was not repeated.
+
+Release run
+-----------
+
+The release run rebuilt everything from a clean checkout of commit fecfd07 in its own
+folder, with an empty ``build/``:
+
+::
+
+    make signoff SIGNOFF_ARGS=--release
+
+The flow rebuilt release 1.0's, release 1.1's and the grade's databases, each final DEF
+equal byte for byte to those of the recorded run (sha256 ``0c761328...``,
+``f099ca7f...`` and ``c0a71e58...``). The sign-off command took 83 minutes and ended
+with::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS jambolan_tlb_1ghz: 31 passed; not applicable: antenna, levels, faults
+
+Every recorded figure was equal to the record within its tolerance. The own checks then
+passed 13 of 13 with the figures of the recorded run, the drop map gave the same worst
+points, and the make ended with status 0 after 127 minutes in all. Release 1.2 is
+commit fecfd07. The commits after it change only documents and run records.

@@ -34,3 +34,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 019_first_placement_1ghz (band at 50% above the way row),2026-12-21,c0ed23a,GDS (sign-off slack and electrical pass),67.6 (sign-off SS),0,5.7 (sign-off FF),0,0 (router),,
 020_grid_1ghz (grade's grid),2026-12-21,ded3cd4,GDS (sign-off ir passes; swapped feed fails VDD at 4.07%),79.7 (flow SS),0,13.1 (flow FF),0,0 (router),19596 (flow),
 021_release_1_2_record (record at 87bdefe),2026-12-21,87bdefe,sign-off (SIGNOFF PASS; 13 of 13 own checks),96.1 (sign-off SS),0,12.9 (sign-off FF),0,0 (sign-off drc),19596 (flow),52020 (sign-off placed cells)
+021_release_1_2 (release at fecfd07 from a clean checkout),2026-12-21,fecfd07,sign-off (SIGNOFF PASS under the release bars; record equal; 13 of 13 own checks),96.1 (sign-off SS),0,12.9 (sign-off FF),0,0 (sign-off drc),19596 (flow),52020 (sign-off placed cells)

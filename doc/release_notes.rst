@@ -1,0 +1,188 @@
+Release notes
+=============
+
+``jambolan_tlb`` has been released three times. Releases 1.1 and 1.2 carry the same RTL
+and testbench. Release 1.2 closes that RTL a second time at 1.000 ns, so that one layout
+serves both the 900 MHz and the 1.0 GHz part and drops into release 1.1's place on the
+chip. Releases are named by their commits, and the repository holds no release tags.
+
+=======  ========================  ========  ==============================  ==================================
+release  commit                    ``clk``   layout                          target, and run of the release
+=======  ========================  ========  ==============================  ==================================
+1.2      fecfd07                   1.000 ns  synthesized and placed anew in  ``make signoff``, run
+                                             release 1.1's outline and pins  021
+1.1      51007a2                   1.111 ns  ECO on release 1.0's routed     ``make signoff_release_1_1``,
+                                             database                        run 018
+1.0      f5f3a41                   1.111 ns  first layout                    ``make signoff_release_1_0``,
+                                                                             run 014
+=======  ========================  ========  ==============================  ==================================
+
+The configurations are ``signoff/jambolan_tlb_1ghz.toml``,
+``signoff/jambolan_tlb_eco.toml`` and ``signoff/jambolan_tlb.toml``, newest first.
+``make signoff`` rebuilds the databases of all three releases and signs off release 1.2.
+The two other targets sign off the earlier releases on the same build. Releases 1.0 and
+1.1 were released with ``make signoff`` of their own commits, and the table names the
+targets that sign them off now.
+
+
+Release 1.2
+-----------
+
+Release 1.2 is the speed grade of 1.0 GHz, flow variant ``1ghz`` (``make gds
+RUN=1ghz``). Its commit is fecfd07, and its release sign-off is run
+021. Its plan, budgets and grid are derived in
+*Jambolan-TLB specification*, section Speed grade of 1.0 GHz (release 1.2).
+
+The RTL is release 1.1's, the sources of ``eco/rtl.patch`` applied, and the testbench and
+its twelve runs are release 1.1's (``eco/design_1ghz.json``). Synthesis starts from that
+RTL at 1.000 ns with ``constraints/1ghz/func.sdc``, which differs from the 900 MHz file
+only in the period. Mode ``shift`` keeps ``constraints/shift.sdc``, which does not depend
+on the grade. The grade's flow settings are ``flow/config_1ghz.mk``, which includes the
+settings of releases 1.0 and 1.1 and changes the following:
+
+=====================================  ==========================================================
+setting                                release 1.2
+=====================================  ==========================================================
+constraints of mode ``func``           ``constraints/1ghz/func.sdc``, ``clk`` at 1.000 ns
+macro placement                        ``flow/macros_1ghz.tcl``, release 1.1's places with a
+                                       band of 50% density above the way row (run 019)
+power grid                             ``flow/pdn_1ghz.tcl``, two VSS straps for each VDD strap
+                                       on M6 and M7 and M5 at half pitch over the SRAMs (run 020)
+hold margin of the last repair         10 ps, against 5 ps in release 1.0's flow
+=====================================  ==========================================================
+
+The last repair runs on extracted wires. On the first routed layout of the grade the
+sign-off read 5.7 ps of hold at FF on a purge input (``pg_req_vpn[38]`` to
+``u_purge.page_tag[38]``) where the flow had read 6.7 ps, so that repair now keeps a
+margin of 10 ps.
+
+What the chip sees:
+
+* Outline, signal ports, pins, pin order and the clock entry are release 1.1's. The
+  sign-off's frozen table holds ports, pins, pin order and outline against release 1.1's
+  final DEF. The macros are placed by release 1.1's script.
+* The supply pins differ. The grade's M7 straps have a VSS strap every 3.584 um and a
+  VDD strap every 7.168 um, so the chip must take the grade's abstract.
+* The feed is the same pair of 40 um arrays. The feed points of the grade are generated
+  from its own layout into ``signoff/power_sources_1ghz.toml`` and, with the arrays
+  swapped, ``signoff/power_sources_1ghz_swapped.toml``.
+* The timing models and the abstract of the grade are in ``views/``. Release 1.1's moved
+  to ``views/release_1.1/``, and release 1.0's stay in ``views/release_1.0/``.
+
+The limits of the grade are those of the 900 MHz grade with ``clk`` at 1.000 ns and
+the SRAM power estimates scaled with the clock to 4.45 mW for each way SRAM and 1.67 mW
+for each chain-head SRAM (``signoff/jambolan_tlb_1ghz.limits.toml``).
+
+Changes to the checks, the limits and CI:
+
+* Both limits files set ``cells`` = 64000, so the size bar is 96,000 cells, twice the
+  planned 48,000. Releases 1.0 and 1.1 were signed off with ``cells`` = 96000 and so with
+  a bar of 144,000 (review finding SG-5).
+* ``strap_share`` counts the tracks that each strap blocks on the DEF's own track grid,
+  11 for a 0.544 um strap. Releases 1.0 and 1.1 read 27.3% by that count (M6 27.2%,
+  M7 27.3%, run 020) where the earlier count read 24.9% (review finding SG-1).
+* ``model_arcs`` compares every arc at five points, at 80 ps and 5 fF and at the four
+  corners of each table.
+* CI runs on the grade (``make ci``).
+
+The recorded sign-off of the grade (run 021, ``make signoff SIGNOFF_ARGS=--record`` at
+commit 87bdefe) ended with ``SIGNOFF PASS jambolan_tlb_1ghz: 30 passed``, with 13 of 13
+own checks: setup +96.1 ps at SS, hold +12.9 ps at FF, drop 2.29% on VDD and 2.47% on
+VSS, and 85.6 mW on the workload at TT. The release run, ``make signoff
+SIGNOFF_ARGS=--release`` on a clean checkout of fecfd07 with an empty ``build/``, rebuilt
+the three final DEFs byte for byte and ended with ``SIGNOFF PASS jambolan_tlb_1ghz: 31
+passed``, every figure equal to the record, 13 of 13 own checks and make status 0.
+The README lists its results beside release 1.1's.
+
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 51007a2. It passed ``make signoff SIGNOFF_ARGS=--release`` on a
+clean checkout with an empty ``build/`` (run 018). Its configuration is
+``signoff/jambolan_tlb_eco.toml``, signed off by ``make signoff_release_1_1`` since
+release 1.2. Under release 1.2's lock its final DEF is still rebuilt byte for byte and its
+own checks pass 13 of 13, but its whole sign-off was not repeated: the one attempt passed
+its first nine checks and was stopped by the out-of-memory killer (run 021).
+
+A walk now reads its miss-queue entry's store flag at its match instead of sampling it
+when it takes the entry. A store that joins a load's walk in progress therefore gets its
+change bit set by that walk, and its replay hits (*Jambolan-TLB interface*, section
+Revisions, and review finding DR-19). A load and then a store to a new page cost one walk
+instead of two:
+
+==================================================  =====  ==============
+bench run ``test=walks``, 64 load-then-store pairs  walks  walks per page
+on new pages
+==================================================  =====  ==============
+release 1.0 RTL                                     128    2.00
+release 1.1 RTL                                     64     1.00
+==================================================  =====  ==============
+
+The change was made as an ECO on release 1.0's routed database (*Jambolan-TLB
+specification*, section Store-flag ECO). Release 1.0's RTL and scripts are unchanged, and
+``make`` still rebuilds its database with a final DEF equal byte for byte to run 014's.
+The RTL change is ``eco/rtl.patch`` and the test change ``eco/tb.patch``, both applied to
+copies under ``build/eco/src/``. ``make gds RUN=eco`` synthesizes the patched RTL, copies
+the fan-in cones of the nine changed walker registers into release 1.0's final database
+(144 gates), removes the sampled flag and the 62 gates left without a load, places the
+new cells with every start cell locked, repairs, routes the changed nets and fills. The
+sign-off counts 213 cells added (the patch's gates and repair's buffers), 63 removed,
+0 moved and 500 nets rerouted (run 018). Ports, pins, outline, power grid, clock tree and
+every start cell stay as they were, which the sign-off's frozen check holds against
+release 1.0's final DEF.
+
+The test patch adds store-join steps to the ``walks`` and ``purges`` runs, and each of
+them fails on the release 1.0 RTL (run 015). In the first step of ``walks`` a load's
+entry beat is held while a store joins its walk. The beat is then released so that the
+store's MISS comes from two cycles after the match cycle to six before it. A store whose
+MISS comes in or before the match cycle must get C from that walk, with one walk and a
+replay that hits. A later store must be walked again, and a store that ``prot[1]``
+forbids must not set C and must replay to PROT. The second step runs 64 load-then-store
+pairs on new pages and prints the walks per page. The ``purges`` run checks that stores
+which joined a stale walk, before or after the purge, and stores that joined its repeat
+all get C from the repeat. In every run the L2 model checks each set-bits command
+against the store flag as the walk reads it in its match cycle.
+
+Release 1.1 also closes three findings of the review of release 1.0:
+
+* The timing models are no longer optimistic. The router wrote the clock-to-output arcs
+  without the on-chip derates (up to 37 ps early at SS) and the setup arcs with too
+  little of the data slew (5.5 ps, and 238 ps on ``rst_n``). The views script now times
+  the block again at every table point. The own check ``model_arcs`` compares every port
+  arc of both models with the block's own timing on the same layout, and none is
+  optimistic. The largest pessimism is 1.1 ps (run 018). The views' SDC files give the
+  same slack as ``constraints/`` at every endpoint of both modes.
+* Releases are named by commit.
+* The chip's supply feed is stated as a requirement in *Integration notes*. With the two
+  bump arrays swapped, VDD drops 3.09% and fails the 3% limit (run 018, and 3.08% on
+  release 1.0's layout in run 016).
+
+The figures of release 1.1 come from run 018's recorded run, ``make signoff
+SIGNOFF_ARGS=--record`` on a clean checkout of commit 849de77 with an empty ``build/``.
+It gave SIGNOFF PASS with 30 checks passed and all 13 own checks passing. The make
+itself ended with status 2, because ``tee`` could not open the sign-off log in a folder
+that did not exist yet. Commit e73d78b makes the folder first. The release run on a clean
+checkout of commit 51007a2 gave SIGNOFF PASS under the release bars (31 checks passed,
+every figure equal to the record), 13 of 13 own checks and make status 0.
+
+Open items of release 1.1, as run 018 left them:
+
+* The ECO's patch script finds changed registers by random simulation and by which
+  registers read a removed one. The final equivalence proof, not the script, shows that
+  the patch is right.
+* Hold at FF has 10.2 ps of margin, on a scan path inside ``u_config_sync`` (run 018).
+  VSS static drop has 0.6 mV of margin (2.92% of the 3%).
+
+
+Release 1.0
+-----------
+
+Release 1.0 is commit f5f3a41, the first layout of the block at 900 MHz from the RTL
+frozen at commit b42650a. It passed ``make signoff SIGNOFF_ARGS=--release`` on a clean
+checkout (run 014). Its configuration is ``signoff/jambolan_tlb.toml``, signed off by
+``make signoff_release_1_0``, and its views are kept in ``views/release_1.0/``. On run
+018's build that target gave SIGNOFF PASS again (30 checks passed, every recorded figure
+equal to run 014's) with all 13 own checks passing. Under release 1.2's lock its final
+DEF is still rebuilt byte for byte, ``--only lock,size,rebuilt`` passes and its own checks
+pass 13 of 13, but its whole sign-off was not repeated (run 021).
