@@ -191,6 +191,7 @@ judge outline/flow_settings [expr {[setting_words $config DIE_AREA] eq "0 0 233.
 # synthesized cells and macros over the core: the scan swap's growth of each
 # flip-flop and the cells that placement and repair add are taken off, and
 # one point either side of 52.1%, the figure at RTL freeze, covers the rounding
+# (spare cells count as added)
 set cell_area 0.0
 set macro_area 0.0
 set scan_growth 0.0
@@ -214,7 +215,7 @@ foreach inst [$block getInsts] {
         if {$plain ne "NULL"} {
             set scan_growth [expr {$scan_growth + $area - [microns [$plain getWidth]] * [microns [$plain getHeight]]}]
         }
-    } elseif {[regexp {^(input|output|wire|max_|split|rebuffer|hold|place|clkbuf|clkload|cts|fanout|scan_out_buffer|scan_out_gate)|_scan_inv$} [$inst getName]]} {
+    } elseif {[regexp {^(input|output|wire|max_|split|rebuffer|hold|place|clkbuf|clkload|cts|fanout|scan_out_buffer|scan_out_gate|spare_)|_scan_inv$} [$inst getName]]} {
         set added_area [expr {$added_area + $area}]
     }
 }
@@ -359,6 +360,123 @@ foreach port [$block getBTerms] {
 judge pins/placed [expr {![llength $unplaced]}] "[llength $unplaced] ports without a pin shape [lrange $unplaced 0 4]"
 judge pins/sides [expr {![llength $misplaced]}] "[llength $misplaced] ports off their side [lrange $misplaced 0 7]"
 
+# spare islands
+# Release 1.3 on carries islands of spare cells named spare_ISLAND_*, each
+# with its own tie-high and tie-low cell. Earlier releases carry none.
+proc tie_driver {net} {
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+set islands [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_} [$inst getName] -> index]} {
+        dict lappend islands $index $inst
+    }
+}
+set spare_expected 0
+if {[info exists ::env(SPARE_ISLANDS)] && $::env(SPARE_ISLANDS) ne ""} {
+    set spare_expected $::env(SPARE_ISLANDS)
+}
+set unused_spares [dict create]
+if {$spare_expected == 0} {
+    judge spare/none [expr {[dict size $islands] == 0}] "[dict size $islands] spare islands (none before release 1.3)"
+} else {
+    set spare_count 0
+    set centres {}
+    set loose {}
+    set driving {}
+    set foreign {}
+    set unfixed {}
+    dict for {index cells} $islands {
+        set x 0.0
+        set y 0.0
+        foreach inst $cells {
+            lassign [$inst getLocation] ix iy
+            set x [expr {$x + $ix}]
+            set y [expr {$y + $iy}]
+            if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+                lappend unfixed [$inst getName]
+            }
+            if {[string match TIE* [[$inst getMaster] getName]]} {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {[$iterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+                        continue
+                    }
+                    foreach load [$net getITerms] {
+                        if {$load ne $iterm && ![string match "spare_${index}_*" [[$load getInst] getName]]} {
+                            lappend foreign [[$load getInst] getName]
+                        }
+                    }
+                    if {[llength [$net getBTerms]]} {
+                        lappend foreign [$net getName]
+                    }
+                }
+                continue
+            }
+            incr spare_count
+            set tied 1
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+                    continue
+                }
+                set net [$iterm getNet]
+                if {[$iterm getIoType] eq "INPUT"} {
+                    set tie [tie_driver $net]
+                    if {$tie eq "" || ![string match "spare_${index}_*" [$tie getName]]} {
+                        lappend loose "[$inst getName]/[$mterm getName]"
+                        set tied 0
+                    }
+                } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                    lappend driving "[$inst getName]/[$mterm getName]"
+                    set tied 0
+                }
+            }
+            if {$tied && [string match SDF* [[$inst getMaster] getName]]} {
+                dict set unused_spares $inst 1
+            }
+        }
+        lappend centres [list [expr {$x / [llength $cells]}] [expr {$y / [llength $cells]}]]
+    }
+    judge spare/islands [expr {[dict size $islands] == $spare_expected}] \
+        "[dict size $islands] islands ($spare_expected), $spare_count spares, [dict size $unused_spares] of them unused flip-flops"
+
+    # reach of the islands
+    set farthest 0.0
+    set farthest_cell ""
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] || [string match spare_* [$inst getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] ix iy
+        set nearest 1e12
+        foreach centre $centres {
+            lassign $centre cx cy
+            set nearest [expr {min($nearest, hypot($ix - $cx, $iy - $cy))}]
+        }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set farthest_cell [$inst getName]
+        }
+    }
+    judge spare/spacing [expr {[llength $centres] > 0 && [microns $farthest] <= 20.0}] \
+        [format "every logic cell within %.1f um of an island (at most 20), farthest %s" [microns $farthest] $farthest_cell]
+    judge spare/tied_inputs [expr {![llength $loose]}] \
+        "[llength $loose] spare inputs not tied by their island's tie cells [lrange $loose 0 3]"
+    judge spare/open_outputs [expr {![llength $driving] && ![llength $foreign]}] \
+        "[llength $driving] spare outputs with loads [lrange $driving 0 3], [llength $foreign] tie loads outside their island [lrange $foreign 0 3]"
+    judge spare/fixed [expr {![llength $unfixed]}] "[llength $unfixed] spares not fixed [lrange $unfixed 0 3]"
+}
+
 # scan flip-flops
 set plain {}
 set flop_domain [dict create]
@@ -421,9 +539,21 @@ for {set index 0} {$index < 8} {incr index} {
         lappend chain_faults "chain $index ends on the synchronizer stage [$last getName]"
     }
 }
-set orphans [expr {[dict size $flop_domain] - [dict size $seen]}]
+# Unused spare flip-flops, with every input on their island's ties, are on
+# no chain until a revision uses them.
+set orphans 0
+set spares_left_out 0
+foreach inst [dict keys $flop_domain] {
+    if {[dict exists $seen $inst]} {
+        continue
+    } elseif {[dict exists $unused_spares $inst]} {
+        incr spares_left_out
+    } else {
+        incr orphans
+    }
+}
 judge scan/chains [expr {![llength $chain_faults] && $orphans == 0}] \
-    "8 chains of $lengths flip-flops, $orphans scan flip-flops on no chain; [expr {[llength $chain_faults] ? [lrange $chain_faults 0 3] : "no faults"}]"
+    "8 chains of $lengths flip-flops, $orphans scan flip-flops on no chain, $spares_left_out unused spare flip-flops left out; [expr {[llength $chain_faults] ? [lrange $chain_faults 0 3] : "no faults"}]"
 set core_lengths [lrange $lengths 0 6]
 set longest [tcl::mathfunc::max {*}$core_lengths]
 set shortest [tcl::mathfunc::min {*}$core_lengths]

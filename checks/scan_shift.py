@@ -20,6 +20,8 @@ INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_")
 AND2 = re.compile(r"^AND2x\w*_ASAP7_75t_")
 SCAN_FLOP = re.compile(r"^SDF[HL]\w*_ASAP7_75t_")
 PLAIN_FLOP = re.compile(r"^(DFF|ASYNC_DFF)\w*_ASAP7_75t_")
+TIE = re.compile(r"^TIE(HI|LO)\w*_ASAP7_75t_")
+SPARE = re.compile(r"^spare_\d+_")
 
 
 def fail(text):
@@ -139,10 +141,24 @@ def main():
     scan_flops = {name for name, (master, _) in cells.items() if SCAN_FLOP.match(master)}
     plain_flops = sum(1 for master, _ in cells.values() if PLAIN_FLOP.match(master))
     on_chains = [name for flops, _ in chains for name in flops]
+
+    # Spare flip-flops with every input on a tie cell are unused, and stay off
+    # the chains until a revision uses them.
+    def resolve(net):
+        seen = set()
+        while net in alias and net not in seen:
+            seen.add(net)
+            net = alias[net]
+        return net
+    tie_nets = {resolve(pins[pin]) for master, pins in cells.values() if TIE.match(master) for pin in ("H", "L") if pin in pins}
+    unused = {name for name in scan_flops - set(on_chains) if SPARE.match(name)
+              and all(resolve(cells[name][1].get(pin, "")) in tie_nets for pin in ("CLK", "D", "SE", "SI"))}
+    scan_flops -= unused
     for index, (flops, inverted) in enumerate(chains):
         print(f"chain {index}: {len(flops)} flip-flops, {'inverting' if inverted else 'not inverting'}, "
               f"from {flops[0]} to {flops[-1]}")
-    print(f"scan flip-flops {len(scan_flops)}, on chains {len(on_chains)}, plain flip-flops {plain_flops}")
+    print(f"scan flip-flops {len(scan_flops)}, on chains {len(on_chains)}, plain flip-flops {plain_flops}, "
+          f"unused spare flip-flops left out {len(unused)}")
     if len(set(on_chains)) != len(on_chains):
         fail("a flip-flop lies on two chains")
     if len(scan_flops) != len(on_chains):

@@ -27,10 +27,11 @@ ci:
 	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary.txt; \
 	test $$failed -eq 0
 
-# sign-off of the sources, release 1.1's patched RTL and bench
+# sign-off of the sources of the block's release
+CI_SIGNOFF_CONFIG = signoff/jambolan_tlb_1ghz_spare.toml
 ci-signoff:
 	$(MAKE) --no-print-directory eco_sources
-	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff
+	cd $(PROJECT_DIR) && signoff run $(CI_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff
 
 # flow through detailed placement
 # global placement alone leaves the cells off their rows, so the placement
@@ -63,6 +64,17 @@ ci-check_cases:
 	grep '^FAIL outline/aspect' $(CASES_DIR)/floorplan_scan.log
 	grep '^FAIL pins/sides: 1 ports off their side {clk (north)}' $(CASES_DIR)/floorplan_scan.log
 	grep '^floorplan_scan: [0-9]* passed, [1-9][0-9]* failed$$' $(CASES_DIR)/floorplan_scan.log
+	cd $(PROJECT_DIR) && ! DEF=tests/cases/spare_bad.def PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG=flow/config.mk SPARE_ISLANDS=2 \
+	    $(OPENROAD) -no_splash -exit checks/floorplan_scan.tcl > $(CASES_DIR)/floorplan_spare.log 2>&1
+	grep '^PASS spare/islands: 2 islands (2), 4 spares, 1 of them unused flip-flops' $(CASES_DIR)/floorplan_spare.log
+	grep '^FAIL spare/spacing: .* farthest u_far' $(CASES_DIR)/floorplan_spare.log
+	grep '^FAIL spare/tied_inputs: 1 spare inputs .* spare_0_nand_0/B' $(CASES_DIR)/floorplan_spare.log
+	grep '^FAIL spare/open_outputs: 1 spare outputs with loads spare_0_inverter_0/Y' $(CASES_DIR)/floorplan_spare.log
+	grep '^FAIL spare/fixed: 1 spares not fixed spare_1_buffer_0' $(CASES_DIR)/floorplan_spare.log
+	grep '^FAIL scan/chains: .* 1 scan flip-flops on no chain, 1 unused spare flip-flops left out' $(CASES_DIR)/floorplan_spare.log
+	cd $(PROJECT_DIR) && ! DEF=tests/cases/spare_bad.def PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG=flow/config.mk \
+	    $(OPENROAD) -no_splash -exit checks/floorplan_scan.tcl > $(CASES_DIR)/floorplan_no_spares.log 2>&1
+	grep '^FAIL spare/none: 2 spare islands' $(CASES_DIR)/floorplan_no_spares.log
 	cd $(PROJECT_DIR) && ! DEF=tests/cases/floorplan_bad.def PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILES=tests/cases/placed_flow_bad.sdc \
 	    $(OPENROAD) -no_splash -exit checks/placed_flow.tcl > $(CASES_DIR)/placed_flow.log 2>&1
 	grep "^FAIL sdc/placed_flow_bad: .*port 'in_misspelled' not found" $(CASES_DIR)/placed_flow.log

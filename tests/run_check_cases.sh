@@ -101,6 +101,23 @@ expect_pass scan_shift_gate_control env WORK="$work/scan_shift_gate_control" pyt
 expect_fail scan_shift_gate '^scan_shift FAIL \(chains not traced\)$' \
     env WORK="$work/scan_shift_gate" python3 checks/scan_shift.py "$work/scan_shift_gate_odd.v"
 
+# a spare flip-flop with every input on its island's tie cell stays off the
+# chains and is left out, while a functional flip-flop off the chains fails
+spare_with() {
+    sed -e 's/\.SE(1'"'"'b0)/.SE(scan_en)/' \
+        -e "s/^endmodule/$1\nendmodule/" \
+        -e 's/^  wire gated_clk;/  wire gated_clk, spare_0_low, spare_0_q, orphan_q;/' "$cases/scan_shift_se_tied.v"
+}
+spare_cells='  TIELOx1_ASAP7_75t_L spare_0_tie_lo (.L(spare_0_low));\n  SDFHx1_ASAP7_75t_L spare_0_flip_flop_0 (.CLK(spare_0_low), .D(spare_0_low), .SE(spare_0_low), .SI(spare_0_low), .QN(spare_0_q));'
+spare_with "$spare_cells" > "$work/scan_shift_spare.v"
+spare_with "$spare_cells\n  SDFHx1_ASAP7_75t_L orphan_reg (.CLK(clk), .D(spare_0_q), .SE(scan_en), .SI(1'b0), .QN(orphan_q));" \
+    > "$work/scan_shift_orphan.v"
+expect_pass scan_shift_spare_control env WORK="$work/scan_shift_spare_control" python3 checks/scan_shift.py "$work/scan_shift_spare.v"
+grep -q 'unused spare flip-flops left out 1$' "$work/scan_shift_spare_control.log" \
+    || { echo "MISS  scan_shift_spare_control: the tied spare flip-flop is not left out"; failures=$((failures + 1)); }
+expect_fail scan_shift_orphan '^scan_shift FAIL \(1 flip-flops not shifted\)$' \
+    env WORK="$work/scan_shift_orphan" python3 checks/scan_shift.py "$work/scan_shift_orphan.v"
+
 if [ $failures -ne 0 ]; then
     echo "check cases FAIL ($failures not as expected)"
     exit 1
