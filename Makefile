@@ -14,9 +14,10 @@ include $(PROJECT_DIR)/tools/flow.mk
 include $(PROJECT_DIR)/mk/signoff.mk
 
 DESIGN := jambolan_tlb
-# flow variants: release 1.0 is base, release 1.1's ECO on it is eco, and
-# release 1.2, the 1.0 GHz grade of release 1.1's RTL, is 1ghz
-GRADE := $(filter 1ghz,$(RUN))
+# flow variants: release 1.0 is base, release 1.1's ECO on it is eco,
+# release 1.2, the 1.0 GHz grade of release 1.1's RTL, is 1ghz, and release
+# 1.3, the grade with spare cells, is spare
+GRADE := $(if $(filter 1ghz spare,$(RUN)),1ghz)
 DESIGN_JSON := $(if $(filter eco,$(RUN)),eco/design.json,$(if $(GRADE),eco/design_1ghz.json,design.json))
 RTL_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/$(DESIGN_JSON)"))["files"]))'))
 SDC_FILE ?= $(PROJECT_DIR)/constraints/$(if $(GRADE),1ghz/)func.sdc
@@ -26,7 +27,8 @@ MACRO_NAMES := fakeram_256x128 fakeram7_128x64
 
 PLATFORM_DIR := $(BUILD)/platform/asap7
 FLOW_WORK := $(BUILD)/flow
-SYNTH_DIR := $(FLOW_WORK)/synth/$(RUN)
+# release 1.3 keeps the grade's netlist
+SYNTH_DIR := $(FLOW_WORK)/synth/$(if $(filter spare,$(RUN)),1ghz,$(RUN))
 RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/$(RUN)
 REPORTS := $(FLOW_WORK)/reports/asap7/$(DESIGN)/$(RUN)
 LOGS := $(FLOW_WORK)/logs/asap7/$(DESIGN)/$(RUN)
@@ -60,6 +62,7 @@ MACRO_SCRIPTS := $(PROJECT_DIR)/flow/macros.tcl
 
 include $(PROJECT_DIR)/mk/eco.mk
 include $(PROJECT_DIR)/mk/grade.mk
+include $(PROJECT_DIR)/mk/spare.mk
 
 .PHONY: platform synth floorplan gpl place picture cts grt route gds routed_picture FORCE
 .DELETE_ON_ERROR:
@@ -112,8 +115,9 @@ $(SYNTH_NETLIST): $(SYNTH_NETLIST).inputs
 	    || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/synth.log
 
-# The ECO's variant has its own stages after synthesis, in mk/eco.mk.
-ifneq ($(RUN),eco)
+# The ECO and spare variants have their own stages after synthesis, in
+# mk/eco.mk and mk/spare.mk.
+ifeq ($(filter eco spare,$(RUN)),)
 
 # floorplan, macros, taps and power grid
 $(FLOORPLAN_DB).inputs: FORCE $(SYNTH_NETLIST)

@@ -1,26 +1,33 @@
 # sign-off configuration of each flow variant
-CONFIG_SUFFIX = $(if $(filter eco,$(RUN)),_eco,$(if $(GRADE),_1ghz))
+CONFIG_SUFFIX = $(if $(filter eco,$(RUN)),_eco,$(if $(filter spare,$(RUN)),_1ghz_spare,$(if $(GRADE),_1ghz)))
 SIGNOFF_CONFIG = signoff/jambolan_tlb$(CONFIG_SUFFIX).toml
 SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN)$(CONFIG_SUFFIX)
 SIGNOFF_ARGS ?=
 OWN_OUT = $(BUILD)/own_checks$(CONFIG_SUFFIX)
-FEED_FILE = signoff/power_sources$(CONFIG_SUFFIX:_eco=).toml
+FEED_FILE = signoff/power_sources$(if $(GRADE),_1ghz).toml
 FINAL_NETLIST = $(RESULTS)/6_final.v
 OWN_CHECKS = floorplan_scan slvt_share strap_share gds_stack lef_stack clock_tree scan_shift xprop_rtl xprop_netlist \
     equiv_final model_budget model_arcs view_sdc
 
-.PHONY: signoff signoff_release_1_1 signoff_release_1_0 signoff_run own_checks drop_map $(addprefix own-,$(OWN_CHECKS))
+.PHONY: signoff signoff_release_1_2 signoff_release_1_1 signoff_release_1_0 signoff_run own_checks drop_map $(addprefix own-,$(OWN_CHECKS))
 
-# The block's sign-off is release 1.2's, the 1.0 GHz grade: release 1.0's
-# database is rebuilt, release 1.1's ECO made on it, the grade built in
-# release 1.1's footprint, and its configuration signed off with the own checks.
+# The block's sign-off is release 1.3's, the grade with spare cells: release
+# 1.0's database is rebuilt, release 1.1's ECO made on it, the grade built in
+# release 1.1's footprint, the spares placed on it, and its configuration
+# signed off with the own checks.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 signoff:
 	$(MAKE) --no-print-directory gds views
 	$(MAKE) --no-print-directory gds views RUN=eco
-	$(MAKE) --no-print-directory signoff_run RUN=1ghz
+	$(MAKE) --no-print-directory gds views RUN=1ghz
+	$(MAKE) --no-print-directory signoff_run RUN=spare
 
 # the earlier releases as they were signed off
+signoff_release_1_2:
+	$(MAKE) --no-print-directory gds views
+	$(MAKE) --no-print-directory gds views RUN=eco
+	$(MAKE) --no-print-directory signoff_run RUN=1ghz
+
 signoff_release_1_1:
 	$(MAKE) --no-print-directory gds views
 	$(MAKE) --no-print-directory signoff_run RUN=eco
@@ -54,11 +61,13 @@ own_checks: gds views
 	echo "own checks: $$passed passed, $$failed failed" | tee $(OWN_OUT)/summary.txt; \
 	test $$failed -eq 0
 
-# The ECO has no placement stage of its own, so its final layout is read.
+# The ECO and the spare variant have no placement stage of their own, so their
+# final layout is read.
 # The grade's settings file changes neither outline, layers nor scan, so the
 # shared settings are read for every variant.
 own-floorplan_scan:
-	cd $(PROJECT_DIR) && DEF=$(if $(filter eco,$(RUN)),$(FINAL_DEF),$(PLACE_DEF)) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG=flow/config.mk \
+	cd $(PROJECT_DIR) && DEF=$(if $(filter eco spare,$(RUN)),$(FINAL_DEF),$(PLACE_DEF)) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG=flow/config.mk \
+	    SPARE_ISLANDS=$(SPARE_ISLANDS) \
 	    $(OPENROAD) -no_splash -exit checks/floorplan_scan.tcl
 
 own-slvt_share:

@@ -5,9 +5,10 @@ endif
 # the mode constraints of each variant are named in the prerequisites
 .SECONDEXPANSION:
 
-# release 1.2's views are the block's, those of releases 1.0 and 1.1 are kept beside them
+# release 1.3's views are the block's, those of releases 1.0 to 1.2 are kept beside them
 VIEWS_DIR = $(BUILD)/views$(if $(filter base,$(RUN)),,_$(RUN))
-VIEWS_COMMITTED = $(PROJECT_DIR)/views$(if $(filter base,$(RUN)),/release_1.0,$(if $(filter eco,$(RUN)),/release_1.1))
+VIEWS_RELEASE = $(if $(filter base,$(RUN)),1.0,$(if $(filter eco,$(RUN)),1.1,$(if $(filter 1ghz,$(RUN)),1.2)))
+VIEWS_COMMITTED = $(PROJECT_DIR)/views$(if $(VIEWS_RELEASE),/release_$(VIEWS_RELEASE))
 VIEWS_THREADS = 4
 VIEWS_CORNERS = ss ff
 VIEWS_MODES = func shift
