@@ -885,3 +885,19 @@ These targets are not measured by the sign-off command and have their own short 
 The testbench prints ``FIGURE lookups_per_cycle`` from its sustained random-hit workload
 and ``FIGURE hit_latency_cycles`` as the longest hit latency seen in each run, counted
 from the acceptance cycle to the response cycle.
+
+The workload figure counts the hits that respond in 3000 ``clk`` cycles, from 100 cycles
+after its 128 pages are installed. A cycle with both S0 requests on one bank grants one
+lookup instead of two (section Arbitration and throughput), so with a given RTL the
+figure follows from the random stream of requests. That stream is set by the seed
+(``+seed``, 0x12345678 when none is given, as in the sign-off run) and also by the
+period of ``clk`` (``+period_ns``, which the sign-off takes from the design
+description), because ``ring_clk`` stays at 10 ns and one generator serves the drivers
+of both clocks. The resets and the configuration before the workload take 70
+``ring_clk`` cycles, which are 637 ``clk`` cycles at 1.111 ns and 708 at 1.000 ns, and
+the ring driver draws once in every idle ``ring_clk`` cycle. The same seed therefore
+gives other pages, another split of them between the banks and other requests at each
+period. A split away from 64 and 64 raises the share of same-bank cycles. Over seeds 1
+to 20 the figure lay between 1.47 and 1.51 at 1.111 ns and between 1.45 and 1.52 at
+1.000 ns, with a mean of 1.49 at both (run 024), so two single runs at different periods
+can differ by a few hundredths with the same RTL.
