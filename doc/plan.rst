@@ -867,6 +867,102 @@ there because the sign-off read 5.7 ps of hold at FF on the first routed layout 
 grade, 1 ps less than the flow.
 
 
+Spare cells (release 1.3)
+-------------------------
+
+Release 1.3 adds islands of spare cells to release 1.2's routed layout, so that a later
+logic fix changes only metal and via masks. Release 1.2's placement, clock tree and
+closure stand. ``make gds RUN=spare`` runs two steps on the grade's final database:
+``flow/spare_plan.py`` derives the islands from the synthesized netlist, the routed
+netlist and the final DEF, and ``flow/spare.tcl`` places them.
+
+Count and mix
+~~~~~~~~~~~~~
+
+The spares are 1.5% of the 45,180 logic cells of the synthesized netlist, 678 cells. Their
+mix follows the netlist's use of each function, with one cell of each function in every
+island. Every island also holds one tie-high and one tie-low cell.
+
+============  ===============================  ==================  =========  ======
+function      netlist cells counted            spare cells         drive      count
+============  ===============================  ==================  =========  ======
+NAND          NAND, AND (3,624)                NAND2x1             x1         85
+NOR           NOR, OR (3,380)                  NOR2x1              x1         72
+inverter      INV (9,251)                      INVx2               x2         114
+buffer        BUF, HB (183)                    BUFx4               x4         54
+AOI/OAI       AOI, OAI, AO, OA (19,202)        AOI21x1, OAI21x1,   x1         189
+                                               AOI22x1, OAI22x1
+XOR/XNOR      XOR, XNOR (726)                  XOR2x1, XNOR2x1     x1         54
+flip-flop     SDFH (8,555)                     SDFHx1              x1         110
+tie           one pair an island               TIEHIx1, TIELOx1               108
+============  ===============================  ==================  =========  ======
+
+Two-input inverting gates build every function that the netlist's AND, OR, AND-OR and
+OR-AND gates implement, and take the fewest tracks to rewire. The buffers are x4 so that
+one spare can drive a wire of about 100 um, such as one from the purge pins on the north
+edge to the walker. The inverters are x2 because a fix often needs an inverted copy of a
+net that already has loads. All spares are LVT, the flavour of most of the logic.
+
+Islands
+~~~~~~~
+
+The core is divided into 10 by 7 squares of 22.91 by 21.79 um. A square that is at
+least half free of macros (and their 1 um keep-outs) gets an island at its free centroid.
+Squares that macros cover for the most part, those over the way row, are joined two by
+two down their column, so that a pin channel between macros gets an island at about every
+second square, and islands nearer than half a pitch are joined. Islands are then added at
+the farthest logic cell until every logic cell lies within 20 um of an island. This gives
+54 islands, eight of them added in the pin channels and at their south ends, where the
+SRAM input buffers sit. The farthest logic cell lies 17.6 um from its island, and 99% lie
+within 15.5 um (``build/flow/results/asap7/jambolan_tlb/spare/spare_plan.txt``).
+
+An island's size grows with the cells around it, and a control cell counts three times.
+Control cells are the registers of at most 16 bits in the walker, the purge unit, the miss
+queue, the lookup ports and the arbiter (their states, valid bits, counters and IDs, but
+not their tags, addresses or data), and the gates of the six logic levels in front of
+their data inputs, 6,000 cells in all. Each island gets seven cells, one of each
+function, and the other 300 spares are shared out by weight. Islands over the walker and
+purge unit, the ports and the miss queue hold 20 to 31 spares, islands over the way row
+seven or eight. The weighting was fixed from release 1.2's netlist before any fix was
+designed.
+
+Connections
+~~~~~~~~~~~
+
+Every spare input is tied through its own island's tie cells: NAND inputs to the tie-high
+net ``spare_N_high``, every other input, the flip-flops' clock, data, scan enable and scan
+input included, to the tie-low net ``spare_N_low``. Spare outputs stay open. The spare
+flip-flops are therefore on no clock net and on no scan chain, and release 1.2's clock
+tree and chains are unchanged. A revision that uses a spare flip-flop connects it to a
+clock leaf and stitches it into a chain, and it then counts as functional. Cells are named
+``spare_N_FUNCTION_K`` and ``spare_N_tie_hi`` or ``spare_N_tie_lo``, N being the island.
+
+Insertion
+~~~~~~~~~
+
+``flow/spare.tcl`` opens the grade's final database, removes the fill cells within 4 um
+of each island's centre, creates the island's cells at its centre, ties them, and
+legalizes with every other cell locked, so that only spares move, into the freed sites.
+The farthest spare lies 3.7 um from its island's centre. The spares are then fixed and
+marked dont_touch, with their tie nets, so that no later repair or resize touches them.
+The tie nets are routed incrementally and the rows refilled. The stage stops if any cell
+of release 1.2 other than fill moved or was removed.
+
+The sign-off configuration ``signoff/jambolan_tlb_1ghz_spare.toml`` keeps ports, pins,
+pin order, outline, placement and clock tree against release 1.2's final DEF, with
+``cells_moved`` and ``cells_resized`` at 0 and ``cells_added`` at most 786, the spares and
+tie cells. The clock-tree item counts every added flip-flop as a change, so its
+``except`` list names the spare flip-flops (``spare_*_flip_flop_*``), which are on no
+clock net. The fill that gave way is not counted by the placement item.
+
+The floorplan and scan check judges the islands: their number, the reach of 20 um, the
+ties (every spare input on its own island's tie cells), the open outputs (no spare output
+and no tie net with a load outside its island) and the fixed placement of every spare.
+Its chain item and the scan shift check leave out a spare flip-flop only when every
+input is on a tie cell and it is on no chain, because such a flip-flop holds no state
+that the block uses. A functional flip-flop off the chains still fails both checks.
+
+
 Checks of the project's own
 ---------------------------
 
