@@ -29,6 +29,21 @@ jambolan_tlb_1ghz,setup_slack_ns,0.096086
 jambolan_tlb_1ghz,synth_cells,45180
 jambolan_tlb_1ghz,timed_endpoints,36872
 jambolan_tlb_1ghz,wire_length_um,477797
+jambolan_tlb_1ghz_spare,bench_hit_latency_cycles,6
+jambolan_tlb_1ghz_spare,bench_lookups_per_cycle,1.46
+jambolan_tlb_1ghz_spare,cell_area_um2,7589.68
+jambolan_tlb_1ghz_spare,core_area_um2,34952.6
+jambolan_tlb_1ghz_spare,die_area_um2,36590
+jambolan_tlb_1ghz_spare,excepted_endpoints,644
+jambolan_tlb_1ghz_spare,exceptions,14
+jambolan_tlb_1ghz_spare,hold_slack_ns,0.012861
+jambolan_tlb_1ghz_spare,max_delays_ns,11
+jambolan_tlb_1ghz_spare,period_ns,1
+jambolan_tlb_1ghz_spare,power_mw,85.5806
+jambolan_tlb_1ghz_spare,setup_slack_ns,0.096086
+jambolan_tlb_1ghz_spare,synth_cells,45180
+jambolan_tlb_1ghz_spare,timed_endpoints,36872
+jambolan_tlb_1ghz_spare,wire_length_um,478291
 jambolan_tlb_eco,bench_hit_latency_cycles,6
 jambolan_tlb_eco,bench_lookups_per_cycle,1.51
 jambolan_tlb_eco,cell_area_um2,7486.66
