@@ -213,9 +213,14 @@ L2 port protocol
 ----------------
 
 A request is accepted in a cycle in which ``l2_req_valid`` and ``l2_req_ready`` are both
-high, and ``l2_req_valid`` and the request fields stay unchanged until then. The only
-exception is a core reset, at which ``l2_req_valid`` falls without acceptance. A request
-that was not accepted was never issued. At most one request is outstanding.
+high, and ``l2_req_valid`` and the request fields stay unchanged until then, also when a
+purge starts while the request waits. The only exception is a core reset, at which
+``l2_req_valid`` falls without acceptance. A request that was not accepted was never
+issued. At most one request is outstanding.
+
+The L2 may hold ``l2_req_ready`` low for any number of cycles. The walk waits as long, and
+so does a ``pg_ack`` that waits for the walk, so the L2 must accept every request in a
+finite time.
 
 Every accepted request is answered by exactly one beat. The beat comes in the cycle after
 acceptance at the earliest, never in the cycle of acceptance. It is taken in a cycle in
@@ -261,9 +266,19 @@ ASID       invalidates every valid way of both banks whose tag bits 63:52
 all        invalidates every way of both banks at once
 =========  ===================================================================
 
-Every purge, of any kind, also marks every walk in progress as stale and empties the
-chain-head cache, both in the cycle of acceptance. A stale walk installs nothing and is
-repeated (see Where requests meet).
+The cycle in which a purge is accepted is its handshake cycle, and the cycle after it is
+its start cycle. A loaded purge all has no handshake on the purge port. Its handshake
+cycle is the cycle in which the purge unit takes it, which needs the unit idle and the
+walker not repeating a stale walk. Every purge, of any kind, takes effect in its start
+cycle. It marks every walk in progress as stale and empties the chain-head cache in that
+cycle, and no L2 request is raised in it. A stale walk installs nothing and is repeated
+(see Where requests meet).
+
+No purge is accepted, and no loaded purge all is taken, in a cycle in which a core reset
+is in effect, so a handshake cycle is never a reset cycle. A core reset that takes effect
+in the start cycle or later drops the purge, its ``pg_ack`` and the walk, as given under
+Resets. A reset of the ring domain alone changes neither cycle, because a loaded purge
+all and the walker work from the core domain's loaded word.
 
 ``pg_ack`` is a one-cycle pulse, exactly one per accepted purge. It is raised only when
 the sweep has finished, every lookup that selected its valid bits at or before the last
@@ -646,20 +661,37 @@ Where requests meet
      - A miss matched in or before the cycle in which the entry finishes joins it and
        is woken with the entry's status. A miss matched after that gets RETRY.
    * - a purge and a walk
-     - The purge takes effect in the cycle after its handshake (the purge unit's start
-       cycle). Every walk in progress then is stale, and so is a walk that takes its
-       queue entry in that cycle. A stale walk fills no chain-head entry, also not from
-       an anchor beat taken in that cycle. A read that it issues in that cycle is still
-       sent, and its beat is dropped; it issues no request after it. It ends when its
-       outstanding request returns, or at once when it is in its install steps. It
-       installs nothing and reports nothing, and in the cycle after it ends the walker
-       repeats the miss from a new chain-head cache lookup. The repeat reads the entry's
-       store flag at its own match (Walk, step 5), so a store that joined the entry
-       before that match, also one that joined during the stale walk or the repeat,
-       gets C set by the repeat. No purge is accepted until the repeat ends.
+     - A walk in progress in the purge's start cycle is stale. This includes a walk that
+       took its queue entry in the handshake cycle, and no walk takes its entry in the
+       start cycle.
+
+       No L2 request is raised in the start cycle. In the handshake cycle the walker does
+       not move on to present a new request, whether an anchor read, an entry read or a
+       set-bits command, so ``l2_req_valid`` is high in the start cycle only if it was
+       high in the handshake cycle. Such a held walk owes nothing and ends in the start
+       cycle. The hold acts on the walker's state at the edge that ends the handshake
+       cycle, so ``l2_req_valid`` still depends on flip-flops only, and no ``pg_`` or
+       ``ring_`` input reaches an ``l2_`` output in the same cycle.
+
+       A request presented in the handshake cycle stays presented, unchanged, until the
+       L2 accepts it, however many cycles ``l2_req_ready`` stays low. Its beat is taken
+       and dropped, and the walk ends in the cycle after the beat is taken. A stale walk
+       that waits for a beat ends in the same way, and one in its install steps ends at
+       once.
+
+       A stale walk fills no chain-head entry, also not from an anchor beat taken in the
+       handshake cycle or the start cycle. It installs nothing and reports nothing, and in
+       the cycle after it ends the walker repeats the miss from a new chain-head cache
+       lookup. The repeat reads the entry's store flag at its own match (Walk, step 5), so
+       a store that joined the entry before that match, also one that joined during the
+       stale walk or the repeat, gets C set by the repeat. No purge is accepted until the
+       repeat ends. ``pg_ack`` waits for every stale walk to end, so after a presented
+       request it comes only once that request's beat has been taken, and a held walk
+       adds no wait for the L2.
    * - a purge and an install write in one cycle
-     - The write is made. The purge reads the set later and clears the new way if its
-       tag matches.
+     - A write in the purge's handshake cycle is made. The purge reads the set later and
+       clears the new way if its tag matches. A walk that would write in the start cycle
+       is stale by then and writes nothing.
    * - a purge and a lookup on one page
      - A lookup that selected its valid bits at or before the clear may still hit, and
        responds before ``pg_ack``. A later lookup misses.
@@ -700,3 +732,11 @@ Release 1.1 reads a miss-queue entry's store flag at the walk's match (Walk, ste
 and 5, and the purge-and-walk row of Where requests meet). Release 1.0 sampled it when
 the walk took its entry, so a store that joined a load's walk in progress was woken with
 DONE, found C clear on replay, missed again and was walked a second time.
+
+Release 1.4 raises no L2 request in a purge's start cycle (Purge interface protocol, and
+the purge-and-walk row of Where requests meet). In earlier releases a walk that moved on
+to an anchor read, an entry read or a set-bits command at the edge that ended the
+handshake cycle presented it in the start cycle, when the walk was already stale. The
+request was sent, its beat was dropped, and the L2 transfer was wasted. A request
+presented before the start cycle is kept until it is accepted, as before, and ``pg_ack``
+ordering and the hit latency are unchanged.

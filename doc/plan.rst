@@ -160,13 +160,17 @@ with the same tag is rewritten in place, else the victim is the lowest invalid w
 the lowest way whose NRU bit is clear. The whole way word is written with both parities,
 and the way's valid and NRU bits are set at the same edge.
 
-A purge accepted while a walk is in progress makes the walk stale, and in the same cycle
-every chain-head cache valid bit is cleared. A stale walk never fills the cache, never
-installs and reports no result. When it ends, the walker repeats the same miss at once,
-and no purge is accepted until the repeat has ended, so a stream of unrelated purges can't
-keep every walk from installing. A walk that starts, takes an anchor beat or writes its
-install in the acceptance cycle is handled as given in *Jambolan-TLB interface*, section
-Where requests meet.
+A purge takes effect in its start cycle, the cycle after its handshake. A walk in
+progress in that cycle is stale, and in the same cycle every chain-head cache valid bit
+is cleared. A stale walk never fills the cache, never installs and reports no result.
+When it ends, the walker repeats the same miss at once, and no purge is accepted until
+the repeat has ended, so a stream of unrelated purges can't keep every walk from
+installing. From release 1.4 on, the walker raises no L2 request in the start cycle. In
+the handshake cycle it does not move on to present an anchor read, an entry read or a
+set-bits command, so the stale walk ends at once instead of sending a read whose beat
+would be dropped. A request already presented is kept until the L2 accepts it. A walk
+that starts, takes an anchor beat or writes its install in the handshake or start cycle
+is handled as given in *Jambolan-TLB interface*, section Where requests meet.
 
 The walker has one L2 request outstanding at most. It takes no new miss while a
 configuration word waits to load, so the word loads at the latest when the current walk

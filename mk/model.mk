@@ -12,11 +12,15 @@ MODEL_FAULTS := \
     tlb_messages:FIX_DR2:every@owed@wake-up@is@recorded \
     tlb_messages:FIX_DR4:hit@on@a@purged@translation@after@pg_ack \
     tlb_messages:FIX_51:walker@installs@a@purged@translation \
+    tlb_messages:FIX_MR1:no@L2@request@is@raised@in@the@start@cycle@of@a@purge \
+    tlb_messages:FIX_MR2:deadlock \
     tlb_pipeline:FIX_DR2:every@owed@wake-up@is@recorded@once \
     tlb_pipeline:FIX_DR3:walker@and@purge@are@granted@within@the@guard@bound \
     tlb_pipeline:FIX_DR4:hit@on@a@purged@translation@after@pg_ack \
     tlb_pipeline:FIX_51:walker@installs@a@purged@translation \
-    tlb_pipeline:FIX_53:a@miss@is@made@stale@by@one@purge@at@most
+    tlb_pipeline:FIX_53:a@miss@is@made@stale@by@one@purge@at@most \
+    tlb_pipeline:FIX_MR1:no@L2@request@is@raised@in@the@start@cycle@of@a@purge \
+    tlb_pipeline:FIX_MR2:a@waiting@walker@is@owed@its@beat
 
 .PHONY: model model-faults model-tool
 

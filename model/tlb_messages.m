@@ -2,6 +2,8 @@ const
   FIX_DR2 : true;
   FIX_DR4 : true;
   FIX_51 : true;
+  FIX_MR1 : true;
+  FIX_MR2 : true;
 
 type
   PortId : 0..1;
@@ -86,6 +88,7 @@ type
     page : Page;
     index : Index;
     from_cache : boolean;
+    pending : boolean;
     stale : boolean;
     repeat : boolean;
   end;
@@ -95,7 +98,7 @@ type
     head : Index;
   end;
 
-  PurgeState : enum { PURGE_IDLE, PURGE_SWEEP, PURGE_DRAIN };
+  PurgeState : enum { PURGE_IDLE, PURGE_START, PURGE_SWEEP, PURGE_DRAIN };
   PurgeUnit : record
     state : PurgeState;
     page : Page;
@@ -172,10 +175,11 @@ begin
   end;
 end;
 
+-- the request is decided here and raised by a later step
 procedure SendL2(command : Command; index : Index);
 begin
-  assert !l2_request.valid & !l2_response.valid "second L2 request outstanding";
-  l2_request.valid := true;
+  assert !walker.pending & !l2_request.valid & !l2_response.valid "second L2 request outstanding";
+  walker.pending := true;
   l2_request.command := command;
   if command = READ_ANCHOR then
     undefine l2_request.index;
@@ -216,6 +220,7 @@ end;
 procedure ClearWalker();
 begin
   walker.state := WALK_IDLE;
+  walker.pending := false;
   walker.repeat := false;
   walker.stale := false;
   undefine walker.entry;
@@ -477,6 +482,15 @@ ruleset e : EntryId do
   end;
 end;
 
+rule "walker raises L2 request"
+  walker.pending & (!FIX_MR1 | purge.state != PURGE_START)
+==>
+begin
+  assert purge.state != PURGE_START "no L2 request is raised in the start cycle of a purge";
+  walker.pending := false;
+  l2_request.valid := true;
+end;
+
 rule "walker takes L2 beat"
   l2_response.valid
 ==>
@@ -624,21 +638,42 @@ rule "purge unit accepts purge"
   pg_req.valid & purge.state = PURGE_IDLE & !walker.repeat
 ==>
 begin
-  purge.state := PURGE_SWEEP;
+  purge.state := PURGE_START;
   purge.page := pg_req.page;
   purge.removes := pg_req.page = PAGE_X & unlinked;
+  pg_req.valid := false;
+  undefine pg_req.page;
+end;
+
+-- a walker step between the handshake and this step stands for the walker's own edge at the handshake
+rule "purge unit starts"
+  purge.state = PURGE_START
+==>
+begin
   if purge.removes then
     removal_accepted := true;
-  end;
-
-  if walker.state != WALK_IDLE then
-    walker.stale := true;
   end;
   chain_cache.valid := false;
   undefine chain_cache.head;
 
-  pg_req.valid := false;
-  undefine pg_req.page;
+  -- without the fix a presented request is masked, and the walker takes it as accepted
+  if !FIX_MR2 & l2_request.valid then
+    l2_request.valid := false;
+    undefine l2_request.command;
+    undefine l2_request.index;
+  end;
+
+  if walker.state != WALK_IDLE then
+    walker.stale := true;
+    -- a request decided but not raised is dropped, so the walk ends at once
+    if walker.pending then
+      walker.pending := false;
+      undefine l2_request.command;
+      undefine l2_request.index;
+      EndWalk(PAGE_FAULT);
+    end;
+  end;
+  purge.state := PURGE_SWEEP;
 end;
 
 rule "purge unit sweeps"

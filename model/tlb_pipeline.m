@@ -4,6 +4,8 @@ const
   FIX_DR4 : true;
   FIX_51 : true;
   FIX_53 : true;
+  FIX_MR1 : true;
+  FIX_MR2 : true;
 
   -- requester IDs owed a wake-up, per port
   NUM_IDS : 2;
@@ -26,6 +28,7 @@ type
   WaitCount : 0..WAIT_MAX;
   RequestCode : 0..LOOKUP_PAGES;
   PurgeCode : 0..2;
+  L2Code : 0..3;
 
   Stage0 : record
     valid : boolean;
@@ -58,9 +61,11 @@ type
     result : WakeStatus;
   end;
 
-  WalkerState : enum { WALK_IDLE, WALK_ANCHOR, WALK_ENTRY, WALK_INSTALL_READ, WALK_INSTALL_PIPE, WALK_INSTALL_WRITE };
+  WalkerState : enum { WALK_IDLE, WALK_ANCHOR, WALK_ENTRY, WALK_SET_BITS, WALK_INSTALL_READ, WALK_INSTALL_PIPE, WALK_INSTALL_WRITE };
+  L2Phase : enum { PHASE_DECIDE, PHASE_REQUEST, PHASE_WAIT };
   Walker : record
     state : WalkerState;
+    phase : L2Phase;
     entry : EntryId;
     page : Page;
     index : Index;
@@ -78,7 +83,7 @@ type
     head : Index;
   end;
 
-  PurgeState : enum { PURGE_IDLE, PURGE_READ, PURGE_PIPE, PURGE_DRAIN };
+  PurgeState : enum { PURGE_IDLE, PURGE_START, PURGE_READ, PURGE_PIPE, PURGE_DRAIN };
   Purge : record
     state : PurgeState;
     page : Page;
@@ -105,6 +110,7 @@ var
   chain_cache : ChainCache;
   purge : Purge;
   pg_ack : boolean;
+  l2_owed : boolean;
 
   anchor_head : Index;
   unlinked : boolean;
@@ -140,7 +146,8 @@ end;
 
 function WalkerWantsBank() : boolean;
 begin
-  return walker.state = WALK_INSTALL_READ | walker.state = WALK_INSTALL_WRITE;
+  return (walker.state = WALK_INSTALL_READ | walker.state = WALK_INSTALL_WRITE)
+         & !walker.stale & purge.state != PURGE_START;
 end;
 
 function PortReady(p : PortId) : boolean;
@@ -155,7 +162,39 @@ end;
 
 function WalkerReading() : boolean;
 begin
-  return walker.state = WALK_ANCHOR | walker.state = WALK_ENTRY;
+  return walker.state = WALK_ANCHOR | walker.state = WALK_ENTRY | walker.state = WALK_SET_BITS;
+end;
+
+function WalkerPresenting() : boolean;
+begin
+  return WalkerReading() & walker.phase = PHASE_REQUEST;
+end;
+
+-- without the fix a presented request is masked in the start cycle
+function L2RequestValid() : boolean;
+begin
+  return WalkerPresenting() & (FIX_MR2 | purge.state != PURGE_START);
+end;
+
+function BeatOwed() : boolean;
+begin
+  return WalkerReading() & walker.phase = PHASE_WAIT & l2_owed;
+end;
+
+-- a handshake in this cycle holds the walker out of the request phase
+function RequestPhase(handshake : boolean) : L2Phase;
+begin
+  if handshake & FIX_MR1 then
+    return PHASE_DECIDE;
+  end;
+  return PHASE_REQUEST;
+end;
+
+-- the read of the entry of the walked page, the one beat that can carry a clear R bit
+function MatchingRead() : boolean;
+begin
+  return walker.state = WALK_ENTRY
+         & ((walker.index = INDEX_X & walker.page = PAGE_X) | (walker.index = INDEX_Y & walker.page = PAGE_Y));
 end;
 
 -- input codes
@@ -171,6 +210,21 @@ end;
 function RequestLegal(p : PortId; code : RequestCode) : boolean;
 begin
   return code = 0 | PortReady(p);
+end;
+
+-- 1 l2_req_ready high, 2 the owed beat, 3 the beat of the matching entry with R clear
+function L2Legal(code : L2Code) : boolean;
+begin
+  switch code
+  case 0:
+    return true;
+  case 1:
+    return WalkerPresenting();
+  case 2:
+    return BeatOwed();
+  else
+    return BeatOwed() & MatchingRead() & !walker.stale & purge.state != PURGE_START;
+  end;
 end;
 
 -- state helpers
@@ -234,6 +288,7 @@ begin
   walker.stale := false;
   walker.repeat := false;
   walker.stale_walks := 0;
+  undefine walker.phase;
   undefine walker.entry;
   undefine walker.page;
   undefine walker.index;
@@ -250,6 +305,7 @@ begin
   undefine walker.target;
   undefine walker.delay;
   queue[e].state := WALKING;
+  walker.phase := PHASE_DECIDE;
   if cache.valid then
     walker.state := WALK_ENTRY;
     walker.index := cache.head;
@@ -278,8 +334,13 @@ begin
   ClearWalker();
 end;
 
+-- with lookups of one page an install always finds its own way or an invalid one,
+-- so the NRU bits never pick a victim and are kept only for two pages
 procedure SetNru(w : WayId);
 begin
+  if LOOKUP_PAGES = 1 then
+    return;
+  end;
   way[w].nru := true;
   if forall v : WayId do way[v].nru endforall then
     way[1 - w].nru := false;
@@ -373,6 +434,7 @@ begin
   undefine purge.drain;
   purge.wait := 0;
   pg_ack := false;
+  l2_owed := false;
 
   anchor_head := INDEX_X;
   unlinked := false;
@@ -381,13 +443,13 @@ begin
   out_of_ids := false;
 end;
 
-ruleset request0 : RequestCode; request1 : RequestCode; purge_code : PurgeCode; unlink : boolean; beat : boolean do
+ruleset request0 : RequestCode; request1 : RequestCode; purge_code : PurgeCode; unlink : boolean; l2_code : L2Code do
 rule "clock"
   RequestLegal(0, request0)
   & RequestLegal(1, request1)
   & (purge_code = 0 | PurgeReady())
   & (!unlink | !unlinked)
-  & (!beat | WalkerReading())
+  & L2Legal(l2_code)
 ==>
 var
   port_grant : array [PortId] of boolean;
@@ -402,14 +464,18 @@ var
   old_ways : array [WayId] of Way;
   old_cache : ChainCache;
   old_anchor_head : Index;
-  old_stale : boolean;
   candidate : EntryId;
   has_candidate : boolean;
   accept : boolean;
-  walk_busy_before : boolean;
+  starting : boolean;
+  stale_now : boolean;
+  repeat_cache : ChainCache;
+  presented_before : boolean;
   walk_started : boolean;
-  installed : boolean;
   fill : boolean;
+  ready : boolean;
+  beat : boolean;
+  bits_clear : boolean;
   head : Index;
   found : boolean;
   woken : boolean;
@@ -418,6 +484,11 @@ begin
   request[0] := request0;
   request[1] := request1;
   accept := purge_code != 0;
+  ready := l2_code = 1;
+  beat := l2_code >= 2;
+  bits_clear := l2_code = 3;
+  starting := purge.state = PURGE_START;
+  presented_before := L2RequestValid();
 
   -- bank grant from the registers before the edge
   for p : PortId do
@@ -447,8 +518,14 @@ begin
   old_ways := way;
   old_cache := chain_cache;
   old_anchor_head := anchor_head;
-  old_stale := walker.stale;
-  walk_busy_before := walker.state != WALK_IDLE;
+
+  -- the start cycle makes the walk stale at once, and a repeat looks up the cache after its clear
+  stale_now := walker.stale | starting;
+  repeat_cache := old_cache;
+  if starting then
+    repeat_cache.valid := false;
+    undefine repeat_cache.head;
+  end;
 
   has_candidate := false;
   if queue[older].state = WAITING then
@@ -533,55 +610,88 @@ begin
 
   -- walker
   walk_started := false;
-  installed := false;
   fill := false;
   switch walker.state
   case WALK_IDLE:
-    if has_candidate then
+    -- no walk takes its entry in the start cycle
+    if has_candidate & (!starting | !FIX_51) then
       StartWalk(candidate, old_cache);
       walker.stale_walks := 0;
       walk_started := true;
     end;
 
-  case WALK_ANCHOR:
-    if beat then
-      head := old_anchor_head;
-      -- a purge accepted in the cycle of the anchor beat wins over the fill
-      if !FIX_51 | !(old_stale | accept) then
-        fill := true;
-      end;
-      if old_stale then
-        EndStaleWalk(old_cache);
+  case WALK_ANCHOR, WALK_ENTRY, WALK_SET_BITS:
+    switch walker.phase
+    case PHASE_DECIDE:
+      -- a walk that has decided a request but not raised it owes nothing
+      if stale_now then
+        EndStaleWalk(repeat_cache);
         walk_started := true;
       else
-        walker.state := WALK_ENTRY;
-        walker.index := head;
+        walker.phase := RequestPhase(accept);
       end;
-    end;
 
-  case WALK_ENTRY:
-    if beat then
-      if old_stale then
-        EndStaleWalk(old_cache);
-        walk_started := true;
-      elsif (walker.index = INDEX_X & walker.page = PAGE_X) | (walker.index = INDEX_Y & walker.page = PAGE_Y) then
-        walker.state := WALK_INSTALL_READ;
-        undefine walker.index;
-        undefine walker.from_cache;
-      elsif walker.index = INDEX_X then
-        walker.index := INDEX_Y;
-      elsif walker.from_cache then
-        walker.state := WALK_ANCHOR;
-        undefine walker.index;
-        walker.from_cache := false;
-      else
-        FinishWalk(PAGE_FAULT);
+    case PHASE_REQUEST:
+      if ready then
+        walker.phase := PHASE_WAIT;
+        l2_owed := FIX_MR2 | !starting;
+      end;
+
+    case PHASE_WAIT:
+      if beat then
+        l2_owed := false;
+        if walker.state = WALK_ANCHOR then
+          head := old_anchor_head;
+          if !FIX_51 | !stale_now then
+            fill := true;
+          end;
+        end;
+        if stale_now then
+          EndStaleWalk(repeat_cache);
+          walk_started := true;
+        else
+          -- the next request is raised at the beat's edge, unless a handshake holds it
+          switch walker.state
+          case WALK_ANCHOR:
+            walker.state := WALK_ENTRY;
+            walker.phase := RequestPhase(accept);
+            walker.index := head;
+
+          case WALK_ENTRY:
+            if MatchingRead() & bits_clear then
+              walker.state := WALK_SET_BITS;
+              walker.phase := RequestPhase(accept);
+            elsif MatchingRead() then
+              walker.state := WALK_INSTALL_READ;
+              undefine walker.phase;
+              undefine walker.index;
+              undefine walker.from_cache;
+            elsif walker.index = INDEX_X then
+              walker.index := INDEX_Y;
+              walker.phase := RequestPhase(accept);
+            elsif walker.from_cache then
+              walker.state := WALK_ANCHOR;
+              walker.phase := RequestPhase(accept);
+              undefine walker.index;
+              walker.from_cache := false;
+            else
+              FinishWalk(PAGE_FAULT);
+            end;
+
+          case WALK_SET_BITS:
+            -- the slot of X is never reused here, so the returned entry always matches
+            walker.state := WALK_INSTALL_READ;
+            undefine walker.phase;
+            undefine walker.index;
+            undefine walker.from_cache;
+          end;
+        end;
       end;
     end;
 
   case WALK_INSTALL_READ:
-    if old_stale then
-      EndStaleWalk(old_cache);
+    if stale_now then
+      EndStaleWalk(repeat_cache);
       walk_started := true;
     elsif walker_grant then
       found := false;
@@ -609,8 +719,8 @@ begin
     end;
 
   case WALK_INSTALL_PIPE:
-    if old_stale then
-      EndStaleWalk(old_cache);
+    if stale_now then
+      EndStaleWalk(repeat_cache);
       walk_started := true;
     elsif walker.delay = 0 then
       walker.state := WALK_INSTALL_WRITE;
@@ -620,26 +730,25 @@ begin
     end;
 
   case WALK_INSTALL_WRITE:
-    if old_stale then
-      EndStaleWalk(old_cache);
+    if stale_now then
+      EndStaleWalk(repeat_cache);
       walk_started := true;
     elsif walker_grant then
       assert !(walker.page = PAGE_X & removal_accepted) "walker installs a purged translation";
       way[walker.target].valid := true;
       way[walker.target].page := walker.page;
       SetNru(walker.target);
-      installed := true;
       FinishWalk(DONE);
     end;
   end;
 
-  -- purge acceptance marks the walk stale and clears the chain-head cache in the same edge
+  -- the start cycle marks the walk stale and clears the chain-head cache at its edge
   if fill then
     chain_cache.valid := true;
     chain_cache.head := head;
   end;
-  if accept then
-    if walker.state != WALK_IDLE & !installed & ((walk_busy_before & !walk_started) | FIX_51) then
+  if starting then
+    if walker.state != WALK_IDLE & !walk_started then
       walker.stale := true;
     end;
     chain_cache.valid := false;
@@ -651,7 +760,7 @@ begin
   switch purge.state
   case PURGE_IDLE:
     if accept then
-      purge.state := PURGE_READ;
+      purge.state := PURGE_START;
       if purge_code = 1 then
         purge.page := PAGE_X;
       else
@@ -662,6 +771,9 @@ begin
         removal_accepted := true;
       end;
     end;
+
+  case PURGE_START:
+    purge.state := PURGE_READ;
 
   case PURGE_READ:
     if purge_grant then
@@ -750,6 +862,8 @@ begin
       assert !(retire[p].page = PAGE_X & removal_acked) "hit on a purged translation after pg_ack";
     end;
   end;
+
+  assert !(purge.state = PURGE_START & L2RequestValid() & !presented_before) "no L2 request is raised in the start cycle of a purge";
 end;
 end;
 
@@ -776,3 +890,6 @@ invariant "walker and purge are granted within the guard bound"
 
 invariant "a miss is made stale by one purge at most"
   walker.stale_walks <= 1;
+
+invariant "a waiting walker is owed its beat"
+  (WalkerReading() & walker.phase = PHASE_WAIT) -> l2_owed;
