@@ -16,9 +16,10 @@ include $(PROJECT_DIR)/mk/signoff.mk
 DESIGN := jambolan_tlb
 # flow variants: release 1.0 is base, release 1.1's ECO on it is eco,
 # release 1.2, the 1.0 GHz grade of release 1.1's RTL, is 1ghz, and release
-# 1.3, the grade with spare cells, is spare
-GRADE := $(if $(filter 1ghz spare,$(RUN)),1ghz)
-DESIGN_JSON := $(if $(filter eco,$(RUN)),eco/design.json,$(if $(GRADE),eco/design_1ghz.json,design.json))
+# 1.3, the grade with spare cells, is spare, and release 1.4, its metal-only
+# revision, is metal
+GRADE := $(if $(filter 1ghz spare metal,$(RUN)),1ghz)
+DESIGN_JSON := $(if $(filter eco,$(RUN)),eco/design.json,$(if $(filter metal,$(RUN)),eco/design_metal.json,$(if $(GRADE),eco/design_1ghz.json,design.json)))
 RTL_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/$(DESIGN_JSON)"))["files"]))'))
 SDC_FILE ?= $(PROJECT_DIR)/constraints/$(if $(GRADE),1ghz/)func.sdc
 SHIFT_SDC_FILE := $(PROJECT_DIR)/constraints/shift.sdc
@@ -63,6 +64,7 @@ MACRO_SCRIPTS := $(PROJECT_DIR)/flow/macros.tcl
 include $(PROJECT_DIR)/mk/eco.mk
 include $(PROJECT_DIR)/mk/grade.mk
 include $(PROJECT_DIR)/mk/spare.mk
+include $(PROJECT_DIR)/mk/metal.mk
 
 .PHONY: platform synth floorplan gpl place picture cts grt route gds routed_picture FORCE
 .DELETE_ON_ERROR:
@@ -115,9 +117,9 @@ $(SYNTH_NETLIST): $(SYNTH_NETLIST).inputs
 	    || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/synth.log
 
-# The ECO and spare variants have their own stages after synthesis, in
-# mk/eco.mk and mk/spare.mk.
-ifeq ($(filter eco spare,$(RUN)),)
+# The ECO, spare and metal variants have their own stages after synthesis, in
+# mk/eco.mk, mk/spare.mk and mk/metal.mk.
+ifeq ($(filter eco spare metal,$(RUN)),)
 
 # floorplan, macros, taps and power grid
 $(FLOORPLAN_DB).inputs: FORCE $(SYNTH_NETLIST)
