@@ -394,6 +394,7 @@ if {$spare_expected == 0} {
     set driving {}
     set foreign {}
     set unfixed {}
+    set used {}
     dict for {index cells} $islands {
         set x 0.0
         set y 0.0
@@ -422,26 +423,47 @@ if {$spare_expected == 0} {
                 continue
             }
             incr spare_count
-            set tied 1
+
+            # A spare is used once a revision has wired it: then no input is
+            # tied and its output drives a load. An unused one has every input
+            # on its island's ties and an open output.
+            set tied {}
+            set wired {}
+            set floating {}
+            set loaded {}
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
                 if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
                     continue
                 }
                 set net [$iterm getNet]
+                set pin "[$inst getName]/[$mterm getName]"
                 if {[$iterm getIoType] eq "INPUT"} {
                     set tie [tie_driver $net]
-                    if {$tie eq "" || ![string match "spare_${index}_*" [$tie getName]]} {
-                        lappend loose "[$inst getName]/[$mterm getName]"
-                        set tied 0
+                    if {$net eq "NULL"} {
+                        lappend floating $pin
+                    } elseif {$tie ne "" && [string match "spare_${index}_*" [$tie getName]]} {
+                        lappend tied $pin
+                    } else {
+                        lappend wired $pin
                     }
                 } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-                    lappend driving "[$inst getName]/[$mterm getName]"
-                    set tied 0
+                    lappend loaded $pin
                 }
             }
-            if {$tied && [string match SDF* [[$inst getMaster] getName]]} {
-                dict set unused_spares $inst 1
+            if {![llength $wired]} {
+                lappend loose {*}$floating
+                lappend driving {*}$loaded
+                if {![llength $floating] && [string match SDF* [[$inst getMaster] getName]]} {
+                    dict set unused_spares $inst 1
+                }
+            } elseif {![llength $tied] && ![llength $floating] && [llength $loaded]} {
+                lappend used [$inst getName]
+            } else {
+                lappend loose {*}$floating {*}$tied
+                if {![llength $loaded]} {
+                    lappend loose "[$inst getName] drives nothing"
+                }
             }
         }
         lappend centres [list [expr {$x / [llength $cells]}] [expr {$y / [llength $cells]}]]
@@ -471,7 +493,13 @@ if {$spare_expected == 0} {
     judge spare/spacing [expr {[llength $centres] > 0 && [microns $farthest] <= 20.0}] \
         [format "every logic cell within %.1f um of an island (at most 20), farthest %s" [microns $farthest] $farthest_cell]
     judge spare/tied_inputs [expr {![llength $loose]}] \
-        "[llength $loose] spare inputs not tied by their island's tie cells [lrange $loose 0 3]"
+        "[llength $loose] spare inputs floating, or tied on a used spare, or not on their island's tie cells [lrange $loose 0 3]"
+    set used_expected 0
+    if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+        set used_expected $::env(SPARES_USED)
+    }
+    judge spare/used [expr {[llength $used] == $used_expected}] \
+        "[llength $used] spares wired by a revision ($used_expected), each with no tied input and a load"
     judge spare/open_outputs [expr {![llength $driving] && ![llength $foreign]}] \
         "[llength $driving] spare outputs with loads [lrange $driving 0 3], [llength $foreign] tie loads outside their island [lrange $foreign 0 3]"
     judge spare/fixed [expr {![llength $unfixed]}] "[llength $unfixed] spares not fixed [lrange $unfixed 0 3]"

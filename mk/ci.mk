@@ -28,9 +28,9 @@ ci:
 	test $$failed -eq 0
 
 # sign-off of the sources of the block's release
-CI_SIGNOFF_CONFIG = signoff/jambolan_tlb_1ghz_spare.toml
+CI_SIGNOFF_CONFIG = signoff/jambolan_tlb_1ghz_metal.toml
 ci-signoff:
-	$(MAKE) --no-print-directory eco_sources
+	$(MAKE) --no-print-directory metal_sources
 	cd $(PROJECT_DIR) && signoff run $(CI_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff
 
 # flow through detailed placement
@@ -64,11 +64,12 @@ ci-check_cases:
 	grep '^FAIL outline/aspect' $(CASES_DIR)/floorplan_scan.log
 	grep '^FAIL pins/sides: 1 ports off their side {clk (north)}' $(CASES_DIR)/floorplan_scan.log
 	grep '^floorplan_scan: [0-9]* passed, [1-9][0-9]* failed$$' $(CASES_DIR)/floorplan_scan.log
-	cd $(PROJECT_DIR) && ! DEF=tests/cases/spare_bad.def PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG=flow/config.mk SPARE_ISLANDS=2 \
+	cd $(PROJECT_DIR) && ! DEF=tests/cases/spare_bad.def PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG=flow/config.mk SPARE_ISLANDS=2 SPARES_USED=1 \
 	    $(OPENROAD) -no_splash -exit checks/floorplan_scan.tcl > $(CASES_DIR)/floorplan_spare.log 2>&1
-	grep '^PASS spare/islands: 2 islands (2), 4 spares, 1 of them unused flip-flops' $(CASES_DIR)/floorplan_spare.log
+	grep '^PASS spare/islands: 2 islands (2), 5 spares, 1 of them unused flip-flops' $(CASES_DIR)/floorplan_spare.log
 	grep '^FAIL spare/spacing: .* farthest u_far' $(CASES_DIR)/floorplan_spare.log
-	grep '^FAIL spare/tied_inputs: 1 spare inputs .* spare_0_nand_0/B' $(CASES_DIR)/floorplan_spare.log
+	grep '^FAIL spare/tied_inputs: 2 spare inputs .* spare_0_nand_0/B spare_1_nor_0/B' $(CASES_DIR)/floorplan_spare.log
+	grep '^FAIL spare/used: 0 spares wired by a revision (1)' $(CASES_DIR)/floorplan_spare.log
 	grep '^FAIL spare/open_outputs: 1 spare outputs with loads spare_0_inverter_0/Y' $(CASES_DIR)/floorplan_spare.log
 	grep '^FAIL spare/fixed: 1 spares not fixed spare_1_buffer_0' $(CASES_DIR)/floorplan_spare.log
 	grep '^FAIL scan/chains: .* 1 scan flip-flops on no chain, 1 unused spare flip-flops left out' $(CASES_DIR)/floorplan_spare.log

@@ -7,7 +7,7 @@ DIEAREA ( 0 0 ) ( 80000 40000 ) ;
 ROW ROW_0 asap7sc7p5t 0 0 FS DO 740 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 0 270 N DO 740 BY 1 STEP 54 0 ;
 
-COMPONENTS 17 ;
+COMPONENTS 19 ;
     - u_walker.u_chain_cache.g_way[0].u_sram.u_macro fakeram7_128x64 + FIXED ( 40000 10000 ) N ;
     - u_walker.u_chain_cache.g_way[1].u_sram.u_macro fakeram7_128x64 + FIXED ( 45000 12000 ) N ;
     - u_core_reset_sync.stage1 SDFHx1_ASAP7_75t_L + PLACED ( 1080 0 ) FS ;
@@ -25,6 +25,8 @@ COMPONENTS 17 ;
     - u_orphan SDFHx1_ASAP7_75t_L + PLACED ( 15012 0 ) FS ;
     - u_load BUFx2_ASAP7_75t_L + PLACED ( 17010 0 ) FS ;
     - u_far BUFx2_ASAP7_75t_L + PLACED ( 70038 0 ) FS ;
+    - spare_1_nor_0 NOR2x1_ASAP7_75t_L + FIXED ( 14040 270 ) N ;
+    - u_load2 BUFx2_ASAP7_75t_L + PLACED ( 19008 0 ) FS ;
 END COMPONENTS
 
 PINS 21 ;
@@ -52,7 +54,7 @@ PINS 21 ;
     - out_b + NET out_b + DIRECTION OUTPUT + USE SIGNAL ;
 END PINS
 
-NETS 28 ;
+NETS 29 ;
     - clk ( PIN clk ) ( u_core_reset_sync.stage1 CLK ) ( u_core_reset_sync.stage2 CLK ) ( u_plain CLK ) ( u_walker.u_chain_cache.g_way[0].u_sram.u_macro clk ) ( u_walker.u_chain_cache.g_way[1].u_sram.u_macro clk ) ;
     - rst_n ( PIN rst_n ) ( u_core_reset_sync.stage1 D ) ;
     - scan_en ( PIN scan_en ) ( u_core_reset_sync.stage1 SE ) ( u_core_reset_sync.stage2 SE ) ;
@@ -60,7 +62,7 @@ NETS 28 ;
     - stage2_q ( u_core_reset_sync.stage2 QN ) ( u_core_reset_sync.stage1 SI ) ( u_plain D ) ;
     - stage1_q ( u_core_reset_sync.stage1 QN ) ( u_core_reset_sync.stage2 D ) ( scan_out_buffer_0 A ) ;
     - scan_out[0] ( PIN scan_out[0] ) ( scan_out_buffer_0 Y ) ;
-    - in_a ( PIN in_a ) ( u_offgrid A ) ;
+    - in_a ( PIN in_a ) ( u_offgrid A ) ( spare_1_nor_0 A ) ;
     - out_b ( PIN out_b ) ( u_plain QN ) ;
     - scan_in[1] ( PIN scan_in[1] ) ;
     - scan_in[2] ( PIN scan_in[2] ) ;
@@ -79,7 +81,8 @@ NETS 28 ;
     - spare_0_high ( spare_0_tie_hi H ) ( spare_0_nand_0 A ) ;
     - spare_0_low ( spare_0_tie_lo L ) ( spare_0_inverter_0 A ) ;
     - spare_0_loaded ( spare_0_inverter_0 Y ) ( u_load A ) ;
-    - spare_1_low ( spare_1_tie_lo L ) ( spare_1_buffer_0 A ) ( spare_1_flip_flop_0 CLK ) ( spare_1_flip_flop_0 D ) ( spare_1_flip_flop_0 SE ) ( spare_1_flip_flop_0 SI ) ;
+    - spare_1_low ( spare_1_tie_lo L ) ( spare_1_buffer_0 A ) ( spare_1_flip_flop_0 CLK ) ( spare_1_flip_flop_0 D ) ( spare_1_flip_flop_0 SE ) ( spare_1_flip_flop_0 SI ) ( spare_1_nor_0 B ) ;
+    - spare_1_nor_out ( spare_1_nor_0 Y ) ( u_load2 A ) ;
     - orphan_clock ( u_orphan CLK ) ( u_far Y ) ;
 END NETS
 
