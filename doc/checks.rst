@@ -198,7 +198,9 @@ QN pins of the scan flip-flops, through buffers and inverters, and through an AN
 whose other input carries ``scan_en`` through buffers and an even number of inverters, as
 at each scan output. It takes the length and the inversion of each chain from that trace. Every SDFH inverts, so the chain
 inverts when the number of flip-flops and inverters is odd. A chain that can't be
-traced, a flip-flop on two chains or a scan flip-flop on none fails the run. Plain
+traced, a flip-flop on two chains or a scan flip-flop on none fails the run. A spare
+flip-flop (``spare_N_*``) whose clock, data, scan enable and scan input all come from a
+tie cell is unused and left out of that count, and the number left out is printed. Plain
 flip-flops are counted and printed.
 
 The testbench ``checks/scan_shift_tb.sv`` then holds ``scan_en`` at 1, runs ``clk`` and
@@ -236,10 +238,17 @@ gaps              spacing of wide metal, and the eastern SRAM of each gap sits o
 chain-head SRAMs  two, within 2 um of the north edge, pins facing east, in the east half
 pin sides         each port on its planned edge, the scan ports west of the macro row and
                   ``clk`` and ``rst_n`` within 25 um of the southwest corner
+spare islands     from release 1.3 on (``SPARE_ISLANDS`` set): the number of islands, every
+                  logic cell within 20 um of an island's mean place, every input of an
+                  unused spare on its own island's tie cells, no unused spare output and
+                  no tie net with a load outside its island, every spare fixed, and as
+                  many used spares as the revision names (``SPARES_USED``), each with no
+                  tied input and a load. Without ``SPARE_ISLANDS`` the design must hold no
+                  spare
 scan              no flip-flop without scan, eight chains traced from ``scan_in``, each in
                   one clock domain (chain 7 on ``ring_clk``), none ending on a
-                  synchronizer's first stage, every scan flip-flop on a chain, and chains
-                  0 to 6 within 5% of each other
+                  synchronizer's first stage, every scan flip-flop on a chain except
+                  unused spare flip-flops, and chains 0 to 6 within 5% of each other
 ================  ==========================================================================
 
 The outline is compared as printed to 1 nm, so any change of either box fails. The die
@@ -247,7 +256,9 @@ area is printed beside the die box (the specification's goal is at most 36,600 u
 is not judged on its own. The starting utilization is the area of the cells and macros
 over the core, less what the flow added after synthesis: the growth of each flip-flop
 swapped to its scan cell and the cells that placement, repair, the clock tree and the
-scan outputs insert, found by their instance names. Taps, fill and decaps are left out.
+scan outputs insert, found by their instance names, spares among them. Taps, fill and
+decaps are left out. The ECO and the spare and metal variants have no placement of their
+own, so the check reads their final DEF.
 The gaps are taken between the eastern SRAM of one pair and the western SRAM of the
 next, so a row of eight way SRAMs has three.
 
@@ -439,6 +450,16 @@ scan_shift      made from the case above        chain 6 ends on an AND gate with
 floorplan_scan  ``floorplan_bad.def``           an 80 x 40 um die, a plain flip-flop, chain 0
                                                 ending on a synchronizer's first stage and
                                                 ``clk`` on the north edge
+scan_shift      made from the case above        a tied spare flip-flop off the chains, which
+                                                is left out and passes, and a functional
+                                                flip-flop off the chains, which fails
+floorplan_scan  ``spare_bad.def``               two islands: a spare input floating, a spare
+                                                output with a load, a spare not fixed, a
+                                                partly tied spare, a cell 57 um from the
+                                                islands, a tied spare flip-flop and a
+                                                functional one off the chains; with
+                                                ``SPARES_USED=1`` and none used. Without
+                                                ``SPARE_ISLANDS`` the spares themselves fail
 model_budget    ``model_budget_over.lib``       ``l2_req_valid`` 44.5 ps over the ``l2_``
                                                 share (100 ps lower, the same model passes)
 equivalence     the placed netlist with its     one gate changed, so the proof must fail

@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work began, by work
 concrete cases through it and recomputing its budgets. Every finding below was shown by
 a failing case, and the specification was corrected for each. DR-1 to DR-11 come from the
 review of the first plan, DR-12 to DR-17 from a second review of the corrected plan, DR-18 from reading the
-RTL against the settled rules, DR-19 from the review of release 1.0, and SG-1 to SG-5 from
-the review of the plan of the 1.0 GHz speed grade (release 1.2).
+RTL against the settled rules, DR-19 from the review of release 1.0, SG-1 to SG-5 from
+the review of the plan of the 1.0 GHz speed grade (release 1.2), and MR-1 to MR-4 from the
+review of the plan of the spare cells and the metal-only revision (releases 1.3 and 1.4).
 The last column names the test or run that covers the finding. Results of runs are kept
 in the runs table and of the protocol models in *Protocol models*. A bench case marked
 planned is not yet among the testbench's runs, and no testbench result is recorded yet.
@@ -233,6 +234,46 @@ planned is not yet among the testbench's runs, and no testbench result is record
      - size bar looser than intended
      - ``cells`` = 64000 in both limits files, a bar of 96,000 cells, twice the plan.
      - size check of every sign-off
+   * - MR-1
+     - The rule first named the handshake cycle, but a read raised at the edge that ends
+       the handshake cycle is already on the port from a register in the next cycle.
+       Withdrawing it would need a path from a ``pg_`` input to ``l2_req_valid``.
+     - the directed test cannot tell release 1.3 from 1.4
+     - The rule and the test name the purge's start cycle, the cycle after the handshake
+       or the ring's start. The walker's next state is held in the handshake cycle.
+     - the model's start-cycle property and its fault switch FIX_MR1 (run 025), and the
+       bench's new purge steps, which fail on release 1.3 and pass on release 1.4
+       (run 026)
+   * - MR-2
+     - A request presented before the handshake and held by ``l2_req_ready`` low would
+       be masked. The walker then waits for a beat that no request owes, the stale flag
+       keeps the purge unit draining, and ``pg_ack`` never comes.
+     - deadlock
+     - A presented request stays until it is accepted. The rule covers only a request
+       not yet presented, and the model and the test hold ``l2_req_ready`` low across
+       the handshake.
+     - the models with L2 back-pressure and fault switch FIX_MR2 (run 025), and the
+       bench's step with ``l2_req_ready`` low across the handshake (run 026)
+   * - MR-3
+     - Release 1.1's resynthesized patch copied 144 gates for one changed term. With
+       islands near a 23 um pitch, a 20 um circle around the walker's state logic holds
+       about two islands, and a revision may add no cell.
+     - the revision cannot be built from spares
+     - A hand-written netlist change of 17 spares, proved equal to the patched RTL.
+       Islands over control logic are larger, by a weighting fixed from release 1.2's
+       netlist before the fix was designed.
+     - the revision's frozen check with no cell added, removed, resized or moved, its
+       own equivalence proof and the sign-off's equiv check (runs 027 and 029)
+   * - MR-4
+     - One clocked and stitched scan flip-flop per island adds a sink for each island,
+       which release 1.3's frozen clock tree forbids. Left unclocked and off the chains,
+       the same flip-flops fail the floorplan check's chain item and the scan shift check.
+     - a kept check fails either way
+     - Spare flip-flops are tied and on no chain. The scan checks leave out a spare
+       flip-flop only when every input is on its island's ties, with the reason in the
+       specification. A revision that uses one clocks and stitches it.
+     - both scan checks on releases 1.3 and 1.4, with a bad case where a functional
+       flip-flop off the chains fails, and release 1.3's frozen check
 
 One assumption was noted without a fault. The IR-drop result rests on a 40 um supply
 feed array, which the requirements do not give, so *Integration notes* state it as a

@@ -967,6 +967,95 @@ input is on a tie cell and it is on no chain, because such a flip-flop holds no 
 that the block uses. A functional flip-flop off the chains still fails both checks.
 
 
+Metal-only revision (release 1.4)
+---------------------------------
+
+Release 1.4 changes one rule of the walk, in *Jambolan-TLB interface*, section Purge
+interface protocol and the purge-and-walk row of Where requests meet: in a purge's start
+cycle the walker raises no new L2 request. It is made from release 1.3's spares and new
+wiring alone, on release 1.3's routed database, so that only metal and via masks change.
+
+RTL
+~~~
+
+``eco/rtl_metal.patch`` applies to release 1.1's patched sources (``make metal_sources``
+copies them to ``build/metal/src`` and applies it). The purge unit gives the walker
+``purge_starting``, its handshake term (``port_accept || ring_start``), and the walker's
+three moves into S_L2_REQUEST (from S_ANCHOR, S_ENTRY and S_CHECK) take
+``purge_starting ? state : S_L2_REQUEST``. The hold acts on the state register, so
+``l2_req_valid`` stays a decode of flip-flops. The testbench's new steps are
+``eco/tb_metal.patch`` on top of ``eco/tb.patch``. ``eco/design_metal.json`` names these
+sources and the twelve bench runs of release 1.1.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+The change is written by hand in ``flow/metal.tcl`` and not resynthesized, because a
+copied cone would need more cells than the islands near the walker hold. The purge unit's
+state goes to START (2'b01) exactly in a handshake cycle, so ``purge_starting`` is that
+decode of the purge state register's next state. The walker's next state is S_L2_REQUEST
+(4'b0110) exactly when it moves into that state or waits in it. It is never 4'b111x, and
+it is 4'b0111 only from S_L2_REQUEST or S_L2_WAIT, whose bits 1 and 2 are 1 and bits 0
+and 3 are 0. With ``s`` the purge's START decode, ``n`` the walker's old next state and
+``q`` its state, the new next state is therefore
+
+================  ==============================================
+bit               new next state
+================  ==============================================
+1                 ``n1 & !(s & n2 & !q1)``
+2                 ``n2 & !(s & n1 & !q2)``
+0                 ``n0 | (s & n1 & n2 & q0)``
+3                 ``n3 | (s & n1 & n2 & q3)``
+================  ==============================================
+
+which equals ``hold ? q : n`` with ``hold = s & (n == 4'b0110)`` for every state. Bits 1
+and 2 carry the late path from ``l2_req_ready`` through the old next-state logic, so their
+last gate is an AOI21 that takes the other bit directly. The change uses 17 spares: nine
+inverters, four NAND2, one NOR2, two AOI21 and two OAI21. A first version with 14 spares,
+which decoded ``n == 4'b0110`` and then muxed every bit, put five gates on that late path
+and left 2.6 ps of setup in the flow's estimate (run 027).
+
+Every spare that the script takes leaves its tie net and loses dont_touch. The script
+takes the nearest free spare of each master to the mean place of ``u_walker.state``, in
+the order of the critical path. The new nets, the state registers' old next-state nets
+and output nets, the purge state's next-state nets and the tie nets that lost a load have
+their wires destroyed, and the router routes them incrementally. No cell is created,
+removed, moved or resized, and the fill stays.
+
+Sign-off
+~~~~~~~~
+
+``signoff/jambolan_tlb_1ghz_metal.toml`` keeps base_layers, ports, pins, pin order and
+outline against release 1.3's final DEF, with ``cells_added``, ``cells_removed``,
+``cells_resized`` and ``cells_moved`` at 0. ``nets_rerouted`` is bounded at 64: the 17 new
+nets and the 15 start nets that the spares join or leave, and as many again for neighbours
+that the router moves. Its ``files.synth`` is the netlist synthesized from the revision's
+RTL (``make synth RUN=metal``), to which the command's equivalence check compares the
+final netlist. The floorplan and scan check counts the used spares (17): each has no tied
+input and drives a load.
+
+Next metal-only fix
+~~~~~~~~~~~~~~~~~~~
+
+A block owner makes the next fix in the same steps:
+
+#. Write the rule in the interface specification, and update and run the protocol model
+   when the rule touches the purge, walk, lookup or install ordering.
+#. Write the RTL as a patch on the sources of the last release, and the bench's new steps
+   as a patch of their own. Show that the steps fail on the last release and pass on the
+   patch.
+#. Synthesize the patched RTL in a flow variant of its own, for the equivalence proofs.
+#. Write the netlist change by hand as a script on the last routed database: find the
+   registers and nets by query, take free spares nearest first, disconnect them from their
+   ties, connect them, destroy the wires of every touched net and route incrementally.
+   Prefer forms where a late signal passes one gate.
+#. Prove the final netlist equal to the patched RTL (``make equiv_final``), and check that
+   the last release's netlist is not proved equal to it.
+#. Sign off with ``[frozen]`` base_layers against the last release's final DEF and
+   ``cells_*`` at 0. A spare flip-flop that the fix uses must be connected to a clock leaf
+   and stitched into a chain.
+
+
 Checks of the project's own
 ---------------------------
 
