@@ -96,6 +96,16 @@ define check_logs
 	@if grep -E '$(SDC_UNMATCHED)' $(1); then echo "constraints name objects that do not exist"; exit 1; fi
 endef
 
+# The ECO, spare and metal variants end with 6_1_fill.odb, from which the
+# stock flow's final report and GDS merge run.
+define final_from_fill
+	rm -f $(filter-out %.inputs,$(wildcard $(RESULTS)/6_final.* $(RESULTS)/6_1_merged.gds))
+	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
+	$(ORFS_CMD) do-6_report do-gds
+	$(call check_logs,$(LOGS)/6_*.log)
+	grep -E '^timing' $(LOGS)/6_report.log
+endef
+
 # platform
 $(PLATFORM_DONE).inputs: FORCE
 	$(call stamp,$(PROJECT_DIR)/flow/setup_platform.py,$(FLOW_HOME))

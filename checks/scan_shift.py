@@ -66,13 +66,17 @@ def read_netlist(path, top):
     return cells, alias
 
 
+def root_net(net, alias):
+    seen = set()
+    while net in alias and net not in seen:
+        seen.add(net)
+        net = alias[net]
+    return net
+
+
 def trace(cells, alias):
     def root(net):
-        seen = set()
-        while net in alias and net not in seen:
-            seen.add(net)
-            net = alias[net]
-        return net
+        return root_net(net, alias)
 
     # nets that carry scan_en, through buffers and pairs of inverters
     repeated = defaultdict(list)
@@ -144,15 +148,9 @@ def main():
 
     # Spare flip-flops with every input on a tie cell are unused, and stay off
     # the chains until a revision uses them.
-    def resolve(net):
-        seen = set()
-        while net in alias and net not in seen:
-            seen.add(net)
-            net = alias[net]
-        return net
-    tie_nets = {resolve(pins[pin]) for master, pins in cells.values() if TIE.match(master) for pin in ("H", "L") if pin in pins}
+    tie_nets = {root_net(pins[pin], alias) for master, pins in cells.values() if TIE.match(master) for pin in ("H", "L") if pin in pins}
     unused = {name for name in scan_flops - set(on_chains) if SPARE.match(name)
-              and all(resolve(cells[name][1].get(pin, "")) in tie_nets for pin in ("CLK", "D", "SE", "SI"))}
+              and all(root_net(cells[name][1].get(pin, ""), alias) in tie_nets for pin in ("CLK", "D", "SE", "SI"))}
     scan_flops -= unused
     for index, (flops, inverted) in enumerate(chains):
         print(f"chain {index}: {len(flops)} flip-flops, {'inverting' if inverted else 'not inverting'}, "

@@ -72,10 +72,6 @@ $(FINAL_GDS).inputs: FORCE $(ECO_FILL_DB)
 	$(call stamp,$(ECO_FILL_DB).inputs $(PROJECT_DIR)/flow/final_report.tcl,$(ORFS_CMD))
 
 $(FINAL_GDS): $(FINAL_GDS).inputs
-	rm -f $(filter-out %.inputs,$(wildcard $(RESULTS)/6_final.* $(RESULTS)/6_1_merged.gds))
-	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
-	$(ORFS_CMD) do-6_report do-gds
-	$(call check_logs,$(LOGS)/6_*.log)
-	grep -E '^timing' $(LOGS)/6_report.log
+	$(final_from_fill)
 
 endif
