@@ -8,7 +8,8 @@ M7. The die is 233.221 x 156.890 um and the core 2.052 2.160 231.174 154.710 um,
 fixed since RTL freeze. The ports, encodings and protocols are specified in
 *Jambolan-TLB interface*, and the floorplan and clocking in *Jambolan-TLB
 specification*. Release 1.2, the speed grade of 1.0 GHz, has the section Speed grade of
-1.0 GHz (release 1.2) below. Elsewhere the figures in these notes come from release 1.1's
+1.0 GHz (release 1.2) below, and releases 1.3 and 1.4 the section Spare cells and the
+metal-only revision. Elsewhere the figures in these notes come from release 1.1's
 layout as run 018 built and signed it off, unless another run is named. Release 1.0's
 figures come from the run 013 layout, which run 014 rebuilt byte for byte.
 
@@ -99,6 +100,41 @@ With the arrays swapped, the sign-off puts VDD at 4.07% (run 020; the estimates 
 to 4.1%), where release 1.1 measured 3.09%. The block does not meet the specification
 with that feed, and the grade's grid, which gives VSS the denser straps, makes the phase
 of the feed matter more than on release 1.1.
+
+Spare cells and the metal-only revision (releases 1.3 and 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is the grade's layout with 678 spare cells and 108 tie cells in 54 islands,
+placed in free sites with every other cell in place. Release 1.4 is its first metal-only
+revision and the block's current release: in a purge's start cycle the walker raises no
+new L2 request, so the L2 no longer sees the one wasted read that a purge could cause
+(*Jambolan-TLB interface*, section Revisions). Both keep the grade's ports, pins, pin
+order, outline, supply straps and timing budgets, so everything above holds for them.
+
+=================================  ===============================  ===============================
+for the chip                       release 1.3 against 1.2          release 1.4 against 1.3
+=================================  ===============================  ===============================
+masks                              all: new cells in the base       metal and via only, M1 to M7
+                                   layers and their tie wiring      and V1 to V6; the base layers
+                                                                    are unchanged (frozen check)
+LEF abstract                       equal byte for byte              equal byte for byte
+timing models                      a few index points differ (tie   the walker's new next-state
+                                   nets' coupling)                  logic; least port margin
+                                                                    69.0 ps (``l2_`` at SS)
+cells                              786 added (spares and ties)      none added, removed, moved or
+                                                                    resized; 17 spares used, 32
+                                                                    nets rerouted
+leakage at TT                      1.3644 mW (1.3634 mW on 1.2),    1.3644 mW, as release 1.3
+                                   the spares 1 uW
+L2 traffic                         unchanged                        no read in a purge's start
+                                                                    cycle
+=================================  ===============================  ===============================
+
+A chip that has placed release 1.2 can take release 1.3 or 1.4 without any change at its
+level: the abstract is the same and the models differ only inside the block's budgets.
+A later fix of the block's logic can use the 661 spares that remain, in the walker and
+purge unit's islands above all; such a fix changes only metal and via masks if the
+spares near the logic suffice.
 
 Open items of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -526,5 +562,6 @@ figures mean. Those of the grade are listed in section Open items of the grade.
   than refuted, so ``make equiv_final`` fails on such a fault as not proven, without
   naming the difference.
 * The sign-off allows twelve bench runs, so the random test runs at one seed.
-* A purge takes effect one cycle after its handshake, so a stale walk may send one more
-  read (in *Jambolan-TLB interface*).
+* Up to release 1.3 a purge takes effect one cycle after its handshake, so a stale walk may
+  send one more read. Release 1.4 raises no L2 request in a purge's start cycle (in
+  *Jambolan-TLB interface*).

@@ -1015,6 +1015,11 @@ inverters, four NAND2, one NOR2, two AOI21 and two OAI21. A first version with 1
 which decoded ``n == 4'b0110`` and then muxed every bit, put five gates on that late path
 and left 2.6 ps of setup in the flow's estimate (run 027).
 
+``flow/spare.tcl`` and ``flow/metal.tcl`` repeat the opening lines and the incremental
+route of ``flow/eco.tcl``. That script stays as release 1.1 was signed off, because a
+change to it reruns its stage, and each of the three stays a plain sequence of the
+router's commands.
+
 Every spare that the script takes leaves its tie net and loses dont_touch. The script
 takes the nearest free spare of each master to the mean place of ``u_walker.state``, in
 the order of the critical path. The new nets, the state registers' old next-state nets

@@ -1,28 +1,103 @@
 Release notes
 =============
 
-``jambolan_tlb`` has been released three times. Releases 1.1 and 1.2 carry the same RTL
-and testbench. Release 1.2 closes that RTL a second time at 1.000 ns, so that one layout
-serves both the 900 MHz and the 1.0 GHz part and drops into release 1.1's place on the
-chip. Releases are named by their commits, and the repository holds no release tags.
+``jambolan_tlb`` has been released four times, and release 1.4 is recorded. Releases 1.1
+to 1.3 carry the same RTL and testbench. Release 1.2 closes that RTL a second time at
+1.000 ns, so that one layout serves both the 900 MHz and the 1.0 GHz part and drops into
+release 1.1's place on the chip, release 1.3 adds spare cells to release 1.2's layout, and
+release 1.4 changes one rule of the walk with those spares and new metal alone. Releases
+are named by their commits, and the repository holds no release tags.
 
 =======  ========================  ========  ==============================  ==================================
 release  commit                    ``clk``   layout                          target, and run of the release
 =======  ========================  ========  ==============================  ==================================
-1.2      fecfd07                   1.000 ns  synthesized and placed anew in  ``make signoff``, run
-                                             release 1.1's outline and pins  021
+1.4      eef8f1b (record)          1.000 ns  metal-only revision of          ``make signoff``, run 029
+                                             release 1.3                     (record only)
+1.3      50fa439                   1.000 ns  spare islands on release 1.2's  ``make signoff_release_1_3``,
+                                             routed database                 run 028
+1.2      fecfd07                   1.000 ns  synthesized and placed anew in  ``make signoff_release_1_2``,
+                                             release 1.1's outline and pins  run 021
 1.1      51007a2                   1.111 ns  ECO on release 1.0's routed     ``make signoff_release_1_1``,
                                              database                        run 018
 1.0      f5f3a41                   1.111 ns  first layout                    ``make signoff_release_1_0``,
                                                                              run 014
 =======  ========================  ========  ==============================  ==================================
 
-The configurations are ``signoff/jambolan_tlb_1ghz.toml``,
+The configurations are ``signoff/jambolan_tlb_1ghz_metal.toml``,
+``signoff/jambolan_tlb_1ghz_spare.toml``, ``signoff/jambolan_tlb_1ghz.toml``,
 ``signoff/jambolan_tlb_eco.toml`` and ``signoff/jambolan_tlb.toml``, newest first.
-``make signoff`` rebuilds the databases of all three releases and signs off release 1.2.
-The two other targets sign off the earlier releases on the same build. Releases 1.0 and
-1.1 were released with ``make signoff`` of their own commits, and the table names the
-targets that sign them off now.
+``make signoff`` rebuilds the databases of all five and signs off release 1.4. The other
+targets sign off the earlier releases on the same build. Releases 1.0 to 1.3 were
+released with ``make signoff`` of their own commits, and the table names the targets that
+sign them off now.
+
+
+Release 1.4
+-----------
+
+Release 1.4 is the first metal-only revision of release 1.3, flow variant ``metal``
+(``make gds RUN=metal``). In a purge's start cycle the walker raises no new L2 request:
+the purge's handshake (or the ring's start of a purge all) holds the walker's next state,
+so the read that earlier releases sent and whose beat they dropped is no longer sent
+(*Jambolan-TLB interface*, section Revisions). A request already presented stays until
+it is accepted. ``pg_ack`` ordering and the hit latency are unchanged. Its netlist
+change and the steps for the next such fix are in *Jambolan-TLB specification*, section
+Metal-only revision (release 1.4).
+
+* RTL: ``eco/rtl_metal.patch`` on release 1.1's patched sources. Bench: the twelve runs
+  of release 1.1 with ``eco/tb_metal.patch``, which adds start-cycle checks to every run
+  and new steps to ``purges``; each new step fails on release 1.3's RTL (run 026).
+* Protocol models: both gain L2 back-pressure across the handshake and two fault switches,
+  one per review finding MR-1 and MR-2 (run 025).
+* Layout: 17 spares of release 1.3 near the walker's state registers, at most 21.4 um
+  away, wired by new metal only. No cell was added, removed, moved or resized; 32 nets
+  were rerouted, on M1 to M7. The frozen check holds base_layers, ports, pins, pin order
+  and outline against release 1.3's final DEF.
+* The final netlist is proved equal to the revision's RTL (1,483 of 1,483 compare
+  points), and release 1.3's netlist is not.
+* The LEF abstract equals release 1.3's (and release 1.2's) byte for byte. Release 1.4's
+  views are in ``views/``, and release 1.3's moved to ``views/release_1.3/``.
+
+The recorded sign-off (run 029, ``make signoff SIGNOFF_ARGS="--record -j 8"`` at commit
+eef8f1b) ended with ``SIGNOFF PASS jambolan_tlb_1ghz_metal: 30 passed``: setup +37.0 ps
+at SS (``l2_req_ready`` to ``u_walker.state[3]``), the new path from ``pg_req_valid``
++86.9 ps, hold +12.9 ps at FF, drop 2.29% on VDD and 2.47% on VSS, 85.56 mW on the
+workload at TT, and 0 cells added, removed, resized or moved with 32 nets rerouted.
+Release 1.4 has no release run from a clean checkout yet.
+
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with 678 spare cells in 54 islands, flow variant ``spare``
+(``make gds RUN=spare``), so that a later logic fix needs only metal and via masks. Its
+count, mix, islands and insertion are derived in *Jambolan-TLB specification*, section
+Spare cells (release 1.3). RTL, testbench, constraints and every cell and wire of timing
+are release 1.2's.
+
+* The spares are 1.5% of the synthesized logic cells: NAND2, NOR2, inverters, x4
+  buffers, AOI21, OAI21, AOI22, OAI22, XOR2, XNOR2 and the design's scan flip-flop, with a
+  tie-high and a tie-low cell in every island. Every logic cell lies within 17.6 um of an
+  island. Islands over the walker, purge unit, miss queue and ports are larger.
+* Every spare input is tied through its island's tie cells, outputs are open, and the
+  spares are fixed and marked dont_touch. The spare flip-flops are on no clock net and on
+  no scan chain, and the scan checks leave them out by name.
+* The insertion ran on release 1.2's final database with every other cell locked: 786
+  cells added (spares and ties), 0 removed, resized or moved, and 201 nets rerouted, the
+  108 tie nets and the wires that the router moved round them (run 028). Ports, pins,
+  outline, placement and clock tree are release 1.2's, which the frozen check holds.
+* The spares cost 104 um2 of cell area, 2 uW of workload power at TT (85.58 mW) and 1 uW
+  of leakage. Setup, hold, clock tree, drop and strap share read as on release 1.2.
+* The LEF abstract equals release 1.2's byte for byte. The timing models differ in a few
+  index points. Release 1.3's views are in ``views/``, and release 1.2's moved to
+  ``views/release_1.2/``.
+* The floorplan and scan check judges the islands, and the chain item and the scan shift
+  check leave out unused spare flip-flops. CI runs the source checks on release 1.3's
+  configuration.
+
+The recorded sign-off (run 028, ``make signoff SIGNOFF_ARGS="--record -j 8"`` at commit
+18daabc) ended with ``SIGNOFF PASS jambolan_tlb_1ghz_spare: 30 passed``, with 13 of 13
+own checks.
 
 
 Release 1.2

@@ -35,3 +35,12 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 020_grid_1ghz (grade's grid),2026-12-21,ded3cd4,GDS (sign-off ir passes; swapped feed fails VDD at 4.07%),79.7 (flow SS),0,13.1 (flow FF),0,0 (router),19596 (flow),
 021_release_1_2_record (record at 87bdefe),2026-12-21,87bdefe,sign-off (SIGNOFF PASS; 13 of 13 own checks),96.1 (sign-off SS),0,12.9 (sign-off FF),0,0 (sign-off drc),19596 (flow),52020 (sign-off placed cells)
 021_release_1_2 (release at fecfd07 from a clean checkout),2026-12-21,fecfd07,sign-off (SIGNOFF PASS under the release bars; record equal; 13 of 13 own checks),96.1 (sign-off SS),0,12.9 (sign-off FF),0,0 (sign-off drc),19596 (flow),52020 (sign-off placed cells)
+022_release_1_1_again (make signoff_release_1_1 at f129bfa),2026-12-21,f129bfa,sign-off (stopped by the out-of-memory killer after 5 checks),,,,,,,
+023_spare_cells (54 islands),2026-12-22,18daabc (work tree),GDS (spare insertion; frozen passes),79.6 (flow SS),0,13.1 (flow FF),0,0 (router),7589.7 (sign-off),52806 (sign-off placed cells)
+024_throughput_trace,2026-12-22,bench only,bench (seeds 1 to 20 at 1.111 and 1.000 ns),,,,,,,
+025_model_purge_start,2026-12-22,model only,protocol models (pass; FIX_MR1 and FIX_MR2 fail their properties),,,,,,,
+026_purge_start_tests,2026-12-22,bench only,bench (new steps fail on release 1.3 and pass on release 1.4),,,,,,,
+027_metal_revision (17 spares),2026-12-22,88218d4 (work tree),GDS (metal-only; frozen base_layers passes; equiv_final proven),26.8 (flow SS),0,13.1 (flow FF),0,0 (router),,
+028_release_1_3_record (record at 18daabc),2026-12-22,18daabc,sign-off (SIGNOFF PASS; 13 of 13 own checks),96.1 (sign-off SS),0,12.9 (sign-off FF),0,0 (sign-off drc),7589.7 (sign-off),52806 (sign-off placed cells)
+028_release_1_3 (release at 50fa439 from a clean checkout),2026-12-22,50fa439,sign-off (SIGNOFF PASS under the release bars; record equal; 13 of 13 own checks),96.1 (sign-off SS),0,12.9 (sign-off FF),0,0 (sign-off drc),7589.7 (sign-off),52806 (sign-off placed cells)
+029_release_1_4_record (record at eef8f1b),2026-12-22,eef8f1b,sign-off (SIGNOFF PASS; own checks in the record),37.0 (sign-off SS),0,12.9 (sign-off FF),0,0 (sign-off drc),7589.7 (sign-off),52806 (sign-off placed cells)

@@ -29,6 +29,21 @@ jambolan_tlb_1ghz,setup_slack_ns,0.096086
 jambolan_tlb_1ghz,synth_cells,45180
 jambolan_tlb_1ghz,timed_endpoints,36872
 jambolan_tlb_1ghz,wire_length_um,477797
+jambolan_tlb_1ghz_metal,bench_hit_latency_cycles,6
+jambolan_tlb_1ghz_metal,bench_lookups_per_cycle,1.46
+jambolan_tlb_1ghz_metal,cell_area_um2,7589.68
+jambolan_tlb_1ghz_metal,core_area_um2,34952.6
+jambolan_tlb_1ghz_metal,die_area_um2,36590
+jambolan_tlb_1ghz_metal,excepted_endpoints,644
+jambolan_tlb_1ghz_metal,exceptions,14
+jambolan_tlb_1ghz_metal,hold_slack_ns,0.012861
+jambolan_tlb_1ghz_metal,max_delays_ns,11
+jambolan_tlb_1ghz_metal,period_ns,1
+jambolan_tlb_1ghz_metal,power_mw,85.5558
+jambolan_tlb_1ghz_metal,setup_slack_ns,0.036982
+jambolan_tlb_1ghz_metal,synth_cells,44608
+jambolan_tlb_1ghz_metal,timed_endpoints,36872
+jambolan_tlb_1ghz_metal,wire_length_um,478617
 jambolan_tlb_1ghz_spare,bench_hit_latency_cycles,6
 jambolan_tlb_1ghz_spare,bench_lookups_per_cycle,1.46
 jambolan_tlb_1ghz_spare,cell_area_um2,7589.68
