@@ -49,4 +49,16 @@ with 37.0 ps. The sign-off read 10 ps more than the flow's estimate (+26.8 ps). 
 path from the purge port has 86.9 ps inside its 517 ps. The workload power is 25 uW lower
 than release 1.3's; the cause was not traced.
 
-OWN14
+Own checks, 13 of 13 (``build/own_checks_1ghz_metal/summary.txt``), the make taking 84
+minutes in all: floorplan_scan 32 of 32 (17 used spares, each with no tied input and a
+load, 110 unused spare flip-flops left out of the chains), slvt_share 1.3%, strap_share
+29.5% (M6 29.1%, M7 29.5%), gds_stack and lef_stack 0 shapes above M7, clock_tree 310.4 ps
+and 63.3 ps of skew, scan_shift 8,555 flip-flops, xprop 0 unknown on RTL and netlist,
+equiv_final 1,483 of 1,483 against the revision's RTL, model_budget least margin
+69.0 ps (``l2_`` at SS, 106.5 ps on release 1.3; ``pg_`` 95.3 ps against 103.1 ps),
+model_arcs 5,128 arcs at five points with none optimistic (largest pessimism 1.483 ps),
+view_sdc 0 differences. The drop map gives VDD 16.0 mV and VSS 17.3 mV at the points that
+the sign-off names.
+
+Not run: a release run of release 1.4 from a clean checkout, and the drop with the two
+bump arrays swapped.

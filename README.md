@@ -59,7 +59,7 @@ in run 028 and `doc/release_notes.rst`, with release 1.1's.
 | shapes above M7 in the GDS and the LEF abstract | none | 0 and 0 | 0 and 0 |
 | DRC and LVS | clean | 0 DRC violations on 77 of 384 windows, 0 opens, 0 shorts | 0 DRC violations on 77 of 384 windows, 0 opens, 0 shorts |
 | cells (plan's estimate 48,000) | sign-off bar 96,000 | 45,180 synthesized for release 1.2 (44,618 for the revision's proofs), 52,806 placed | 45,180 synthesized, 52,020 placed |
-| port budgets of the timing models | `if_`, `op_` 65%, `l2_` 50%, `pg_` 55% of `clk`, `ring_` 60% of `ring_clk` | least margin 69.0 ps (`l2_` at SS, run 027's views and run 029's own check) | least margin 103.1 ps (`pg_` at SS) |
+| port budgets of the timing models | `if_`, `op_` 65%, `l2_` 50%, `pg_` 55% of `clk`, `ring_` 60% of `ring_clk` | least margin 69.0 ps (`l2_` at SS; `pg_` 95.3 ps) | least margin 103.1 ps (`pg_` at SS) |
 | timing models against the block's own timing | no optimistic arc | 5,128 arcs at five points, none optimistic, largest pessimism 1.483 ps | 5,128 arcs at five points, none optimistic |
 | equivalence of the final netlist with the RTL | full proof | 1,483 of 1,483 compare points against the revision's RTL | 1,483 of 1,483 |
 | scan chains | 8, chains 0 to 6 within 5% | 8 chains, 8,555 flip-flops, 110 unused spare flip-flops off the chains | 8 chains, 8,555 flip-flops |
@@ -147,7 +147,9 @@ command's `lock`, `design`, `bench`, `coverage` and `mutants` checks on
 release 1.4's configuration, the grade's flow through detailed placement,
 equivalence of the placed netlist with the RTL, the early sign-off on the
 placed DEF, the floorplan and scan check, and the project's checks on their
-bad inputs, the spare-cell items among them.
+bad inputs, the spare-cell items among them. `.ci/run` on a clean
+checkout of b3d4c29 with an empty HOME passed 7 of 7 steps in 15 minutes
+7 seconds; the commits after it change only documents.
 
 Required tools: the `signoff` command, which is the project's sign-off, the
 synthesis, place-and-route, simulation and equivalence tools named with their
