@@ -45,3 +45,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 028_release_1_3 (release at 50fa439 from a clean checkout),2026-12-22,50fa439,sign-off (SIGNOFF PASS under the release bars; record equal; 13 of 13 own checks),96.1 (sign-off SS),0,12.9 (sign-off FF),0,0 (sign-off drc),7589.7 (sign-off),52806 (sign-off placed cells)
 029_release_1_4_record (record at eef8f1b),2026-12-22,eef8f1b,sign-off (SIGNOFF PASS; own checks in the record),37.0 (sign-off SS),0,12.9 (sign-off FF),0,0 (sign-off drc),7589.7 (sign-off),52806 (sign-off placed cells)
 030_release_1_0_again (make signoff_release_1_0 at 7b09056),2026-12-22,7b09056,sign-off (SIGNOFF PASS; record equal to run 014; 13 of 13 own checks),97.6 (sign-off SS),0,10.2 (sign-off FF),0,0 (sign-off drc),7474.0 (sign-off),50811 (sign-off placed cells)
+031_release_1_4 (release at 7b09056 from a clean checkout),2026-12-22,7b09056,sign-off (SIGNOFF PASS under the release bars; record equal; 13 of 13 own checks),37.0 (sign-off SS),0,12.9 (sign-off FF),0,0 (sign-off drc),7589.7 (sign-off),52806 (sign-off placed cells)
+032_release_1_1_again (make signoff_release_1_1 at 99b9737),2026-12-22,99b9737,sign-off (SIGNOFF PASS; record equal to run 018; 13 of 13 own checks),92.5 (sign-off SS),0,10.2 (sign-off FF),0,0 (sign-off drc),7486.7 (sign-off),50961 (sign-off placed cells)
