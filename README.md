@@ -19,7 +19,9 @@ purge's start cycle the walker raises no new L2 request, and the change uses
 17 spares and new wiring on M1 to M7 alone. Release 1.3 is commit 50fa439,
 which passed `make signoff SIGNOFF_ARGS=--release` (then release 1.3's
 target) from a clean checkout with an empty `build/` (run 028). Release 1.4's recorded
-sign-off is run 029 at commit eef8f1b.
+sign-off is run 029 at commit eef8f1b, and release 1.4 is commit 7b09056,
+which passed `make signoff SIGNOFF_ARGS=--release` from a clean checkout with
+an empty `build/` (run 031).
 
 ![routed layout of release 1.4, run 027](doc/layout_routed.png)
 
@@ -82,6 +84,12 @@ Closed:
   netlist change of 17 spares proved equal to the patched RTL, and a
   metal-only layout with no cell added, removed, moved or resized (run 027),
   recorded with every own check (run 029).
+- Release 1.4's release run from a clean checkout of 7b09056: SIGNOFF PASS
+  under the release bars, record 17 of 17 equal, 13 of 13 own checks, the
+  five final DEFs of releases 1.0 to 1.4 rebuilt byte for byte (run 031).
+- Releases 1.0 and 1.1 signed off again in full under the current lock, one
+  at a time: SIGNOFF PASS with records equal to runs 014 and 018 and 13 of
+  13 own checks each (runs 030 and 032).
 - Release 1.3, the spare cells, recorded and released from a clean checkout
   (runs 023 and 028); its four final DEFs and those of releases 1.0 to 1.2
   were rebuilt byte for byte from an empty `build/`.
@@ -92,12 +100,9 @@ Closed:
 
 Open and known weaknesses:
 
-- Release 1.4 has no release run from a clean checkout; its record is run
-  029.
-- Releases 1.0 and 1.1 are not signed off again in full under release 1.2's
-  lock. Release 1.1's run was stopped twice by the out-of-memory killer
-  (runs 021 and 022). Their final DEFs rebuild byte for byte and their own
-  checks passed (runs 021 and 028).
+- Release 1.3's configuration was not signed off from the checkout of
+  release 1.4's commit, where it reads its views from `views/release_1.3/`;
+  its release run is run 028 at its own commit 50fa439.
 - The drop with the two bump arrays swapped was not measured on releases 1.3
   and 1.4; on release 1.2 VDD fails with it (4.07%). The feed and its phase
   stay a requirement on the chip.
@@ -148,8 +153,8 @@ release 1.4's configuration, the grade's flow through detailed placement,
 equivalence of the placed netlist with the RTL, the early sign-off on the
 placed DEF, the floorplan and scan check, and the project's checks on their
 bad inputs, the spare-cell items among them. `.ci/run` on a clean
-checkout of b3d4c29 with an empty HOME passed 7 of 7 steps in 15 minutes
-7 seconds; the commits after it change only documents.
+checkout of 46bdf5c with an empty HOME passed 7 of 7 steps in 17 minutes
+53 seconds; the commits after it change only documents.
 
 Required tools: the `signoff` command, which is the project's sign-off, the
 synthesis, place-and-route, simulation and equivalence tools named with their
