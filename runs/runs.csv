@@ -47,3 +47,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 030_release_1_0_again (make signoff_release_1_0 at 7b09056),2026-12-22,7b09056,sign-off (SIGNOFF PASS; record equal to run 014; 13 of 13 own checks),97.6 (sign-off SS),0,10.2 (sign-off FF),0,0 (sign-off drc),7474.0 (sign-off),50811 (sign-off placed cells)
 031_release_1_4 (release at 7b09056 from a clean checkout),2026-12-22,7b09056,sign-off (SIGNOFF PASS under the release bars; record equal; 13 of 13 own checks),37.0 (sign-off SS),0,12.9 (sign-off FF),0,0 (sign-off drc),7589.7 (sign-off),52806 (sign-off placed cells)
 032_release_1_1_again (make signoff_release_1_1 at 99b9737),2026-12-22,99b9737,sign-off (SIGNOFF PASS; record equal to run 018; 13 of 13 own checks),92.5 (sign-off SS),0,10.2 (sign-off FF),0,0 (sign-off drc),7486.7 (sign-off),50961 (sign-off placed cells)
+033_release_1_3_at_1_4 (make signoff_release_1_3 --release at 7b09056 from a clean checkout),2026-12-22,7b09056,sign-off (SIGNOFF PASS under the release bars; record equal to run 028; 13 of 13 own checks),96.1 (sign-off SS),0,12.9 (sign-off FF),0,0 (sign-off drc),7589.7 (sign-off),52806 (sign-off placed cells)
+034_feed_swap_1_3_1_4 (ir only on the release 1.3 and 1.4 layouts),2026-12-22,7b09056,sign-off ir (VDD fails 4.07% with the arrays swapped on both; VSS 1.49%),,,,,,,
+035_release_1_2_at_1_4 (make signoff_release_1_2 --release at 7b09056 from a clean checkout),2026-12-22,7b09056,sign-off (SIGNOFF PASS under the release bars; record equal to run 021; 13 of 13 own checks),96.1 (sign-off SS),0,12.9 (sign-off FF),0,0 (sign-off drc),7485.5 (sign-off),52020 (sign-off placed cells)
