@@ -216,7 +216,8 @@ planned is not yet among the testbench's runs, and no testbench result is record
      - The feed stays a requirement on the chip (*Integration notes*, section Power). The
        drop with the arrays swapped is measured and reported only.
      - the grade's drop run with the swapped arrays, reported in *Integration notes*
-       (VDD 4.07%, which fails, and VSS 1.49%, run 020)
+       (VDD 4.07%, which fails, and VSS 1.49%, run 020; the same on releases 1.3 and
+       1.4, run 034)
    * - SG-4
      - The pin script spreads the 70 ``pg_`` pins west of the chain-head SRAMs and the
        22 ring pins east of them, and the ``l2_``, scan, clock and reset pins by the way

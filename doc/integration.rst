@@ -99,7 +99,9 @@ arrays swapped             4.07% (28.5 mV), fails                  1.49% (10.4 m
 With the arrays swapped, the sign-off puts VDD at 4.07% (run 020; the estimates gave 3.9%
 to 4.1%), where release 1.1 measured 3.09%. The block does not meet the specification
 with that feed, and the grade's grid, which gives VSS the denser straps, makes the phase
-of the feed matter more than on release 1.1.
+of the feed matter more than on release 1.1. Releases 1.3 and 1.4 measure the same with
+the arrays swapped, VDD 4.07% (fails) and VSS 1.49% at the same pins, within 0.001 points
+of release 1.2 (run 034).
 
 Spare cells and the metal-only revision (releases 1.3 and 1.4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -839,7 +839,7 @@ With the arrays swapped, the estimates put VDD at 27.5 mV (router) and 28.8 mV
 grid tried within the share limit meets 3% on both feeds, and the chosen one favours the
 required feed, so the phase of the feed matters more on the grade than on release 1.1.
 The sign-off drop with the swapped arrays is 28.5 mV (4.07%) on VDD, which fails, and
-10.4 mV (1.49%) on VSS (run 020).
+10.4 mV (1.49%) on VSS (run 020), and the same on releases 1.3 and 1.4 (run 034).
 
 Changes against release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

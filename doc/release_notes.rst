@@ -1,7 +1,7 @@
 Release notes
 =============
 
-``jambolan_tlb`` has been released four times, and release 1.4 is recorded. Releases 1.1
+``jambolan_tlb`` has been released five times. Releases 1.1
 to 1.3 carry the same RTL and testbench. Release 1.2 closes that RTL a second time at
 1.000 ns, so that one layout serves both the 900 MHz and the 1.0 GHz part and drops into
 release 1.1's place on the chip, release 1.3 adds spare cells to release 1.2's layout, and
@@ -11,8 +11,8 @@ are named by their commits, and the repository holds no release tags.
 =======  ========================  ========  ==============================  ==================================
 release  commit                    ``clk``   layout                          target, and run of the release
 =======  ========================  ========  ==============================  ==================================
-1.4      eef8f1b (record)          1.000 ns  metal-only revision of          ``make signoff``, run 029
-                                             release 1.3                     (record only)
+1.4      7b09056                   1.000 ns  metal-only revision of          ``make signoff``, run 031
+                                             release 1.3                     (record run 029)
 1.3      50fa439                   1.000 ns  spare islands on release 1.2's  ``make signoff_release_1_3``,
                                              routed database                 run 028
 1.2      fecfd07                   1.000 ns  synthesized and placed anew in  ``make signoff_release_1_2``,
@@ -29,7 +29,11 @@ The configurations are ``signoff/jambolan_tlb_1ghz_metal.toml``,
 ``make signoff`` rebuilds the databases of all five and signs off release 1.4. The other
 targets sign off the earlier releases on the same build. Releases 1.0 to 1.3 were
 released with ``make signoff`` of their own commits, and the table names the targets that
-sign them off now.
+sign them off now. At release 1.4's commit 7b09056 each of the five configurations has
+passed its target: release 1.4 (run 031), release 1.3 (run 033) and release 1.2 (run 035)
+under the release bars from clean checkouts, release 1.0 with the record check (run 030),
+and release 1.1 with the record check at 99b9737, which adds only a run record (run
+032).
 
 
 Release 1.4
@@ -63,7 +67,10 @@ eef8f1b) ended with ``SIGNOFF PASS jambolan_tlb_1ghz_metal: 30 passed``: setup +
 at SS (``l2_req_ready`` to ``u_walker.state[3]``), the new path from ``pg_req_valid``
 +86.9 ps, hold +12.9 ps at FF, drop 2.29% on VDD and 2.47% on VSS, 85.56 mW on the
 workload at TT, and 0 cells added, removed, resized or moved with 32 nets rerouted.
-Release 1.4 has no release run from a clean checkout yet.
+Release 1.4 is commit 7b09056, whose release run from a clean checkout with an empty
+``build/`` passed under the release bars with figures equal to the record's and rebuilt
+all five final DEFs byte for byte (run 031). With the two bump arrays swapped, VDD drops
+4.07% and fails and VSS 1.49%, as on release 1.2 (run 034).
 
 
 Release 1.3
@@ -87,7 +94,8 @@ are release 1.2's.
   108 tie nets and the wires that the router moved round them (run 028). Ports, pins,
   outline, placement and clock tree are release 1.2's, which the frozen check holds.
 * The spares cost 104 um2 of cell area, 2 uW of workload power at TT (85.58 mW) and 1 uW
-  of leakage. Setup, hold, clock tree, drop and strap share read as on release 1.2.
+  of leakage. Setup, hold, clock tree, drop and strap share read as on release 1.2, the
+  drop also with the two bump arrays swapped (VDD 4.07%, fails; VSS 1.49%; run 034).
 * The LEF abstract equals release 1.2's byte for byte. The timing models differ in a few
   index points. Release 1.3's views are in ``views/``, and release 1.2's moved to
   ``views/release_1.2/``.

@@ -21,7 +21,9 @@ which passed `make signoff SIGNOFF_ARGS=--release` (then release 1.3's
 target) from a clean checkout with an empty `build/` (run 028). Release 1.4's recorded
 sign-off is run 029 at commit eef8f1b, and release 1.4 is commit 7b09056,
 which passed `make signoff SIGNOFF_ARGS=--release` from a clean checkout with
-an empty `build/` (run 031).
+an empty `build/` (run 031). At 7b09056 (at 99b9737, which adds only a run
+record, for release 1.1) the configurations of all five releases pass their
+targets (runs 030 to 033 and 035).
 
 ![routed layout of release 1.4, run 027](doc/layout_routed.png)
 
@@ -55,7 +57,7 @@ in run 028 and `doc/release_notes.rst`, with release 1.1's.
 | cells added, removed, resized or moved by the revision | none | 0, 0, 0, 0; 17 spares used, 32 nets rerouted | |
 | spare cells | 1 to 2% of the logic, every logic cell within about 20 um of an island | 678 (1.50%) in 54 islands, farthest logic cell 17.6 um; 661 left | none |
 | static IR drop per rail, fed at the required 40 um M7 arrays | at most 3% | VDD 2.29%, VSS 2.47% | VDD 2.29%, VSS 2.47% |
-| the same with the two arrays swapped (reported only) | | not measured | VDD 4.07%, fails; VSS 1.49% (run 020) |
+| the same with the two arrays swapped (reported only) | | VDD 4.07%, fails; VSS 1.49% (run 034) | VDD 4.07%, fails; VSS 1.49% (run 020) |
 | power straps on M6 and M7 | at most 30% of tracks | M6 29.1%, M7 29.5% | the same |
 | workload power at TT, leakage | | 85.56 mW, leakage 1.364 mW | 85.58 mW, leakage 1.363 mW |
 | shapes above M7 in the GDS and the LEF abstract | none | 0 and 0 | 0 and 0 |
@@ -90,6 +92,14 @@ Closed:
 - Releases 1.0 and 1.1 signed off again in full under the current lock, one
   at a time: SIGNOFF PASS with records equal to runs 014 and 018 and 13 of
   13 own checks each (runs 030 and 032).
+- Releases 1.3 and 1.2 signed off from a clean checkout of release 1.4's
+  commit 7b09056, where their configurations read their views from
+  `views/release_1.3/` and `views/release_1.2/`: SIGNOFF PASS under the
+  release bars with records equal to runs 028 and 021 and 13 of 13 own
+  checks each (runs 033 and 035).
+- The drop with the two bump arrays swapped on releases 1.3 and 1.4: VDD
+  4.07% (fails, reported only) and VSS 1.49%, within 0.001 points of release
+  1.2 (run 034).
 - Release 1.3, the spare cells, recorded and released from a clean checkout
   (runs 023 and 028); its four final DEFs and those of releases 1.0 to 1.2
   were rebuilt byte for byte from an empty `build/`.
@@ -100,12 +110,9 @@ Closed:
 
 Open and known weaknesses:
 
-- Release 1.3's configuration was not signed off from the checkout of
-  release 1.4's commit, where it reads its views from `views/release_1.3/`;
-  its release run is run 028 at its own commit 50fa439.
-- The drop with the two bump arrays swapped was not measured on releases 1.3
-  and 1.4; on release 1.2 VDD fails with it (4.07%). The feed and its phase
-  stay a requirement on the chip.
+- With the two bump arrays swapped VDD fails on releases 1.2 to 1.4 (4.07%
+  against 3%, runs 020 and 034). The feed and its phase stay a requirement on
+  the chip, and only the required feed and its swap are measured.
 - The clock-tree item of release 1.3's frozen check counts every added
   flip-flop, so its except list names the 110 spare flip-flops, which are on
   no clock net.
