@@ -160,8 +160,8 @@ release 1.4's configuration, the grade's flow through detailed placement,
 equivalence of the placed netlist with the RTL, the early sign-off on the
 placed DEF, the floorplan and scan check, and the project's checks on their
 bad inputs, the spare-cell items among them. `.ci/run` on a clean
-checkout of 46bdf5c with an empty HOME passed 7 of 7 steps in 17 minutes
-53 seconds; the commits after it change only documents.
+checkout of 89855c8 with an empty HOME passed 7 of 7 steps in 8 minutes
+26 seconds; the commits after it change only documents.
 
 Required tools: the `signoff` command, which is the project's sign-off, the
 synthesis, place-and-route, simulation and equivalence tools named with their
