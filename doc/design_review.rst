@@ -42,8 +42,8 @@ planned is not yet among the testbench's runs, and no testbench result is record
        loser still in S0 took the bank in the next cycle, so no sweep or install ran and
        ``pg_ack`` never rose.
      - hang of purge and walker
-     - The guard holds both ready signals low until the waiting unit is granted, at most
-       two cycles.
+     - The guard holds both ready signals low until the waiting unit is granted, for at
+       most four cycles.
      - pipeline model (``make model``, and ``make model-faults`` with FIX_DR3), bench
        case (planned) with both ports colliding on one bank during an ASID purge and a
        walk, with a watchdog
@@ -155,8 +155,8 @@ planned is not yet among the testbench's runs, and no testbench result is record
        arrives. The first word is replaced or dropped and the purge all is lost.
      - lost purge or counter clear
      - Purge all and counter clear stay set until the core loads the word that carried
-       them, the newest word is sent again after the pending handshake, and ``status``
-       shows busy.
+       them, the newest word is sent as soon as the pending handshake completes, and
+       ``status`` shows busy.
      - bench case (planned) with two ``control`` writes in quick succession
    * - DR-17
      - With ``P_req_ready`` registered a cycle ahead, a port whose request is granted

@@ -191,7 +191,8 @@ the order of acceptance on its port. The responses of the two ports are independ
 ``P_req_ready`` is low while the core domain is in reset, while the starvation guard is
 active (see Where requests meet), and while the port's S0 register holds a request that
 is not granted this cycle. Otherwise it is high, so a port that is granted every cycle
-accepts a request every cycle.
+accepts a request every cycle. The request may change or be withdrawn while
+``P_req_ready`` is low.
 
 A request that received MISS gets exactly one wake-up, with its ID, when the walk for its
 page ends, unless a core reset comes first. The wake-up has no fixed latency, but it is
@@ -199,10 +200,10 @@ never sent before or in the cycle of the MISS response, so it comes in the cycle
 that response at the earliest. One wake-up per port per cycle is sent. HIT, PROT and
 RETRY get no wake-up.
 
-A port may reuse a requester ID only after the HIT, PROT or RETRY response of the request
-that carried it, or after the wake-up of its MISS. An ID is therefore never in the
-pipeline twice on one port, and two MISS responses never share one waiter. The outcome
-of an earlier reuse is not specified.
+A port may reuse a requester ID from the cycle after the HIT, PROT or RETRY response of
+the request that carried it, or from the cycle after the wake-up of its MISS. An ID is
+therefore never in the pipeline twice on one port, and two MISS responses never share
+one waiter. The outcome of an earlier reuse is not specified.
 
 Lookups that hit and access random pages sustain 1.5 lookups a cycle over both ports
 (derived in *Jambolan-TLB specification*, section Arbitration and throughput), and at
@@ -254,7 +255,8 @@ A purge is accepted in a cycle in which ``pg_req_valid`` and ``pg_req_ready`` ar
 high. The block takes one purge at a time. ``pg_req_ready`` is high only when the core
 domain is out of reset, no purge (port or ring) is in progress or loaded and waiting, and
 the walker is not repeating a stale walk. It can be high in the cycle of ``pg_ack``, so
-the next purge can be accepted in that cycle.
+the next purge can be accepted in that cycle. The request may change or be withdrawn
+while ``pg_req_ready`` is low.
 
 =========  ===================================================================
 kind       effect
@@ -268,11 +270,12 @@ all        invalidates every way of both banks at once
 
 The cycle in which a purge is accepted is its handshake cycle, and the cycle after it is
 its start cycle. A loaded purge all has no handshake on the purge port. Its handshake
-cycle is the cycle in which the purge unit takes it, which needs the unit idle and the
-walker not repeating a stale walk. Every purge, of any kind, takes effect in its start
-cycle. It marks every walk in progress as stale and empties the chain-head cache in that
-cycle, and no L2 request is raised in it. A stale walk installs nothing and is repeated
-(see Where requests meet).
+cycle is the cycle in which the purge unit takes it, the first cycle in which the unit is
+idle and the walker is not repeating a stale walk. That can be the cycle of a port
+purge's ``pg_ack``. Every purge, of any kind, takes effect in its start cycle. It marks
+every walk in progress as stale and empties the chain-head cache in that cycle, and no
+L2 request is raised in it. A stale walk installs nothing and is repeated (see Where
+requests meet).
 
 No purge is accepted, and no loaded purge all is taken, in a cycle in which a core reset
 is in effect, so a handshake cycle is never a reset cycle. A core reset that takes effect
@@ -324,7 +327,8 @@ bits of every way of the set, the bits of the other ways are cleared instead. Wh
 and an install update one set in the same cycle, both ways' bits are set and the same
 rule applies. An install rewrites the way that already holds the tag, if any, else the
 lowest invalid way, else the lowest way whose NRU bit is clear. Replacement is not seen at
-the ports except as a later miss.
+the ports except as a later miss. NRU bits are 0 after a core reset, and an
+invalidation by a purge or a parity error leaves them unchanged.
 
 Anchor line
 ~~~~~~~~~~~
@@ -368,7 +372,8 @@ Chain-head word
 
 The chain-head cache is internal and is not seen at the ports. It is two-way with 128
 sets, one way in each 128x64 SRAM, and its valid bits are flip-flops. It caches only
-anchors whose valid bit is 1. The set is anchor index bits 6:0.
+anchors whose valid bit is 1. An anchor read from memory as invalid leaves a cached head
+for it in place. The set is anchor index bits 6:0.
 
 =====  ============================================================
 bits   field
@@ -416,8 +421,9 @@ Walk
 The walk is not seen directly at the ports, but its L2 traffic and results are.
 
 1. The walker takes the oldest waiting miss-queue entry, only while the loaded walker
-   enable is 1. The entry's store flag is set when any store is among its waiters. The
-   walk does not sample it here: it reads it at the match (step 5).
+   enable is 1. Of two entries allocated in one cycle, the ``if`` entry is the older. The
+   entry's store flag is set when any store is among its waiters. The walk does not
+   sample it here: it reads it at the match (step 5).
 2. With the chain-head cache enabled, a cached head for the anchor index is used.
    Otherwise the anchor line is read. An anchor with valid 0 ends the walk with
    PAGE_FAULT. A head read from memory is filled into the cache unless the walk is stale
@@ -437,7 +443,8 @@ The walk is not seen directly at the ports, but its L2 traffic and results are.
    a bit is needed, one set-bits command is sent to the entry. If the returned entry's tag
    or valid bit differs from the matched entry, the walk restarts from the anchor read
    with the cache bypassed, and the restart counts against ``chain_limit`` like an entry
-   read.
+   read. A restart that leaves no entry read still reads the anchor, and then ends with
+   ERROR, or with PAGE_FAULT if the anchor is invalid.
 
    The match cycle is the cycle after the one in which the matching entry's beat is
    taken; in it the walker decides the set-bits command, and it reads the store flag in
@@ -450,10 +457,14 @@ The walk is not seen directly at the ports, but its L2 traffic and results are.
    restarted after a set-bits reply, or repeated after a purge, reads the flag again at
    its own match.
 6. The walker reads the target set and writes the way word, with the way's valid and NRU
-   bits set in the same cycle. The entry finishes with DONE in the cycle in which that
-   write is granted. Other results finish the entry when the walk ends.
+   bits set in the same cycle. The target set is read at the walker's first grant after
+   the match cycle, or after the set-bits reply when one is sent, and the victim is
+   chosen from that read. After a set-bits command, the way word is taken from the entry
+   that it returned. The entry finishes with DONE in the cycle in which that write is
+   granted. Other results finish the entry when the walk ends.
 
 A page fault, an L2 error beat, and a chain-limit or out-of-table end are each counted.
+An L2 error beat taken by a stale walk is not counted.
 
 
 Register ring
@@ -484,9 +495,10 @@ Forwarding
 The node forwards every byte one ``ring_clk`` cycle later, with its valid and start.
 Byte 0 is forwarded decremented by one (modulo 256). A node that receives a hop count of
 0 is addressed. It forwards byte 1 with the done bit set, and for a read it replaces
-bytes 2 to 5 with the register value, sampled once for the frame. It forwards byte 6
-recomputed over the bytes it sent when the incoming check byte was good, and inverted
-(the recomputed value XOR 0xFF) when it was bad, so that a bad frame stays bad.
+bytes 2 to 5 with the register value, sampled once for the frame, in the cycle in which
+byte 2 is received. It forwards byte 6 recomputed over the bytes it sent when the
+incoming check byte was good, and inverted (the recomputed value XOR 0xFF) when it was
+bad, so that a bad frame stays bad.
 
 A write takes effect in the cycle after byte 6 is received, only when the check byte is
 good and all seven bytes arrived in consecutive cycles with no start after byte 0. A
@@ -516,7 +528,8 @@ address  name                 access  reset       fields
                                                   bit 2 purge all, bit 3 counter clear
 0x07     ``status``           RO      see below   bit 0 busy, bit 1 core domain in reset
 0x08     ``parity_errors``    RO      0           bits 15:0, way and chain-head SRAM parity errors
-0x09     ``l2_errors``        RO      0           bits 15:0, L2 error beats
+0x09     ``l2_errors``        RO      0           bits 15:0, L2 error beats, except those taken by a
+                                                  stale walk
 0x0a     ``chain_limits``     RO      0           bits 15:0, chain limit reached or index outside the table
 0x0b     ``page_faults``      RO      0           bits 15:0, page faults
 =======  ===================  ======  ==========  ===========================================================
@@ -524,8 +537,9 @@ address  name                 access  reset       fields
 Purge all and counter clear are written as 1 and read as 1 until the core domain has
 loaded the word that carried them. Writing 0 to them has no effect. ``status`` bit 0 reads
 1 while a word is waiting to be loaded by the core domain, including a word remembered
-for sending after the pending one. Bit 1 reads 1 from when the ring side sees a core
-reset until the four-phase acknowledge of that reset has finished.
+for sending after the pending one, and falls within 7 ``ring_clk`` cycles after the last
+word has loaded. Bit 1 reads 1 from when the ring side sees a core reset until the
+four-phase acknowledge of that reset has finished.
 
 The counters are 16-bit and saturate. Two events in one cycle count as two. A counter
 clear and an event in the same cycle leave the counter at 0. A ring read returns the
@@ -544,9 +558,11 @@ is all 0 with a chain limit of 8, so the walker is disabled.
    ring registers but reach the core domain with the next ``control`` write, so that
    bases and sizes change together.
 2. A word is held stable while it crosses. A ``control`` write while a word is pending is
-   remembered, and the newest word is sent as soon as the pending transfer completes.
-   Purge all and counter clear stay set until the word that carried them is loaded, so
-   no request is lost.
+   remembered, and the newest word, with the registers as they were at its ``control``
+   write, is sent as soon as the pending transfer completes. Purge all and counter clear
+   stay set until the word that carried them is loaded, so no request is lost. A word
+   carries purge all or counter clear only when the bit was written as 1 after the word
+   before it was sent.
 3. The core domain loads a word only in a cycle in which the walker is idle and no
    loaded purge all is still running. The walker takes no new miss while a word is
    waiting to load, so the word loads at the latest when the walk in progress (and its
@@ -557,6 +573,11 @@ is all 0 with a chain limit of 8, so the walker is disabled.
    counter clear zeroes the counters.
 5. While either domain is in reset, both sides hold the handshake in its reset state.
    When both are out of reset, the ring side sends its whole word once.
+
+Once the walker is idle and no loaded purge all runs, a word loads within 3 ``ring_clk``
+cycles after its ``control`` write takes effect, a remembered word within 8 ``ring_clk``
+cycles after the word before it loaded, and the whole word within 15 ``ring_clk`` cycles
+after both resets have ended.
 
 
 Resets
@@ -643,15 +664,19 @@ Where requests meet
    * - requests on one resource
      - outcome
    * - both ports on one bank
-     - The request that lost in the previous cycle wins. If neither lost, the winner
-       alternates, and after a core reset ``if`` wins the first tie. The loser's ready
-       is low and it is granted in the next cycle, so its response comes in cycle 6.
+     - The request that lost in the previous cycle wins. If neither lost, the port that
+       did not win the bank's previous tie wins, and the flip-flop that records it
+       changes only on a tie. After a core reset ``if`` wins the first tie. The loser's
+       ready is low and it is granted in the next cycle, so its response comes in
+       cycle 6.
    * - a port and the walker or purge unit on one bank
      - The port wins. The purge unit and the walker use bank cycles that no S0
        request wants, and take turns at a free cycle that both want (the purge unit
-       first after a core reset). Once either has been refused for 16 cycles, the starvation guard
-       holds both ports' ready low until that unit is granted. It is granted within two
-       further cycles, so the guard keeps both ready signals low for at most 3 cycles.
+       first after a core reset). Once either has been refused for 16 cycles, the
+       starvation guard holds both ports' ready low until that unit is granted. It is
+       granted within three further cycles, so the guard keeps both ready signals low
+       for at most 4 cycles. The turns go on while the guard is up, so the first free
+       cycle can still go to the other unit.
    * - a lookup and an install on one set
      - A lookup that read the set before the install write misses. If its miss is
        matched in or before the cycle in which the write is granted, it joins the entry
@@ -659,7 +684,9 @@ Where requests meet
        after the write hits.
    * - a miss and a finishing walk on one queue entry
      - A miss matched in or before the cycle in which the entry finishes joins it and
-       is woken with the entry's status. A miss matched after that gets RETRY.
+       is woken with the entry's status. A miss matched after that gets RETRY. An entry
+       freed by its last wake-up can be allocated by a miss whose queue decision falls
+       in the cycle of that wake-up.
    * - a purge and a walk
      - A walk in progress in the purge's start cycle is stale. This includes a walk that
        took its queue entry in the handshake cycle, and no walk takes its entry in the

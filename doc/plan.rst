@@ -99,13 +99,15 @@ Arbitration and throughput
 --------------------------
 
 Each bank takes one access a cycle. When both ports' S0 requests want one bank, the one
-that lost in the previous cycle wins, and a tie alternates by one flip-flop per bank. The
+that lost in the previous cycle wins. A tie goes to the port that did not win the bank's
+previous tie, which one flip-flop per bank records and which changes only on a tie. The
 loser's ready stays low and it wins in the next cycle. The purge unit and the walker use
 bank cycles that no S0 request wants, and take turns at a free cycle that both want, so
 that an ASID sweep, which wants every free cycle of its bank, cannot hold off the walker
-until the guard stops both ports. Once either has been refused for 16 cycles,
-both ready signals are held low until it has been granted, which happens within two
-further cycles because S0 drains. An accepted request is never delayed by them.
+until the guard stops both ports. Once either has been refused for 16 cycles, both ready
+signals are held low until it has been granted, which happens within three further
+cycles. S0 is empty after at most two of them, and the turns go on under the guard, so
+the first free cycle can still go to the other unit. An accepted request is never delayed by them.
 
 The throughput follows from the ready rule
 
@@ -207,10 +209,13 @@ Register ring). It acts only on a complete frame with a good check byte.
 The configuration crosses to ``clk`` as one word held stable under a toggle handshake
 through two-flop ``tlb_sync`` stages. Only a ``control`` write sends it, so bases and
 sizes change together. Purge all and counter clear stay set until the core has loaded the
-word that carried them, a ``control`` write during a pending transfer is sent again as
-soon as that transfer completes, and ``status`` bit 0 shows a waiting word. The core side
+word that carried them. A ``control`` write during a pending transfer is remembered, and
+the newest word, with the registers as they were at its ``control`` write, is sent as
+soon as that transfer completes. ``status`` bit 0 shows a waiting word. The core side
 loads the word only while the walker is idle and empties the chain-head cache when a base
-or size changes. Counter snapshots cross back the same way, continuously.
+or size changes. Counter snapshots cross back the same way, continuously. Which word
+carries purge all and counter clear, and the load latencies, are given in *Jambolan-TLB
+interface*, section Configuration crossing.
 
 Each domain's reset state also crosses to the other. The core's reset sets a flag that
 is cleared only after a four-phase acknowledge from the ring side, so a core reset

@@ -133,11 +133,14 @@ S4         status from the queue state before the edge, miss enters the queue
 
 The bank arbiter gives the bank to the S0 request that lost before, else
 alternates on a tie, and gives cycles that no S0 request wants to the purge
-unit and then to the walker. The starvation guard counts the refused cycles
-of each. The walker takes the oldest waiting entry and looks up the
-chain-head cache in the same edge. It decides its first request in the next
-cycle, which stands for the cycles of the design from the take to the first
-request. Each request is presented until ``l2_req_ready`` is high, for any
+unit first and then to the walker. The starvation guard counts the refused
+cycles of each. The model leaves out the turns that the design's purge unit
+and walker take at a free cycle that both want, which is why its guard bound
+is ``GUARD`` + 2 refused cycles. With the turns the design can refuse the
+guarded unit one cycle more (*Jambolan-TLB interface*, section Where requests
+meet). The walker takes the oldest waiting entry and looks up the chain-head
+cache in the same edge. It decides its first request in the next cycle, which
+stands for the cycles of the design from the take to the first request. Each request is presented until ``l2_req_ready`` is high, for any
 number of cycles, and its beat comes in any later cycle. At the edge of a beat
 the walker raises its next request, an entry read or a set-bits command, at
 once. A handshake in the cycle of either move holds the walker back for that
@@ -260,7 +263,7 @@ same cycle. The purge is refused for the seventh time in a row, past
 Testbench case: both ports present lookups to one bank in every cycle (pages
 whose hash gives the same bank, IDs rotated), and a page purge is accepted in
 cycle 0. Expected: both ready signals go low after the purge has been refused
-the bank for 16 cycles and stay low for at most 3 cycles, and ``pg_ack`` is
+the bank for 16 cycles and stay low for at most 4 cycles, and ``pg_ack`` is
 high at most 6 cycles after the last of those cycles, two to the clear and
 four for the lookups in S1 to S4 to leave. The same is repeated with a miss whose walk is ready to install, with
 a watchdog on its wake-up.
@@ -475,12 +478,15 @@ last two are release 1.4's.
    the entry and gets a wake-up. One cycle later it gets RETRY.
 #. A wake-up is sent no earlier than the cycle after the MISS response of the
    same request.
-#. A port reuses a requester ID only after its HIT, PROT or RETRY response,
-   or after the wake-up of its MISS. An ID is therefore never in the pipeline
-   twice, and two MISS responses never share one waiter bit.
+#. A port reuses a requester ID no earlier than the cycle after its HIT, PROT
+   or RETRY response, or the cycle after the wake-up of its MISS. An ID is
+   therefore never in the pipeline twice, and two MISS responses never share
+   one waiter bit.
 #. The starvation guard is raised after 16 refused cycles and stays until the
-   waiting unit is granted. The unit is granted within two further cycles, so
-   both ready signals are low for at most three cycles for each guard.
+   waiting unit is granted. In the pipeline model, which leaves out the turns
+   of the purge unit and the walker, the unit is granted within two further
+   cycles. The design's bound is given in *Jambolan-TLB interface*, section
+   Where requests meet.
 #. No L2 request is raised in the start cycle of a purge. In the handshake
    cycle the walker does not move on to an anchor read, an entry read or a
    set-bits command, so a walk that would have raised one ends in the start
