@@ -32,15 +32,17 @@ read_def $::env(DEF)
 set block [ord::get_db_block]
 
 # constraints of every mode
-# the modes are read in turn, and each SDC creates its clocks again, which
-# drops every constraint that named the old ones; messages are captured so
-# that a name matching nothing fails instead of passing as a warning
-# an endpoint fails only when no mode times it, because with SE held at 1 the
-# timer drops the unconditional rising arc of the kit's clock gate, and shift
-# leaves the registers behind clock gates without a clock
-set untimed {}
+# The modes are read in turn, and each SDC creates its clocks again, which
+# drops every constraint that named the old ones. Messages are captured so
+# that a name matching nothing fails instead of passing as a warning. Case
+# analysis names no clock, so the holds of the mode before, on ports and scan
+# enables, are taken back first. Every mode must time every endpoint.
+set held [concat [get_ports *] [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]]
 foreach sdc $::env(SDC_FILES) {
     set mode [file rootname [file tail $sdc]]
+    foreach object $held {
+        unset_case_analysis $object
+    }
     sta::redirect_string_begin
     set code [catch { read_sdc $sdc } error]
     set messages [sta::redirect_string_end]
@@ -76,16 +78,11 @@ foreach sdc $::env(SDC_FILES) {
             dict unset findings $kind
         }
     }
-    if {$sdc eq [lindex $::env(SDC_FILES) 0]} {
-        set untimed $endpoints
-    } else {
-        set untimed [lmap pin $untimed { if {$pin ni $endpoints} continue; set pin }]
-    }
     set text [lmap kind [dict keys $findings] { format "%s (%d) %s" $kind [llength [dict get $findings $kind]] [lrange [dict get $findings $kind] 0 2] }]
     judge constrained/$mode [expr {![dict size $findings]}] \
-        "check_setup: [expr {[dict size $findings] ? $text : "clean"}], [llength $endpoints] endpoints untimed in this mode"
+        "check_setup: [expr {[dict size $findings] ? $text : "clean"}]"
+    judge endpoints/$mode [expr {![llength $endpoints]}] "[llength $endpoints] endpoints untimed [lrange $endpoints 0 3]"
 }
-judge constrained/endpoints [expr {![llength $untimed]}] "[llength $untimed] endpoints untimed in every mode [lrange $untimed 0 3]"
 
 # placement
 set legal [expr {![catch { check_placement } message]}]

@@ -30,8 +30,11 @@ set_timing_derate -early 1.10 -cell_check $sram_cells
 set_timing_derate -late 1.10 -cell_check $sram_cells
 
 # scan enable
-# held high in shift, so every register takes SI and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# held high at the scan flip-flops, which then take SI. The clock gates' SE
+# pins on the same net stay free, because with SE held at 1 the timer passes
+# no edge through the kit's clock gate and the registers behind it would have
+# no clock.
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
 
 # port electrical
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

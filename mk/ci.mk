@@ -79,10 +79,17 @@ ci-check_cases:
 	cd $(PROJECT_DIR) && ! DEF=tests/cases/floorplan_bad.def PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILES=tests/cases/placed_flow_bad.sdc \
 	    $(OPENROAD) -no_splash -exit checks/placed_flow.tcl > $(CASES_DIR)/placed_flow.log 2>&1
 	grep "^FAIL sdc/placed_flow_bad: .*port 'in_misspelled' not found" $(CASES_DIR)/placed_flow.log
-	grep '^FAIL constrained/endpoints: .* out_b' $(CASES_DIR)/placed_flow.log
+	grep '^FAIL endpoints/placed_flow_bad: [0-9]* endpoints untimed out_b ' $(CASES_DIR)/placed_flow.log
 	grep '^FAIL macros: .* overlaps ' $(CASES_DIR)/placed_flow.log
 	grep '^FAIL supply/pins: ' $(CASES_DIR)/placed_flow.log
 	grep '^placed_flow: [0-9]* passed, [1-9][0-9]* failed$$' $(CASES_DIR)/placed_flow.log
+	sed 's/^set_case_analysis 1 \[get_pins .*/set_case_analysis 1 [get_ports scan_en]/' $(SHIFT_SDC_FILE) > $(CASES_DIR)/shift_port_held.sdc
+	! cmp -s $(SHIFT_SDC_FILE) $(CASES_DIR)/shift_port_held.sdc
+	cd $(PROJECT_DIR) && ! DEF=$(PLACE_DEF) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILES="$(SDC_FILE) $(CASES_DIR)/shift_port_held.sdc" \
+	    $(OPENROAD) -no_splash -exit checks/placed_flow.tcl > $(CASES_DIR)/placed_flow_shift.log 2>&1
+	grep '^PASS endpoints/func: 0 endpoints untimed' $(CASES_DIR)/placed_flow_shift.log
+	grep '^FAIL endpoints/shift_port_held: [1-9][0-9]* endpoints untimed ' $(CASES_DIR)/placed_flow_shift.log
+	grep '^placed_flow: [0-9]* passed, 1 failed$$' $(CASES_DIR)/placed_flow_shift.log
 	cd $(PROJECT_DIR) && ! DEF=tests/cases/no_such.def PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG=flow/config.mk \
 	    $(OPENROAD) -no_splash -exit checks/floorplan_scan.tcl > $(CASES_DIR)/missing_def.log 2>&1
 	sed '0,/ AND2x2_ASAP7_75t_L /s// OR2x2_ASAP7_75t_L /' $(CI_DIR)/equivalence/in/placed.v > $(CASES_DIR)/swapped_gate.v
