@@ -49,6 +49,8 @@ type
     nru : boolean;
   end;
 
+  WayMask : array [WayId] of boolean;
+
   Status : enum { HIT, MISS, RETRY };
   WakeStatus : enum { DONE, PAGE_FAULT };
   RequesterState : enum { REQ_FREE, REQ_WAIT };
@@ -336,14 +338,21 @@ end;
 
 -- with lookups of one page an install always finds its own way or an invalid one,
 -- so the NRU bits never pick a victim and are kept only for two pages
-procedure SetNru(w : WayId);
+-- a hit and an install in one cycle mark both ways in one step
+procedure SetNru(mark : WayMask);
 begin
   if LOOKUP_PAGES = 1 then
     return;
   end;
-  way[w].nru := true;
+  for w : WayId do
+    if mark[w] then
+      way[w].nru := true;
+    end;
+  end;
   if forall v : WayId do way[v].nru endforall then
-    way[1 - w].nru := false;
+    for w : WayId do
+      way[w].nru := mark[w];
+    end;
   end;
 end;
 
@@ -462,6 +471,7 @@ var
   retire : array [PortId] of Stage;
   status : array [PortId] of Status;
   old_ways : array [WayId] of Way;
+  nru_mark : WayMask;
   old_cache : ChainCache;
   old_anchor_head : Index;
   candidate : EntryId;
@@ -489,6 +499,9 @@ begin
   bits_clear := l2_code = 3;
   starting := purge.state = PURGE_START;
   presented_before := L2RequestValid();
+  for w : WayId do
+    nru_mark[w] := false;
+  end;
 
   -- bank grant from the registers before the edge
   for p : PortId do
@@ -585,7 +598,7 @@ begin
   -- pipeline shift and NRU update on entry to S3
   for p : PortId do
     if s2[p].valid & s2[p].hit then
-      SetNru(s2[p].way);
+      nru_mark[s2[p].way] := true;
     end;
     s3[p] := s2[p];
     s2[p] := s1[p];
@@ -737,10 +750,12 @@ begin
       assert !(walker.page = PAGE_X & removal_accepted) "walker installs a purged translation";
       way[walker.target].valid := true;
       way[walker.target].page := walker.page;
-      SetNru(walker.target);
+      nru_mark[walker.target] := true;
       FinishWalk(DONE);
     end;
   end;
+
+  SetNru(nru_mark);
 
   -- the start cycle marks the walk stale and clears the chain-head cache at its edge
   if fill then
