@@ -15,11 +15,12 @@ include $(PROJECT_DIR)/mk/signoff.mk
 
 DESIGN := jambolan_tlb
 # flow variants: release 1.0 is base, release 1.1's ECO on it is eco,
-# release 1.2, the 1.0 GHz grade of release 1.1's RTL, is 1ghz, and release
-# 1.3, the grade with spare cells, is spare, and release 1.4, its metal-only
-# revision, is metal
-GRADE := $(if $(filter 1ghz spare metal,$(RUN)),1ghz)
-DESIGN_JSON := $(if $(filter eco,$(RUN)),eco/design.json,$(if $(filter metal,$(RUN)),eco/design_metal.json,$(if $(GRADE),eco/design_1ghz.json,design.json)))
+# release 1.2, the 1.0 GHz grade of release 1.1's RTL, is 1ghz, release 1.3,
+# the grade with spare cells, is spare, release 1.4, its metal-only revision,
+# is metal, and release 1.5, a new layout of the fixed RTL with its spare
+# cells, is respin_spare on respin
+GRADE := $(if $(filter 1ghz spare metal respin respin_spare,$(RUN)),1ghz)
+DESIGN_JSON := $(if $(filter eco,$(RUN)),eco/design.json,$(if $(filter metal,$(RUN)),eco/design_metal.json,$(if $(filter respin respin_spare,$(RUN)),eco/design_respin.json,$(if $(GRADE),eco/design_1ghz.json,design.json))))
 RTL_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/$(DESIGN_JSON)"))["files"]))'))
 SDC_FILE ?= $(PROJECT_DIR)/constraints/$(if $(GRADE),1ghz/)func.sdc
 SHIFT_SDC_FILE := $(PROJECT_DIR)/constraints/shift.sdc
@@ -28,8 +29,8 @@ MACRO_NAMES := fakeram_256x128 fakeram7_128x64
 
 PLATFORM_DIR := $(BUILD)/platform/asap7
 FLOW_WORK := $(BUILD)/flow
-# release 1.3 keeps the grade's netlist
-SYNTH_DIR := $(FLOW_WORK)/synth/$(if $(filter spare,$(RUN)),1ghz,$(RUN))
+# the spare variants keep the netlist of the layout that they start from
+SYNTH_DIR := $(FLOW_WORK)/synth/$(if $(filter spare,$(RUN)),1ghz,$(if $(filter respin_spare,$(RUN)),respin,$(RUN)))
 RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/$(RUN)
 REPORTS := $(FLOW_WORK)/reports/asap7/$(DESIGN)/$(RUN)
 LOGS := $(FLOW_WORK)/logs/asap7/$(DESIGN)/$(RUN)
@@ -65,6 +66,7 @@ include $(PROJECT_DIR)/mk/eco.mk
 include $(PROJECT_DIR)/mk/grade.mk
 include $(PROJECT_DIR)/mk/spare.mk
 include $(PROJECT_DIR)/mk/metal.mk
+include $(PROJECT_DIR)/mk/respin.mk
 
 .PHONY: platform synth floorplan gpl place picture cts grt route gds routed_picture FORCE
 .DELETE_ON_ERROR:
@@ -129,7 +131,7 @@ $(SYNTH_NETLIST): $(SYNTH_NETLIST).inputs
 
 # The ECO, spare and metal variants have their own stages after synthesis, in
 # mk/eco.mk, mk/spare.mk and mk/metal.mk.
-ifeq ($(filter eco spare metal,$(RUN)),)
+ifeq ($(filter eco spare metal respin_spare,$(RUN)),)
 
 # floorplan, macros, taps and power grid
 $(FLOORPLAN_DB).inputs: FORCE $(SYNTH_NETLIST)

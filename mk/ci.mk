@@ -5,8 +5,8 @@ STAGES = $(SYNTH_DIR)/stages
 
 CI_STEPS := signoff place placed_flow equivalence early floorplan_scan check_cases
 
-# CI builds the block's current release, the 1.0 GHz grade
-CI_RUN = 1ghz
+# CI builds the block's current release, release 1.5's layout up to placement
+CI_RUN = respin
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -28,9 +28,9 @@ ci:
 	test $$failed -eq 0
 
 # sign-off of the sources of the block's release
-CI_SIGNOFF_CONFIG = signoff/jambolan_tlb_1ghz_metal.toml
+CI_SIGNOFF_CONFIG = signoff/jambolan_tlb_1ghz_respin.toml
 ci-signoff:
-	$(MAKE) --no-print-directory metal_sources
+	$(MAKE) --no-print-directory respin_sources
 	cd $(PROJECT_DIR) && signoff run $(CI_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff
 
 # flow through detailed placement

@@ -1,5 +1,5 @@
 # sign-off configuration of each flow variant
-CONFIG_SUFFIX = $(if $(filter eco,$(RUN)),_eco,$(if $(filter spare metal,$(RUN)),_1ghz_$(RUN),$(if $(GRADE),_1ghz)))
+CONFIG_SUFFIX = $(if $(filter eco,$(RUN)),_eco,$(if $(filter spare metal,$(RUN)),_1ghz_$(RUN),$(if $(filter respin respin_spare,$(RUN)),_1ghz_respin,$(if $(GRADE),_1ghz))))
 SIGNOFF_CONFIG = signoff/jambolan_tlb$(CONFIG_SUFFIX).toml
 SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN)$(CONFIG_SUFFIX)
 SIGNOFF_ARGS ?=
@@ -9,22 +9,25 @@ FINAL_NETLIST = $(RESULTS)/6_final.v
 OWN_CHECKS = floorplan_scan slvt_share strap_share gds_stack lef_stack clock_tree scan_shift xprop_rtl xprop_netlist \
     equiv_final model_budget model_arcs view_sdc
 
-.PHONY: signoff signoff_release_1_3 signoff_release_1_2 signoff_release_1_1 signoff_release_1_0 signoff_run own_checks drop_map $(addprefix own-,$(OWN_CHECKS))
+.PHONY: signoff signoff_release_1_4 signoff_release_1_3 signoff_release_1_2 signoff_release_1_1 signoff_release_1_0 signoff_run own_checks drop_map $(addprefix own-,$(OWN_CHECKS))
 
-# The block's sign-off is release 1.4's, the metal-only revision of release
-# 1.3: release 1.0's database is rebuilt, release 1.1's ECO made on it, the
-# grade built in release 1.1's footprint, the spares placed on it, the
-# revision wired from them, and its configuration signed off with the own
-# checks.
+# The block's sign-off is release 1.5's: the fixed RTL is laid out in
+# release 1.4's footprint, the spares are placed on it, and its configuration
+# is signed off with the own checks.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 signoff:
+	$(MAKE) --no-print-directory gds RUN=respin
+	$(MAKE) --no-print-directory signoff_run RUN=respin_spare
+
+# The earlier releases as they were signed off. Release 1.5 needs none of
+# their ECO, spare and metal stages.
+signoff_release_1_4:
 	$(MAKE) --no-print-directory gds views
 	$(MAKE) --no-print-directory gds views RUN=eco
 	$(MAKE) --no-print-directory gds views RUN=1ghz
 	$(MAKE) --no-print-directory gds views RUN=spare
 	$(MAKE) --no-print-directory signoff_run RUN=metal
 
-# the earlier releases as they were signed off
 signoff_release_1_3:
 	$(MAKE) --no-print-directory gds views
 	$(MAKE) --no-print-directory gds views RUN=eco
@@ -74,7 +77,7 @@ own_checks: gds views
 # The grade's settings file changes neither outline, layers nor scan, so the
 # shared settings are read for every variant.
 own-floorplan_scan:
-	cd $(PROJECT_DIR) && DEF=$(if $(filter eco spare metal,$(RUN)),$(FINAL_DEF),$(PLACE_DEF)) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG=flow/config.mk \
+	cd $(PROJECT_DIR) && DEF=$(if $(filter eco spare metal respin_spare,$(RUN)),$(FINAL_DEF),$(PLACE_DEF)) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG=flow/config.mk \
 	    SPARE_ISLANDS=$(SPARE_ISLANDS) SPARES_USED=$(SPARES_USED) \
 	    $(OPENROAD) -no_splash -exit checks/floorplan_scan.tcl
 

@@ -1,19 +1,25 @@
 # release 1.3: spare-cell islands on release 1.2's routed database
 # The grade's netlist and settings stand. The stages after the plan start
 # from the grade's final database (variant 1ghz), which must be built first.
-GRADE_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN)/1ghz
+# Release 1.5 places the same islands on its own routed database (variant
+# respin_spare on respin).
+GRADE_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN)/$(if $(filter respin_spare,$(RUN)),respin,1ghz)
 
 # half the side of the window in which fill gives way to an island, in um
 SPARE_WINDOW = 4
 
 ifeq ($(RUN),spare)
 
-# islands that the specification derives, for the floorplan and scan check
-SPARE_ISLANDS = 54
-
 $(SYNTH_NETLIST).inputs: $(ECO_SOURCES_DONE)
 
 export EQUIV_DESIGN = eco/design_1ghz.json
+
+endif
+
+ifneq ($(filter spare respin_spare,$(RUN)),)
+
+# islands that the specification derives, for the floorplan and scan check
+SPARE_ISLANDS = 54
 
 # islands and their cells, from the grade's netlists and layout
 SPARE_PLAN = $(RESULTS)/spare_plan.tcl

@@ -5,9 +5,9 @@ endif
 # the mode constraints of each variant are named in the prerequisites
 .SECONDEXPANSION:
 
-# release 1.4's views are the block's, those of releases 1.0 to 1.3 are kept beside them
+# release 1.5's views are the block's, those of releases 1.0 to 1.4 are kept beside them
 VIEWS_DIR = $(BUILD)/views$(if $(filter base,$(RUN)),,_$(RUN))
-VIEWS_RELEASE = $(if $(filter base,$(RUN)),1.0,$(if $(filter eco,$(RUN)),1.1,$(if $(filter 1ghz,$(RUN)),1.2,$(if $(filter spare,$(RUN)),1.3))))
+VIEWS_RELEASE = $(if $(filter base,$(RUN)),1.0,$(if $(filter eco,$(RUN)),1.1,$(if $(filter 1ghz,$(RUN)),1.2,$(if $(filter spare,$(RUN)),1.3,$(if $(filter metal,$(RUN)),1.4)))))
 VIEWS_COMMITTED = $(PROJECT_DIR)/views$(if $(VIEWS_RELEASE),/release_$(VIEWS_RELEASE))
 VIEWS_THREADS = 4
 VIEWS_CORNERS = ss ff

@@ -117,13 +117,13 @@ names = [
 reason = "bits that neither an inverted-table entry nor any anchor word of a beat defines"
 
 [[rebuilt]]
-committed = "views/jambolan_tlb.lef"
+committed = "views/release_1.4/jambolan_tlb.lef"
 built = "build/views_metal/jambolan_tlb.lef"
 
 [[rebuilt]]
-committed = "views/jambolan_tlb_ss.lib"
+committed = "views/release_1.4/jambolan_tlb_ss.lib"
 built = "build/views_metal/jambolan_tlb_ss.lib"
 
 [[rebuilt]]
-committed = "views/jambolan_tlb_ff.lib"
+committed = "views/release_1.4/jambolan_tlb_ff.lib"
 built = "build/views_metal/jambolan_tlb_ff.lib"
