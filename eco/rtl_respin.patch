@@ -41,28 +41,26 @@
      end
 --- a/rtl/tlb_config_sync.sv
 +++ b/rtl/tlb_config_sync.sv
-@@ -52,6 +52,9 @@
+@@ -52,6 +52,8 @@
      logic        cfg_acked_last;
      logic        cfg_acked_held;
      logic        send_request;
 +    logic        cfg_send_last;
-+    logic        cfg_word_kept;
-+    logic [83:0] cfg_word_next;
++    logic [83:0] cfg_word_kept;
      logic [85:0] cfg_word_hold;
      logic        counter_ack_toggle;
      logic        counter_take;
-@@ -321,9 +324,41 @@
+@@ -321,9 +323,32 @@
          end
      end
  
-+    // registers of a remembered control write
++    // registers of the last control write
 +    // The cycle after a control write is the first in which the word holds
-+    // that write's control bits. A word launched in that cycle is taken
-+    // live. Otherwise, because a word is pending or a reset holds the
-+    // crossing, its registers are kept here and sent at the launch, so that
-+    // registers written later wait for the next control write. Purge all and
-+    // counter clear are taken live at the launch: they stay set until a word
-+    // that carried them is taken.
++    // that write's control bits, and its registers are kept from then on. A
++    // word launched later, after a pending word or a reset, is sent with
++    // them, so registers written since wait for the next control write. Purge
++    // all and counter clear are taken live at the launch, since they stay set
++    // until a word that carried them is taken.
 +    always_ff @(posedge ring_clk) begin
 +        if (ring_reset) begin
 +            cfg_send_last <= 1'b0;
@@ -73,24 +71,16 @@
 +
 +    always_ff @(posedge ring_clk) begin
 +        if (ring_reset) begin
-+            cfg_word_kept <= 1'b0;
-+        end else if (cfg_launch) begin
-+            cfg_word_kept <= 1'b0;
++            cfg_word_kept <= {1'b0, 1'b0, 8'd8, 5'd0, 32'd0, 5'd0, 32'd0};
 +        end else if (cfg_send_last) begin
-+            cfg_word_kept <= 1'b1;
-+        end
-+    end
-+
-+    always_ff @(posedge ring_clk) begin
-+        if (cfg_send_last & ~cfg_launch) begin
-+            cfg_word_next <= cfg_word[83:0];
++            cfg_word_kept <= cfg_word[83:0];
 +        end
 +    end
 +
      always_ff @(posedge ring_clk) begin
          if (cfg_launch) begin
 -            cfg_word_hold <= cfg_word;
-+            cfg_word_hold <= {cfg_word[85:84], (cfg_word_kept & ~cfg_send_last) ? cfg_word_next : cfg_word[83:0]};
++            cfg_word_hold <= {cfg_word[85:84], cfg_send_last ? cfg_word[83:0] : cfg_word_kept};
          end
      end
  
