@@ -35,9 +35,11 @@ set block [ord::get_db_block]
 # The modes are read in turn, and each SDC creates its clocks again, which
 # drops every constraint that named the old ones. Messages are captured so
 # that a name matching nothing fails instead of passing as a warning. Case
-# analysis names no clock, so the holds of the mode before, on ports and scan
-# enables, are taken back first. Every mode must time every endpoint.
-set held [concat [get_ports *] [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]]
+# analysis names no clock, so the holds of the mode before, on ports, scan
+# enables and scan-output gates, are taken back first. Every mode must time
+# every endpoint.
+set held [concat [get_ports *] [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"] \
+    [get_pins -quiet scan_out_gate_*/B]]
 foreach sdc $::env(SDC_FILES) {
     set mode [file rootname [file tail $sdc]]
     foreach object $held {

@@ -30,11 +30,12 @@ set_timing_derate -early 1.10 -cell_check $sram_cells
 set_timing_derate -late 1.10 -cell_check $sram_cells
 
 # scan enable
-# held high at the scan flip-flops, which then take SI. The clock gates' SE
-# pins on the same net stay free, because with SE held at 1 the timer passes
-# no edge through the kit's clock gate and the registers behind it would have
-# no clock.
-set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+# held high at the scan flip-flops and the scan-output gates, its loads but
+# the clock gates. The clock gates' SE pins stay free, because with SE held at
+# 1 the timer passes no edge through the kit's clock gate and the registers
+# behind it would have no clock. The spare flip-flops' SE is tied low.
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF* && name !~ spare_*"] -filter "lib_pin_name == SE"]
+set_case_analysis 1 [get_pins scan_out_gate_*/B]
 
 # port electrical
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
