@@ -56,18 +56,16 @@
     "plusargs": [
       "+test=workload",
       "+test=pairs",
-      "+test=walks",
+      "+test=walks +then=nru_meet",
       "+test=errors",
       "+test=purges",
-      "+test=tables",
+      "+test=tables +then=crossing",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=ring",
       "+test=parity +way_sram_flip=1 +chain_sram_flip=1",
       "+test=random +seed=1",
-      "+test=sets +way_sram_flip=385 +way_sram_flip_from=257 +way_sram_flip_to=320 +bank0_set=179 +bank1_set=81",
-      "+test=crossing",
-      "+test=nru_meet"
+      "+test=sets +way_sram_flip=385 +way_sram_flip_from=257 +way_sram_flip_to=320 +bank0_set=179 +bank1_set=81"
     ]
   },
   "spec": "doc/interface.rst",

@@ -103,7 +103,28 @@
    function automatic int queue_size(int port);
      return (port == IF_PORT) ? queue_if.size() : queue_op.size();
    endfunction
-@@ -5211,6 +5264,394 @@
+@@ -2171,7 +2224,8 @@
+       wait_config_loaded();
+     endtask
+ 
+-    static task automatic finish_run();
++    // traffic drained, then the counts of the test
++    static task automatic end_test();
+       wait_quiet();
+       cycles(20);
+       note($sformatf("responses hit %0d miss %0d retry %0d prot %0d, wake-ups done %0d fault %0d error %0d, merged %0d",
+@@ -2180,6 +2234,10 @@
+       note($sformatf("pairs on different banks %0d, on one bank %0d, ties %0d; l2 reads %0d, set-bits %0d, error beats %0d, dropped %0d; purges %0d; core resets %0d",
+                      count_pairs_apart, count_pairs_same, count_ties, count_l2_reads, count_l2_set_bits, count_l2_errors,
+                      l2_dropped, purges_acked, core_resets));
++    endtask
++
++    static task automatic finish_run();
++      end_test();
+       finish_bench();
+     endtask
+ 
+@@ -5211,13 +5269,425 @@
        offer_percent[1] = 100;
      endtask
  
@@ -495,15 +516,144 @@
 +      if (met == 0) fail($sformatf("nru meeting: no round of the sweep met (offsets and orders%s)", text.substr(1, text.len() - 1)));
 +    endtask
 +
++    static task automatic run_test(string name);
++      test_name = name;
++      $display("test %s", name);
++      case (name)
++        "workload":   test_workload();
++        "pairs":      test_pairs();
++        "walks":      test_walks();
++        "errors":     test_errors();
++        "purges":     test_purges();
++        "tables":     test_tables();
++        "core_reset": test_core_reset();
++        "ring_reset": test_ring_reset();
++        "ring":       test_ring();
++        "parity":     test_parity();
++        "random":     test_random();
++        "sets":       test_sets();
++        "crossing":   test_crossing();
++        "nru_meet":   test_nru_meet();
++        default: begin
++          fail($sformatf("unknown test %s", name));
++        end
++      endcase
++    endtask
++
    endclass
  
-   initial begin : main
-@@ -5317,6 +5758,8 @@
-       "parity":     tests::test_parity();
-       "random":     tests::test_random();
-       "sets":       tests::test_sets();
-+      "crossing":   tests::test_crossing();
-+      "nru_meet":   tests::test_nru_meet();
-       default: begin
-         fail($sformatf("unknown test %s", test_name));
+-  initial begin : main
+-    error_count = 0;
+-    max_errors = 1;
+-    max_hit_latency = 0;
+-    watchdog_cycles = 60000;
++  // bench state of a new run, with the errors and figures of the run kept.
++  // The way macros count their writes over the whole simulation, so
++  // shadow_writes and the flip settings are left alone.
++  function automatic void reset_bench();
++    watchdog_cycles = core_edge + 60000;
+     page_count = 0;
+     image_version = 0;
+     rc_check_enabled = 1;
+@@ -5268,6 +5738,7 @@
+     node_unchecked = 0;
+     random_types = 4'b0111;
+     random_expect = -1;
++    owed_total = 0;
+     for (int port = 0; port < 2; port++) begin
+       offer[port] = null;
+       s0[port] = null;
+@@ -5280,11 +5751,50 @@
+         owed[port][id] = null;
        end
+     end
++
++    // pages, tables and l2 history
+     mem = new();
++    page_of_tag.delete();
++    index_used.delete();
++    set_load.delete();
++    foreach (shadow_hashed[p]) shadow_hashed[p] = 0;
++    shadow_reset();
++    shadow_parity = 0;
++    l2_log.delete();
++    l2_last_read.delete();
++    l2_read_match.delete();
++    l2_rises.delete();
++    l2_rise_log.delete();
++    tests::l2_defaults();
++
++    // queues of the ports, purges and ring
++    queue_if.delete();
++    queue_op.delete();
++    pool_if.delete();
++    pool_op.delete();
++    ack_release.delete();
++    purge_queue.delete();
++    purge_storm_list.delete();
++    ring_tx.delete();
++    ring_results.delete();
+     ring_regs_reset();
+     cfg_live.delete();
+     cfg_live.push_back(regs_config());
+-    tests::l2_defaults();
++
++    // random stream from +seed
++    if (!$value$plusargs("seed=%d", rng_state)) rng_state = 32'h1234_5678;
++    rng_state = rng_state ^ 32'h9e37_79b9;
++    if (rng_state == 0) rng_state = 32'h1;
++  endfunction
++
++  initial begin : main
++    string first_test;
++    string next_test;
++
++    error_count = 0;
++    max_errors = 1;
++    max_hit_latency = 0;
++    reset_bench();
+     rst_n = 1'b0;
+     ring_rst_n = 1'b0;
+     req_valid = 2'b00;
+@@ -5297,30 +5807,19 @@
+     scan_en = 1'b0;
+     scan_in = 8'h00;
+ 
+-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+-    if (!$value$plusargs("seed=%d", rng_state)) rng_state = 32'h1234_5678;
+-    rng_state = rng_state ^ 32'h9e37_79b9;
+-    if (rng_state == 0) rng_state = 32'h1;
++    if (!$value$plusargs("test=%s", first_test)) first_test = "workload";
+     void'($value$plusargs("max_errors=%d", max_errors));
+-    $display("test %s", test_name);
++    tests::run_test(first_test);
+ 
+-    case (test_name)
+-      "workload":   tests::test_workload();
+-      "pairs":      tests::test_pairs();
+-      "walks":      tests::test_walks();
+-      "errors":     tests::test_errors();
+-      "purges":     tests::test_purges();
+-      "tables":     tests::test_tables();
+-      "core_reset": tests::test_core_reset();
+-      "ring_reset": tests::test_ring_reset();
+-      "ring":       tests::test_ring();
+-      "parity":     tests::test_parity();
+-      "random":     tests::test_random();
+-      "sets":       tests::test_sets();
+-      default: begin
+-        fail($sformatf("unknown test %s", test_name));
+-      end
+-    endcase
++    // +then runs a second test on the quiet bench from the state of a new
++    // run. Its start_run drops rst_n at once, so step off the clock edge
++    // that the reset synchronizer samples.
++    if ($value$plusargs("then=%s", next_test)) begin
++      tests::end_test();
++      #(0.3 * period_ns);
++      reset_bench();
++      tests::run_test(next_test);
++    end
+     tests::finish_run();
+   end
+ 
