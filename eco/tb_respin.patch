@@ -1,6 +1,14 @@
 --- a/tb/jambolan_tlb_tb.sv
 +++ b/tb/jambolan_tlb_tb.sv
-@@ -613,15 +613,20 @@
+@@ -327,6 +327,7 @@
+   walk_result_t cache_latest [MAX_PAGES];
+   int           image_version;
+   config_t      cfg_live [$];
++  config_t      cfg_control;
+   bit           index_used [logic [39:0]];
+   bit           rc_check_enabled;
+   longint       last_error_edge;
+@@ -613,15 +614,20 @@
    int              shadow_parity;
    int              fill_pages [512][5];
  
@@ -27,7 +35,7 @@
    endfunction
  
    function automatic void shadow_reset();
-@@ -682,10 +687,11 @@
+@@ -682,10 +688,11 @@
      return 0;
    endfunction
  
@@ -40,7 +48,7 @@
      shadow_place(p, b, s);
      w = shadow_victim(p);
      shadow_writes[b][w]++;
-@@ -694,7 +700,46 @@
+@@ -694,7 +701,46 @@
      shadow_change[b][s][w] = change;
      shadow_corrupt[b][s][w] = shadow_writes[b][w] == shadow_flip ||
                                (shadow_flip_from > 0 && shadow_writes[b][w] >= shadow_flip_from && shadow_writes[b][w] <= shadow_flip_to);
@@ -88,7 +96,7 @@
    endfunction
  
    function automatic void shadow_purge(int p);
-@@ -862,6 +907,14 @@
+@@ -862,6 +908,14 @@
    int           ring_met [2];
    int           ring_runs [2];
  
@@ -103,7 +111,37 @@
    function automatic int queue_size(int port);
      return (port == IF_PORT) ? queue_if.size() : queue_op.size();
    endfunction
-@@ -2171,7 +2224,8 @@
+@@ -1572,8 +1626,10 @@
+         purge_queue.push_front(purge_current);
+         purge_offering = 0;
+       end
++      // the word sent again after the reset holds the registers of the last
++      // control write, not the ones written since
+       cfg_live.delete();
+-      cfg_live.push_back(regs_config());
++      cfg_live.push_back(cfg_control);
+       image_changed();
+       for (int p = 0; p < page_count; p++) begin
+         allowed_count[p] = 0;
+@@ -1693,6 +1749,7 @@
+     ring_regs[REG_CHAIN_LIMIT] = 32'd8;
+     ring_purge_sticky = 0;
+     ring_clear_sticky = 0;
++    cfg_control = regs_config();
+   endfunction
+ 
+   function automatic void ring_apply_write(logic [5:0] address, logic [31:0] data);
+@@ -1711,7 +1768,8 @@
+           purge_started(1, all);
+         end
+         if (data[CONTROL_COUNTER_CLEAR]) ring_clear_sticky = 1;
+-        config_sent(regs_config());
++        cfg_control = regs_config();
++        config_sent(cfg_control);
+       end
+       default: ;
+     endcase
+@@ -2171,7 +2229,8 @@
        wait_config_loaded();
      endtask
  
@@ -113,7 +151,7 @@
        wait_quiet();
        cycles(20);
        note($sformatf("responses hit %0d miss %0d retry %0d prot %0d, wake-ups done %0d fault %0d error %0d, merged %0d",
-@@ -2180,6 +2234,10 @@
+@@ -2180,6 +2239,10 @@
        note($sformatf("pairs on different banks %0d, on one bank %0d, ties %0d; l2 reads %0d, set-bits %0d, error beats %0d, dropped %0d; purges %0d; core resets %0d",
                       count_pairs_apart, count_pairs_same, count_ties, count_l2_reads, count_l2_set_bits, count_l2_errors,
                       l2_dropped, purges_acked, core_resets));
@@ -124,7 +162,7 @@
        finish_bench();
      endtask
  
-@@ -5211,13 +5269,425 @@
+@@ -5211,13 +5274,557 @@
        offer_percent[1] = 100;
      endtask
  
@@ -280,18 +318,150 @@
 +      watch_walk(r, from, expected, $sformatf("%s, walk after the next control write", what));
 +    endtask
 +
++    // register writes that no control write has sent yet, then a core reset.
++    // Mode 0 writes the other table's anchor base, mode 1 raises the chain
++    // limit from 1 to 8.
++    static task automatic reset_round(int round, config_t from_cfg, config_t to_cfg, int mode, int length);
++      int p;
++      int above [2];
++      int from;
++      logic [40:0] expected [$];
++      lookup_request r;
++      string what;
++
++      what = $sformatf("crossing round %0d", round);
++      if (mode == 1) from_cfg.chain_limit = 8'd1;
++      write_config(from_cfg);
++      wait_config_loaded();
++      ring_expect(REG_CONTROL, 32'h1);
++      if (mode == 1) ring_write(REG_CHAIN_LIMIT, 32'd8);
++      else ring_write(REG_ANCHOR_BASE, to_cfg.anchor_base);
++
++      core_reset(length);
++      shadow_reset();
++      ring_cycles(3);
++      wait_config_loaded();
++
++      // the word sent after the reset is the one of the last control write
++      if (mode == 1) p = deep_page(from_cfg, 12'h0c5, above);
++      else p = mapped_page(from_cfg, 12'h0c5);
++      from = l2_log.size();
++      expected = {read_of(anchor_line_of(from_cfg, p))};
++      if (mode == 1) begin
++        expected.push_back(read_of(entry_of(from_cfg, above[1])));
++        r = make_request(IF_PORT, p, TYPE_LOAD, 0, RSP_MISS, RESULT_ERROR);
++      end else begin
++        expected.push_back(read_of(entry_of(from_cfg, p)));
++        r = make_request(IF_PORT, p, TYPE_LOAD, 0, RSP_MISS, RESULT_DONE);
++      end
++      issue(r);
++      watch_walk(r, from, expected, $sformatf("%s, walk after the core reset", what));
++
++      // the next control write completes the change
++      if (mode == 0) begin
++        ring_write(REG_ANCHOR_SIZE, 32'(to_cfg.anchor_size));
++        ring_write(REG_INV_BASE, to_cfg.inv_base);
++        ring_write(REG_INV_SIZE, 32'(to_cfg.inv_size));
++        ring_write(REG_CHAIN_LIMIT, 32'(to_cfg.chain_limit));
++      end
++      write_control(1, 0);
++      wait_config_loaded();
++      if (mode == 1) begin
++        from_cfg.chain_limit = 8'd8;
++        expected = {read_of(anchor_line_of(from_cfg, p)), read_of(entry_of(from_cfg, above[1])),
++                    read_of(entry_of(from_cfg, above[0])), read_of(entry_of(from_cfg, p))};
++      end else begin
++        p = mapped_page(to_cfg, 12'h0c6);
++        expected = {read_of(anchor_line_of(to_cfg, p)), read_of(entry_of(to_cfg, p))};
++      end
++      from = l2_log.size();
++      r = make_request(OP_PORT, p, TYPE_LOAD, 0, RSP_MISS, RESULT_DONE);
++      issue(r);
++      watch_walk(r, from, expected, $sformatf("%s, walk after the next control write", what));
++    endtask
++
++    // the control write of a table switch made during a long core reset, then
++    // the first write of a switch back, which must wait for its own control
++    // write
++    static task automatic reset_control_round(int round, config_t from_cfg, config_t to_cfg, int length);
++      int p;
++      int from;
++      logic [31:0] data;
++      logic [40:0] expected [$];
++      lookup_request r;
++      string what;
++
++      what = $sformatf("crossing round %0d", round);
++      write_config(from_cfg);
++      wait_config_loaded();
++      ring_write(REG_ANCHOR_BASE, to_cfg.anchor_base);
++      ring_write(REG_ANCHOR_SIZE, 32'(to_cfg.anchor_size));
++      ring_write(REG_INV_BASE, to_cfg.inv_base);
++      ring_write(REG_INV_SIZE, 32'(to_cfg.inv_size));
++      ring_write(REG_CHAIN_LIMIT, 32'(to_cfg.chain_limit));
++
++      fork
++        core_reset(length);
++      join_none
++      cycles(20);
++      ring_read(REG_STATUS, data);
++      if (!data[STATUS_CORE_RESET]) fail($sformatf("%s: status does not show the core domain in reset", what));
++      write_control(1, 0);
++      ring_write(REG_ANCHOR_BASE, from_cfg.anchor_base);
++      if (rst_n !== 1'b0) fail($sformatf("%s: the ring writes outlasted the core reset", what));
++      while (rst_n !== 1'b1) @(posedge clk);
++      shadow_reset();
++      ring_cycles(3);
++      wait_config_loaded();
++
++      // the word of the control write made during the reset
++      p = mapped_page(to_cfg, 12'h0c7);
++      from = l2_log.size();
++      expected = {read_of(anchor_line_of(to_cfg, p)), read_of(entry_of(to_cfg, p))};
++      r = make_request(IF_PORT, p, TYPE_LOAD, 0, RSP_MISS, RESULT_DONE);
++      issue(r);
++      watch_walk(r, from, expected, $sformatf("%s, walk after the core reset", what));
++
++      // the switch back completed by its control write
++      ring_write(REG_ANCHOR_SIZE, 32'(from_cfg.anchor_size));
++      ring_write(REG_INV_BASE, from_cfg.inv_base);
++      ring_write(REG_INV_SIZE, 32'(from_cfg.inv_size));
++      ring_write(REG_CHAIN_LIMIT, 32'(from_cfg.chain_limit));
++      write_control(1, 0);
++      wait_config_loaded();
++      p = mapped_page(from_cfg, 12'h0c8);
++      from = l2_log.size();
++      expected = {read_of(anchor_line_of(from_cfg, p)), read_of(entry_of(from_cfg, p))};
++      r = make_request(OP_PORT, p, TYPE_LOAD, 0, RSP_MISS, RESULT_DONE);
++      issue(r);
++      watch_walk(r, from, expected, $sformatf("%s, walk after the next control write", what));
++    endtask
++
 +    static task automatic test_crossing();
++      int first;
++
 +      start_run();
 +      l2_ready_percent = 100;
 +      l2_latency_min = 1;
 +      l2_latency_max = 1;
 +      cfg_a.cache_enable = 1'b0;
 +      cfg_b.cache_enable = 1'b0;
-+      remembered_round(0, cfg_a, cfg_b, 0, 0);
-+      remembered_round(1, cfg_b, cfg_a, 0, 37);
-+      remembered_round(2, cfg_a, cfg_b, 0, 150);
-+      remembered_round(3, cfg_b, cfg_b, 1, 0);
-+      remembered_round(4, cfg_a, cfg_a, 1, 90);
++
++      // +crossing_from=N starts at round N
++      first = 0;
++      void'($value$plusargs("crossing_from=%d", first));
++      if (first <= 0) remembered_round(0, cfg_a, cfg_b, 0, 0);
++      if (first <= 1) remembered_round(1, cfg_b, cfg_a, 0, 37);
++      if (first <= 2) remembered_round(2, cfg_a, cfg_b, 0, 150);
++      if (first <= 3) remembered_round(3, cfg_b, cfg_b, 1, 0);
++      if (first <= 4) remembered_round(4, cfg_a, cfg_a, 1, 90);
++
++      // core resets with registers written since the last control write
++      if (first <= 5) reset_round(5, cfg_a, cfg_b, 0, 6);
++      if (first <= 6) reset_round(6, cfg_b, cfg_a, 0, 2);
++      if (first <= 7) reset_round(7, cfg_a, cfg_a, 1, 4);
++      if (first <= 8) reset_round(8, cfg_b, cfg_b, 1, 30);
++      if (first <= 9) reset_control_round(9, cfg_a, cfg_b, 600);
 +    endtask
 +
 +    // nru bits when a hit and an install meet in one set
@@ -555,7 +725,7 @@
      page_count = 0;
      image_version = 0;
      rc_check_enabled = 1;
-@@ -5268,6 +5738,7 @@
+@@ -5268,6 +5875,7 @@
      node_unchecked = 0;
      random_types = 4'b0111;
      random_expect = -1;
@@ -563,7 +733,7 @@
      for (int port = 0; port < 2; port++) begin
        offer[port] = null;
        s0[port] = null;
-@@ -5280,11 +5751,50 @@
+@@ -5280,11 +5888,50 @@
          owed[port][id] = null;
        end
      end
@@ -615,7 +785,7 @@
      rst_n = 1'b0;
      ring_rst_n = 1'b0;
      req_valid = 2'b00;
-@@ -5297,30 +5807,19 @@
+@@ -5297,30 +5944,19 @@
      scan_en = 1'b0;
      scan_in = 8'h00;
  
