@@ -179,5 +179,7 @@ if {$moved > 0 || $gone > 0} {
     error "spare insertion moved or removed cells of release 1.2"
 }
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+# release 1.5 takes the result on to its port buffers
+set out [expr {[info exists ::env(SPARE_OUT)] ? $::env(SPARE_OUT) : "6_1_fill"}]
+write_db $::env(RESULTS_DIR)/$out.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$out.sdc

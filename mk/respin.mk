@@ -36,3 +36,26 @@ MACRO_SCRIPTS += $(PROJECT_DIR)/flow/macros_1ghz.tcl
 PDN_SCRIPT := $(PROJECT_DIR)/flow/pdn_1ghz.tcl
 
 endif
+
+ifeq ($(RUN),respin_spare)
+
+# buffers at the ports that timing repair left bare, on the spare stage's result
+PORT_FILL_DB = $(RESULTS)/6_1_fill.odb
+
+$(PORT_FILL_DB).inputs: FORCE $(SPARE_FILL_DB)
+	$(call stamp,$(SPARE_FILL_DB).inputs $(FLOW_SETTINGS) $(addprefix $(PROJECT_DIR)/flow/,port_buffers.tcl report.tcl route_layers.tcl),$(ORFS_CMD))
+
+$(PORT_FILL_DB): $(PORT_FILL_DB).inputs
+	rm -f $(filter-out %.inputs %spare_plan.tcl %spare_plan.txt %/$(SPARE_STEM).odb %/$(SPARE_STEM).sdc,$(wildcard $(RESULTS)/*))
+	PORT_START_DB=$(SPARE_FILL_DB) PORT_START_SDC=$(RESULTS)/$(SPARE_STEM).sdc \
+	    $(ORFS_CMD) run RUN_SCRIPT=$(PROJECT_DIR)/flow/port_buffers.tcl RUN_LOG_NAME_STEM=ports
+	grep -E '^(port buffers:|timing)' $(LOGS)/ports.log
+
+# the stock flow's final report and GDS merge
+$(FINAL_GDS).inputs: FORCE $(PORT_FILL_DB)
+	$(call stamp,$(PORT_FILL_DB).inputs $(PROJECT_DIR)/flow/final_report.tcl,$(ORFS_CMD))
+
+$(FINAL_GDS): $(FINAL_GDS).inputs
+	$(final_from_fill)
+
+endif

@@ -35,7 +35,9 @@ $(SPARE_PLAN): $(SPARE_PLAN).inputs
 	mv $@.new $@
 
 # spares placed in free sites, tied, routed, and the rows refilled
-SPARE_FILL_DB = $(RESULTS)/6_1_fill.odb
+# Release 1.5's port buffers follow on the result (mk/respin.mk).
+SPARE_STEM = $(if $(filter respin_spare,$(RUN)),6_1_spare,6_1_fill)
+SPARE_FILL_DB = $(RESULTS)/$(SPARE_STEM).odb
 
 $(SPARE_FILL_DB).inputs: FORCE $(SPARE_PLAN)
 	$(call stamp,$(SPARE_PLAN).inputs $(FLOW_SETTINGS) $(addprefix $(PROJECT_DIR)/flow/,spare.tcl report.tcl route_layers.tcl),$(ORFS_CMD) $(SPARE_WINDOW))
@@ -43,8 +45,12 @@ $(SPARE_FILL_DB).inputs: FORCE $(SPARE_PLAN)
 $(SPARE_FILL_DB): $(SPARE_FILL_DB).inputs
 	rm -f $(filter-out %.inputs %spare_plan.tcl %spare_plan.txt,$(wildcard $(RESULTS)/*))
 	SPARE_START_DB=$(GRADE_RESULTS)/6_final.odb SPARE_START_SDC=$(GRADE_RESULTS)/6_final.sdc SPARE_PLAN=$(SPARE_PLAN) \
-	    SPARE_WINDOW=$(SPARE_WINDOW) $(ORFS_CMD) run RUN_SCRIPT=$(PROJECT_DIR)/flow/spare.tcl RUN_LOG_NAME_STEM=spare
+	    SPARE_WINDOW=$(SPARE_WINDOW) SPARE_OUT=$(SPARE_STEM) $(ORFS_CMD) run RUN_SCRIPT=$(PROJECT_DIR)/flow/spare.tcl RUN_LOG_NAME_STEM=spare
 	grep -E '^(spare:|timing)' $(LOGS)/spare.log
+
+endif
+
+ifeq ($(RUN),spare)
 
 # the stock flow's final report and GDS merge
 $(FINAL_GDS).inputs: FORCE $(SPARE_FILL_DB)
