@@ -100,23 +100,7 @@ foreach buffer $buffers {
     puts [format "port buffers: %s at %.3f %.3f um" [$buffer getName] [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}]]
 }
 
-global_route -end_incremental
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-report_stage ports_1_grt
-
-detailed_route -output_drc $::env(REPORTS_DIR)/ports_route_drc.rpt -verbose 1
-if {[check_antennas -report_file $::env(REPORTS_DIR)/ports_antennas.log]} {
-    repair_antennas
-    detailed_route -output_drc $::env(REPORTS_DIR)/ports_route_drc.rpt -verbose 1
-}
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/ports_route.spef
-write_spef $spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-}
-report_stage ports_2_route
+route_incremental ports
 
 # rows refilled
 filler_placement $fill_masters

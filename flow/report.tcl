@@ -10,3 +10,25 @@ proc report_stage {stage} {
     }
     report_design_area
 }
+
+# end of an incremental global route, detailed route of the changed nets,
+# extraction, and the timing of both
+proc route_incremental {stage} {
+    global_route -end_incremental
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
+    report_stage ${stage}_1_grt
+
+    detailed_route -output_drc $::env(REPORTS_DIR)/${stage}_route_drc.rpt -verbose 1
+    if {[check_antennas -report_file $::env(REPORTS_DIR)/${stage}_antennas.log]} {
+        repair_antennas
+        detailed_route -output_drc $::env(REPORTS_DIR)/${stage}_route_drc.rpt -verbose 1
+    }
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/${stage}_route.spef
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+    report_stage ${stage}_2_route
+}

@@ -131,24 +131,8 @@ foreach island $spare_islands {
 }
 puts [format "spare: farthest cell %.2f um from its island's centre" $farthest]
 
-global_route -end_incremental
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-report_stage spare_1_grt
-
-# detailed route of the tie nets
-detailed_route -output_drc $::env(REPORTS_DIR)/spare_route_drc.rpt -verbose 1
-if {[check_antennas -report_file $::env(REPORTS_DIR)/spare_antennas.log]} {
-    repair_antennas
-    detailed_route -output_drc $::env(REPORTS_DIR)/spare_route_drc.rpt -verbose 1
-}
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/spare_route.spef
-write_spef $spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-}
-report_stage spare_2_route
+# tie nets routed
+route_incremental spare
 
 # rows refilled
 filler_placement $fill_masters
