@@ -162,7 +162,47 @@
        finish_bench();
      endtask
  
-@@ -5211,13 +5274,557 @@
+@@ -5010,6 +5073,39 @@
+ 
+       // nru bits cleared by the reset
+       run_set_steps(sets, "021341");
++
++      install_marks(sets);
++    endtask
++
++    // The installs here are loads that are not replayed, because a replay hits
++    // the way just written and marks its nru bit again, which hides an install
++    // that left the bit clear. A miss in every set then picks the next victim
++    // before the installed page is looked up.
++    static task automatic install_marks(int sets [$]);
++      int unread [$];
++
++      core_reset(6);
++      shadow_reset();
++      wait_config_loaded();
++
++      // ways 0 to 3 installed in order, so only way 3's nru bit stays set
++      for (int k = 0; k < WAYS; k++) begin
++        unread.delete();
++        foreach (sets[i]) unread.push_back(fill_pages[sets[i]][k]);
++        install_unread(unread);
++      end
++      foreach (sets[i]) begin
++        if (shadow_nru[sets[i] / 256][sets[i] % 256] != 4'b1000)
++          fail($sformatf("bank %0d set %0d: nru bits %b after the unread fill", sets[i] / 256, sets[i] % 256,
++                         shadow_nru[sets[i] / 256][sets[i] % 256]));
++      end
++      run_set_steps(sets, "4123");
++
++      // way 0 installed with ways 2 and 3 marked, then a miss picks way 1
++      unread.delete();
++      foreach (sets[i]) unread.push_back(fill_pages[sets[i]][0]);
++      install_unread(unread);
++      run_set_steps(sets, "40");
+     endtask
+ 
+     // a corrupted word in each way of a full set in each bank, way 3 and way 0 first
+@@ -5211,13 +5307,557 @@
        offer_percent[1] = 100;
      endtask
  
@@ -725,7 +765,7 @@
      page_count = 0;
      image_version = 0;
      rc_check_enabled = 1;
-@@ -5268,6 +5875,7 @@
+@@ -5268,6 +5908,7 @@
      node_unchecked = 0;
      random_types = 4'b0111;
      random_expect = -1;
@@ -733,7 +773,7 @@
      for (int port = 0; port < 2; port++) begin
        offer[port] = null;
        s0[port] = null;
-@@ -5280,11 +5888,50 @@
+@@ -5280,11 +5921,50 @@
          owed[port][id] = null;
        end
      end
@@ -785,7 +825,7 @@
      rst_n = 1'b0;
      ring_rst_n = 1'b0;
      req_valid = 2'b00;
-@@ -5297,30 +5944,19 @@
+@@ -5297,30 +5977,19 @@
      scan_en = 1'b0;
      scan_in = 8'h00;
  
