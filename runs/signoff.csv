@@ -44,6 +44,21 @@ jambolan_tlb_1ghz_metal,setup_slack_ns,0.036982
 jambolan_tlb_1ghz_metal,synth_cells,44608
 jambolan_tlb_1ghz_metal,timed_endpoints,36872
 jambolan_tlb_1ghz_metal,wire_length_um,478617
+jambolan_tlb_1ghz_respin,bench_hit_latency_cycles,6
+jambolan_tlb_1ghz_respin,bench_lookups_per_cycle,1.46
+jambolan_tlb_1ghz_respin,cell_area_um2,7499.73
+jambolan_tlb_1ghz_respin,core_area_um2,34952.6
+jambolan_tlb_1ghz_respin,die_area_um2,36590
+jambolan_tlb_1ghz_respin,excepted_endpoints,654
+jambolan_tlb_1ghz_respin,exceptions,15
+jambolan_tlb_1ghz_respin,hold_slack_ns,0.0128
+jambolan_tlb_1ghz_respin,max_delays_ns,11
+jambolan_tlb_1ghz_respin,period_ns,1
+jambolan_tlb_1ghz_respin,power_mw,85.29
+jambolan_tlb_1ghz_respin,setup_slack_ns,0.10274
+jambolan_tlb_1ghz_respin,synth_cells,45141
+jambolan_tlb_1ghz_respin,timed_endpoints,37222
+jambolan_tlb_1ghz_respin,wire_length_um,452581
 jambolan_tlb_1ghz_spare,bench_hit_latency_cycles,6
 jambolan_tlb_1ghz_spare,bench_lookups_per_cycle,1.46
 jambolan_tlb_1ghz_spare,cell_area_um2,7589.68
