@@ -50,3 +50,8 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 033_release_1_3_at_1_4 (make signoff_release_1_3 --release at 7b09056 from a clean checkout),2026-12-22,7b09056,sign-off (SIGNOFF PASS under the release bars; record equal to run 028; 13 of 13 own checks),96.1 (sign-off SS),0,12.9 (sign-off FF),0,0 (sign-off drc),7589.7 (sign-off),52806 (sign-off placed cells)
 034_feed_swap_1_3_1_4 (ir only on the release 1.3 and 1.4 layouts),2026-12-22,7b09056,sign-off ir (VDD fails 4.07% with the arrays swapped on both; VSS 1.49%),,,,,,,
 035_release_1_2_at_1_4 (make signoff_release_1_2 --release at 7b09056 from a clean checkout),2026-12-22,7b09056,sign-off (SIGNOFF PASS under the release bars; record equal to run 021; 13 of 13 own checks),96.1 (sign-off SS),0,12.9 (sign-off FF),0,0 (sign-off drc),7485.5 (sign-off),52020 (sign-off placed cells)
+036_release_1_5_first_layout (first sign-off of the new layout in the work tree),2026-12-23,321f0fa,sign-off (SIGNOFF FAIL: design 14 runs; shift output setup; gatesim nru_meet from two random starts; coverage read sources being rewritten),-841.8 (sign-off shift SS output; func +112.9),,13.2 (sign-off FF),0,0 (sign-off drc),7442.8 (sign-off),45043 (synthesized)
+037_release_1_5_second_signoff (rebuilt layout of b2c9d0c in the work tree),2026-12-23,9c8d1f0,sign-off (SIGNOFF FAIL: electrical port_buffers on op_req_valid),102.7 (sign-off SS),0,12.8 (sign-off FF),0,0 (sign-off drc),7499.7 (sign-off),45141 (synthesized)
+038_release_1_5_record (make signoff --record on a clean clone of 767e755),2026-12-23,767e755,sign-off (SIGNOFF PASS; 13 of 13 own checks),102.7 (sign-off SS),0,12.8 (sign-off FF),0,0 (sign-off drc),7499.7 (sign-off),52349 (sign-off placed cells)
+039_release_1_5 (make signoff --release on a clean checkout of 4d93f19),2026-12-23,4d93f19,sign-off (SIGNOFF PASS under the release bars; record 17 of 17 equal to run 038; 13 of 13 own checks),102.7 (sign-off SS),0,12.8 (sign-off FF),0,0 (sign-off drc),7499.7 (sign-off),52349 (sign-off placed cells)
+040_feed_swap_1_5 (ir only on run 038's build with the arrays swapped),2026-12-23,767e755,sign-off ir (VDD fails 4.05% with the arrays swapped; VSS 1.48%),,,,,,,
