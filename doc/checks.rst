@@ -387,6 +387,19 @@ written ``func`` SDC with 100 ps of input delay on ``rst_n``, and that run must 
 the setup slack of ``u_core_reset_sync.stage1`` alone.
 
 
+Placed flow (CI)
+----------------
+
+``checks/placed_flow.tcl`` runs in CI on the placed DEF of the block's current release,
+with the SDC of every mode (``SDC_FILES``). It reads each mode's SDC in turn and fails
+on any warning or error in the reading, on any finding of ``check_setup``, and on any
+endpoint that the mode leaves untimed, each mode on its own. Case analysis names no
+clock, so the holds of the mode before, on the ports, the scan flip-flops' SE pins and
+the scan-output gates, are taken back before the next SDC is read. It also fails on an
+illegal placement, a macro that is not fixed, lies outside the core, is off the
+manufacturing grid, turned or overlapping, and a supply pin on no supply net or a supply
+net that ``check_power_grid`` does not pass.
+
 ECO patch and the frozen list
 -----------------------------
 
@@ -469,6 +482,13 @@ model_arcs      the SS model, copied by         the rising clock-to-output table
                 ``make own-model_arcs``         ``if_req_ready`` at 0
 view_sdc        made by ``make own-view_sdc``   100 ps of input delay on ``rst_n``
                 from the written ``func`` SDC
+placed_flow     ``floorplan_bad.def`` with      a misspelled port, an output without output
+                ``placed_flow_bad.sdc``         delay and untimed endpoints in its mode,
+                                                macros outside the core and overlapping, and
+                                                supply pins on no supply net
+placed_flow     the placed DEF with a copy of   ``scan_en`` held at 1 at the port, so the
+                ``constraints/shift.sdc``,      clock gates pass no clock and the endpoints
+                made by ``make ci``             behind them are untimed in ``shift`` alone
 ==============  ==============================  ==================================================
 
 The floorplan case has no way SRAMs, so it does not reach the way SRAM row, the pair

@@ -7,7 +7,8 @@ a failing case, and the specification was corrected for each. DR-1 to DR-11 come
 review of the first plan, DR-12 to DR-17 from a second review of the corrected plan, DR-18 from reading the
 RTL against the settled rules, DR-19 from the review of release 1.0, SG-1 to SG-5 from
 the review of the plan of the 1.0 GHz speed grade (release 1.2), and MR-1 to MR-4 from the
-review of the plan of the spare cells and the metal-only revision (releases 1.3 and 1.4).
+review of the plan of the spare cells and the metal-only revision (releases 1.3 and 1.4),
+and DR-20 to DR-22 from the review of release 1.4, which release 1.5 mends.
 The last column names the test or run that covers the finding. Results of runs are kept
 in the runs table and of the protocol models in *Protocol models*. A bench case marked
 planned is not yet among the testbench's runs, and no testbench result is recorded yet.
@@ -275,6 +276,38 @@ planned is not yet among the testbench's runs, and no testbench result is record
        specification. A revision that uses one clocks and stitches it.
      - both scan checks on releases 1.3 and 1.4, with a bad case where a functional
        flip-flop off the chains fails, and release 1.3's frozen check
+
+   * - DR-20
+     - A ``control`` write made while a word is pending is remembered, then
+       ``anchor_base`` is written as the first step of a table switch. The remembered
+       word was built from the live registers when it was sent, so the next walk read
+       table B's anchor line and table A's entries. The word sent after a core reset was
+       built the same way.
+     - wrong translations or faults on mapped pages
+     - The ring side keeps the registers of the last ``control`` write and sends them
+       with every word that is not launched in the cycle after its write.
+     - bench test ``crossing`` (run with ``tables``), rounds 0 to 4 for a remembered
+       word and 5 to 9 for the word after a core reset, which fail on release 1.4
+       (run 036)
+   * - DR-21
+     - A hit and an install update one set in the same cycle, bits 0110, hit on way 0,
+       install into way 3. The bank applied the install after the hit, and the set's
+       bits became 1000 instead of 1001, so the next victim was the way just hit.
+     - wrong victim, no data fault
+     - The hit's and the install's ways are marked in one step, in the bank and in the
+       pipeline model.
+     - bench test ``nru_meet`` (run with ``walks``), which sweeps the hit over 13 cycles
+       around the install and fails on release 1.4 (run 036)
+   * - DR-22
+     - ``scan_en`` held at 1 at the port holds every clock gate's SE at 1, and the timer
+       then passes no clock through the kit's gate. In ``shift`` 1,894 endpoints behind
+       the gates were untimed, and the placed-flow check passed them because ``func``
+       timed them.
+     - untimed shift paths in the block and in the hand-off SDC
+     - The shift SDC holds SE at 1 at the scan flip-flops and the scan-output gates only,
+       and the placed-flow check fails an endpoint that any mode leaves untimed.
+     - the placed-flow check in CI, with a bad case that holds the port and must fail
+       (run 036), and the sign-off's shift timing of release 1.5 (run 037)
 
 One assumption was noted without a fault. The IR-drop result rests on a 40 um supply
 feed array, which the requirements do not give, so *Integration notes* state it as a

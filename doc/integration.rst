@@ -8,8 +8,9 @@ M7. The die is 233.221 x 156.890 um and the core 2.052 2.160 231.174 154.710 um,
 fixed since RTL freeze. The ports, encodings and protocols are specified in
 *Jambolan-TLB interface*, and the floorplan and clocking in *Jambolan-TLB
 specification*. Release 1.2, the speed grade of 1.0 GHz, has the section Speed grade of
-1.0 GHz (release 1.2) below, and releases 1.3 and 1.4 the section Spare cells and the
-metal-only revision. Elsewhere the figures in these notes come from release 1.1's
+1.0 GHz (release 1.2) below, releases 1.3 and 1.4 the section Spare cells and the
+metal-only revision, and release 1.5, the block's current release, the section Release
+1.5. Elsewhere the figures in these notes come from release 1.1's
 layout as run 018 built and signed it off, unless another run is named. Release 1.0's
 figures come from the run 013 layout, which run 014 rebuilt byte for byte.
 
@@ -138,6 +139,40 @@ A later fix of the block's logic can use the 661 spares that remain, in the walk
 purge unit's islands above all; such a fix changes only metal and via masks if the
 spares near the logic suffice.
 
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 is a new layout of the grade with three faults of release 1.4 mended
+(*Jambolan-TLB interface*, section Revisions). Every configuration word, the whole word
+after a reset included, carries the registers as they were at the last ``control``
+write, so a table switch that meets a pending word or a reset reaches the walker whole. A hit and an install that meet in one set keep both NRU bits. Mode ``shift``
+times the registers behind the clock gates (section Modes and constraints). Ports, pins,
+pin order, outline, macro places, supply straps and timing budgets are release 1.4's, so
+everything above holds for it.
+
+=================================  =============================================
+for the chip                       release 1.5 against 1.4
+=================================  =============================================
+masks                              all: a new layout
+LEF abstract                       equal byte for byte
+timing models                      new, from the new layout; least port margin
+                                   107.2 ps (``l2_`` at SS)
+hand-off shift SDC                 ``scan_en`` held at 8,648 pins instead of
+                                   at the port
+cells                              45,141 synthesized, 677 spare cells and
+                                   108 tie cells in 54 islands, one port buffer
+                                   (``op_req_valid``) put back by an ECO
+workload power at TT               85.29 mW with the SRAM estimates (85.56 mW on
+                                   release 1.4)
+ring                               a ``control`` write takes effect for every base,
+                                   size and limit written before it, and for none
+                                   written after it
+=================================  =============================================
+
+A chip that has placed release 1.4 can take release 1.5 without any change at its
+level but the shift constraints: the abstract is the same and the models differ only
+inside the block's budgets. The spares of release 1.5 are all unused.
+
 Open items of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -253,7 +288,15 @@ mode       SDC                          ``clk``     ``ring_clk``  ``scan_en``
 =========  ===========================  ==========  ============  ==========================
 ``func``   ``jambolan_tlb_func.sdc``    1.111 ns    10 ns         held at 0 by case analysis
 ``shift``  ``jambolan_tlb_shift.sdc``   10 ns       10 ns         held at 1 by case analysis
+                                                                  at the scan flip-flops and
+                                                                  scan-output gates
 =========  ===========================  ==========  ============  ==========================
+
+In ``shift`` the case analysis holds ``scan_en`` at the SE pins of the scan flip-flops
+and the inputs of the scan-output gates, and not at the port, because the clock gates'
+SE pins are on the same net and the timer passes no clock through the kit's clock gate
+with SE held at 1. A chip that reads the block flat in shift mode must hold ``scan_en``
+the same way, or the registers behind the block's ten clock gates go untimed.
 
 Both modes have 33 ps of setup and 8 ps of hold uncertainty, 5% on-chip derates on cells
 and nets and 10% on the SRAMs. There is no generated clock and no clock group. Every path

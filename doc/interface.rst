@@ -572,7 +572,9 @@ is all 0 with a chain limit of 8, so the walker is disabled.
    cache. A loaded purge all starts a full purge (without ``pg_ack``), and a loaded
    counter clear zeroes the counters.
 5. While either domain is in reset, both sides hold the handshake in its reset state.
-   When both are out of reset, the ring side sends its whole word once.
+   When both are out of reset, the ring side sends its whole word once, with the
+   registers as they were at the last ``control`` write (their reset values if none was
+   made since the ring reset).
 
 Once the walker is idle and no loaded purge all runs, a word loads within 3 ``ring_clk``
 cycles after its ``control`` write takes effect, a remembered word within 8 ``ring_clk``
@@ -767,3 +769,12 @@ handshake cycle presented it in the start cycle, when the walk was already stale
 request was sent, its beat was dropped, and the L2 transfer was wasted. A request
 presented before the start cycle is kept until it is accepted, as before, and ``pg_ack``
 ordering and the hit latency are unchanged.
+
+Release 1.5 sends every configuration word with the registers as they were at its
+``control`` write (Configuration crossing, items 2 and 5). Earlier releases took a
+remembered word, and the word sent after a reset, from the registers as they were when
+it was sent, so a base, size or ``chain_limit`` written after the ``control`` write went
+with it, and walks could read a mix of two tables. Release 1.5 also follows the Way word
+rule when a hit and an install update one set in the same cycle. Earlier releases applied
+the install after the hit, so that where the hit alone did not fill the set, the install
+cleared the hit's bit and the next victim could be the way just hit.

@@ -61,7 +61,10 @@ clock           port          mode ``func``        mode ``shift``      enters
 ``ring_clk``    ``ring_clk``  10 ns, asynchronous  10 ns               north edge
 ==============  ============  ===================  ==================  ================
 
-In ``shift`` the case analysis holds ``scan_en`` at 1. There is no other mode and no
+In ``shift`` the case analysis holds ``scan_en`` at 1 at the scan flip-flops and the
+gates of the scan outputs, its only loads besides the clock gates. The clock gates' SE
+pins are left free, because with SE held at 1 the timer passes no clock through the
+kit's gate and the registers behind it would go untimed. There is no other mode and no
 generated clock. Setup uncertainty is 33 ps and hold uncertainty 8 ps in both modes. The
 two clocks have no clock groups. Every path between them is bounded by
 ``set_max_delay -ignore_clock_latency`` of one ``clk`` period and has
@@ -221,7 +224,10 @@ Each domain's reset state also crosses to the other. The core's reset sets a fla
 is cleared only after a four-phase acknowledge from the ring side, so a core reset
 shorter than a ``ring_clk`` cycle is still seen. While either side is in reset both hold
 the handshake in its reset state, and when both are out of reset the ring side sends its
-whole word once. The walker stays disabled until that word has loaded.
+whole word once. The walker stays disabled until that word has loaded. Every word, the
+whole word after a reset included, carries the registers as they were at the last
+``control`` write, which the ring side keeps in 84 flip-flops from the cycle after each
+such write (their reset values after a ring reset).
 
 
 Resets
@@ -1064,6 +1070,33 @@ A block owner makes the next fix in the same steps:
 #. Sign off with ``[frozen]`` base_layers against the last release's final DEF and
    ``cells_*`` at 0. A spare flip-flop that the fix uses must be connected to a clock leaf
    and stitched into a chain.
+
+
+Release 1.5
+-----------
+
+Release 1.5 mends three faults of release 1.4 (review table, DR-20 to DR-22): the kept
+registers of the configuration word, the NRU marking of a hit and an install that meet in
+one set, and the shift constraints of the clock gates. The kept word needs 84 flip-flops
+and a multiplexer for each, which the spare islands cannot give, so release 1.5 is a new
+layout and not a metal-only fix.
+
+* RTL: ``eco/rtl_respin.patch`` on release 1.4's patched sources, and the bench's tests
+  ``crossing`` and ``nru_meet`` in ``eco/tb_respin.patch``, which fail on release 1.4's
+  RTL and pass on release 1.5's (run 036).
+* Layout: the grade's flow and settings from synthesis at 1.000 ns (flow variant
+  ``respin``), then release 1.3's spare plan and spare stage on its routed database
+  (variant ``respin_spare``). The islands follow from the same rules, so there are again
+  54, with 1.5% of the synthesized logic cells.
+* Footprint: ports, pins, pin order, outline and the ten macros' places are release
+  1.4's. ``signoff/jambolan_tlb_1ghz_respin.toml`` holds them frozen against
+  ``views/release_1.4/jambolan_tlb_footprint.def``, which ``flow/footprint_def.py`` writes
+  from release 1.4's final DEF and which holds only the die, rows, tracks, macros and
+  pins. The grade's grid script is the same, and the abstract that the flow writes is
+  byte-equal to release 1.4's.
+
+Release 1.4's ECO, spare and metal stages are not part of release 1.5's build. They stay
+in the tree with the configurations of releases 1.0 to 1.4.
 
 
 Checks of the project's own

@@ -127,7 +127,7 @@ edge       work in the model
 S0         request loads, ``lost`` set when the bank goes to the other port
 S1         bank grant; the valid bits and way words of the set are sampled
 S2, S3     result carried; the NRU bit of the hit way is set on entry to S3
-           (with two lookup pages)
+           (with two lookup pages), in one step with an install's in that cycle
 S4         status from the queue state before the edge, miss enters the queue
 =========  ==================================================================
 

@@ -1,17 +1,21 @@
 Release notes
 =============
 
-``jambolan_tlb`` has been released five times. Releases 1.1
+``jambolan_tlb`` has been released six times. Releases 1.1
 to 1.3 carry the same RTL and testbench. Release 1.2 closes that RTL a second time at
 1.000 ns, so that one layout serves both the 900 MHz and the 1.0 GHz part and drops into
-release 1.1's place on the chip, release 1.3 adds spare cells to release 1.2's layout, and
-release 1.4 changes one rule of the walk with those spares and new metal alone. Releases
-are named by their commits, and the repository holds no release tags.
+release 1.1's place on the chip, release 1.3 adds spare cells to release 1.2's layout,
+release 1.4 changes one rule of the walk with those spares and new metal alone, and
+release 1.5 mends three faults of release 1.4 in a new layout of the same footprint.
+Releases are named by their commits, and the repository holds no release tags.
 
 =======  ========================  ========  ==============================  ==================================
 release  commit                    ``clk``   layout                          target, and run of the release
 =======  ========================  ========  ==============================  ==================================
-1.4      7b09056                   1.000 ns  metal-only revision of          ``make signoff``, run 031
+1.5      4d93f19                   1.000 ns  new layout of the fixed RTL in  ``make signoff``, run 039
+                                             release 1.4's footprint, with   (record run 038)
+                                             spare islands
+1.4      7b09056                   1.000 ns  metal-only revision of          ``make signoff_release_1_4``, run 031
                                              release 1.3                     (record run 029)
 1.3      50fa439                   1.000 ns  spare islands on release 1.2's  ``make signoff_release_1_3``,
                                              routed database                 run 028
@@ -23,17 +27,59 @@ release  commit                    ``clk``   layout                          tar
                                                                              run 014
 =======  ========================  ========  ==============================  ==================================
 
-The configurations are ``signoff/jambolan_tlb_1ghz_metal.toml``,
+The configurations are ``signoff/jambolan_tlb_1ghz_respin.toml``,
+``signoff/jambolan_tlb_1ghz_metal.toml``,
 ``signoff/jambolan_tlb_1ghz_spare.toml``, ``signoff/jambolan_tlb_1ghz.toml``,
 ``signoff/jambolan_tlb_eco.toml`` and ``signoff/jambolan_tlb.toml``, newest first.
-``make signoff`` rebuilds the databases of all five and signs off release 1.4. The other
-targets sign off the earlier releases on the same build. Releases 1.0 to 1.3 were
+``make signoff`` builds release 1.5 alone and signs it off. Releases 1.0 to 1.4 were
 released with ``make signoff`` of their own commits, and the table names the targets that
-sign them off now. At release 1.4's commit 7b09056 each of the five configurations has
+sign them off at release 1.4's commit 7b09056, where ``make signoff_release_1_4``
+rebuilds the databases of all five. Release 1.5 needs none of their ECO, spare or metal
+stages, and the targets are not run at later commits. At 7b09056 each of the five
+configurations has
 passed its target: release 1.4 (run 031), release 1.3 (run 033) and release 1.2 (run 035)
 under the release bars from clean checkouts, release 1.0 with the record check (run 030),
 and release 1.1 with the record check at 99b9737, which adds only a run record (run
 032).
+
+
+Release 1.5
+-----------
+
+Release 1.5 is a new layout, flow variants ``respin`` (``make gds RUN=respin``) and
+``respin_spare`` (``make gds RUN=respin_spare``), of release 1.4's RTL with three faults
+mended (review table, DR-20 to DR-22, and *Jambolan-TLB interface*, section Revisions).
+The kept word needs 84 flip-flops, which no spare island holds, so it is not a
+metal-only fix.
+
+* RTL: ``eco/rtl_respin.patch`` on release 1.4's patched sources. The ring side of the
+  configuration crossing keeps the registers of the last ``control`` write, and every
+  word is sent with them, also after a reset. The bank marks a hit's and an install's
+  ways in one step. The pipeline model marks them the same way.
+* Bench: ``eco/tb_respin.patch`` adds the tests ``crossing`` and ``nru_meet``, run after
+  ``tables`` and ``walks`` (``+then=NAME``), since the sign-off allows twelve runs. Both
+  fail on release 1.4's RTL and pass on release 1.5's (run 036). The ``sets`` test fills every way of every set with
+  loads that are not replayed, so that a missing NRU mark on an install changes a victim
+  (run 038).
+* Constraints: ``constraints/shift.sdc`` holds ``scan_en`` at 1 at the scan flip-flops
+  and the scan-output gates only, so the registers behind the clock gates are timed in
+  ``shift``, and the placed-flow check in CI fails an endpoint that any mode leaves
+  untimed.
+* Layout: the grade's flow from synthesis at 1.000 ns, release 1.3's spare plan and
+  spare stage on its routed database (677 spares and 108 tie cells in 54 islands),
+  then ``flow/port_buffers.tcl``, a scripted ECO that puts a buffer between
+  ``op_req_valid`` and its logic, where timing repair after the clock tree had taken the
+  port's buffer out (run 037).
+* Footprint: the frozen check holds ports, pins, pin order, outline and the ten macros'
+  places against ``views/release_1.4/jambolan_tlb_footprint.def``, written from release
+  1.4's final DEF. The LEF abstract equals release 1.4's byte for byte. Release 1.5's
+  views are in ``views/``, and release 1.4's moved to ``views/release_1.4/``.
+
+The recorded sign-off (run 038, ``make signoff SIGNOFF_ARGS="--record -j 8"`` at commit
+767e755) ended with ``SIGNOFF PASS jambolan_tlb_1ghz_respin``: setup +102.7 ps at SS (``l2_rsp_data[35]`` to ``u_walker.beat_next[3]``), hold +12.8 ps at FF, ``shift`` setup +3.879 ns, 0 changes against release 1.4's footprint, drop 2.28% on VDD and 2.46% on VSS, and 85.29 mW on the workload at TT, with 13 of 13 own checks. Release 1.5
+is commit 4d93f19, whose release run from a clean checkout with an empty ``build/``
+passed under the release bars with figures equal to the record's (run 039). With the two
+bump arrays swapped, VDD drops 4.05% and fails and VSS 1.48% (run 040).
 
 
 Release 1.4
